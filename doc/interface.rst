@@ -1,0 +1,570 @@
+=======================
+Koyukuk-TFP: interface
+=======================
+
+This document gives what is seen at the ports and registers of ``koyukuk_tfp``.
+It is written so that the block can be verified from it alone. The plan of the
+design is in the specification, and the arithmetic of the fit is in
+:doc:`algorithm`.
+
+Conventions
+===========
+
+* ``clk`` is the core clock (8.51 ns). ``cfg_clk`` is the configuration clock,
+  made outside the block by dividing ``clk`` by two. Every rising edge of
+  ``cfg_clk`` coincides with a rising edge of ``clk``.
+* Streams use valid/ready. A word is transferred on a rising edge of its clock
+  when valid and ready are both high. Valid never waits for ready, and a
+  stream's data must hold while valid is high and ready is low.
+* Bit fields are written ``[msb:lsb]``. Signed fields are two's complement.
+* ``rhu(x, s)`` is rounding half up by ``s`` bits: ``floor((x + 2**(s-1)) / 2**s)``.
+  ``sat_n(x)`` clamps ``x`` to ``[-2**(n-1), 2**(n-1)-1]``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock
+   * - ``cfg_clk``
+     - in
+     -
+     - configuration clock, ``clk`` divided by two
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - configuration reset, active low
+   * - ``strip<L>_valid``, ``strip<L>_ready``, ``strip<L>_data[23:0]``
+     - in, out, in
+     - ``clk``
+     - strip stream of layer L (0 to 3), west edge
+   * - ``road_valid``, ``road_ready``, ``road_data[31:0]``
+     - in, out, in
+     - ``clk``
+     - road stream, north edge
+   * - ``result_valid``, ``result_ready``, ``result_data[31:0]``
+     - out, in, out
+     - ``clk``
+     - result stream, east edge
+   * - ``axi_*``
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, south edge
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - ``clk``, ``cfg_clk``
+     - scan; ``scan_mode`` low and ``scan_en`` low in functional use
+
+The AXI4-Lite ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
+``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
+``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
+``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. There is no ``AxPROT``.
+``scan_out`` is low whenever ``scan_mode`` is low.
+
+Stream words
+============
+
+Strip word
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [10:0]
+     - strip
+     - strip address in the layer's sector, 0 to 2047; group = strip[10:3]
+   * - [18:11]
+     - ph
+     - pulse height, 0 to 255
+   * - [21:19]
+     - tag
+     - event tag, modulo 8
+   * - [22]
+     - last
+     - last word of the event on this stream
+   * - [23]
+     - empty
+     - the event has no strips on this stream; strip and ph are ignored and
+       the word counts as last
+
+Road word
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [8:0]
+     - index
+     - road table address
+   * - [14:9]
+     - id
+     - road identifier, returned in the result
+   * - [19:15]
+     - mset
+     - matrix set, 0 to 31
+   * - [26:20]
+     -
+     - reserved, ignored
+   * - [29:27]
+     - tag
+     - event tag
+   * - [30]
+     - last
+     - last road of the event
+   * - [31]
+     - empty
+     - the event has no roads; the other fields but tag are ignored and the
+       word counts as last
+
+Result words
+------------
+
+Each fitted road gives two words, first word then second word, back to back.
+Each event ends with one trailer word. The two top bits of every word give its
+type, so a reader that lost alignment can find the next trailer.
+
+First word (type ``01``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - type
+     - ``01``
+   * - [29:27]
+     - tag
+     - event tag
+   * - [26:21]
+     - id
+     - road identifier from the road word
+   * - [20:17]
+     - hits
+     - bit L set when layer L had an in-window hit
+   * - [16]
+     - failed
+     - fewer than three layers had a hit; all fit fields are zero
+   * - [15]
+     - refit
+     - the four-hit chi-square was above threshold and the road was refitted
+   * - [14:13]
+     - excluded
+     - the layer left out of a three-hit fit (missing or dropped); 0 for a
+       four-hit fit and for a failed fit
+   * - [12]
+     -
+     - 0
+   * - [11:0]
+     - phi0
+     - track direction, units of 2 pi / 4096
+
+Second word (type ``10``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - type
+     - ``10``
+   * - [29:17]
+     - b
+     - impact parameter after the beam-spot correction, signed
+   * - [16:8]
+     - kappa
+     - curvature, signed
+   * - [7:2]
+     - chi2
+     - chi-square of the reported fit, saturated at 63
+   * - [1:0]
+     - dedx
+     - largest dE/dx code among the hits of the reported fit
+
+Trailer (type ``11``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:30]
+     - type
+     - ``11``
+   * - [29:27]
+     - tag
+     - event tag (from the road stream)
+   * - [26:23]
+     - fitted
+     - number of result pairs of this event
+   * - [22:19]
+     - dropped
+     - roads beyond ``SLOTS`` that were accepted and dropped, saturated at 15
+   * - [18:15]
+     - layer flags
+     - bit L set when the strip stream of layer L was out of step in this
+       event (stale words discarded, or the event closed by a newer tag)
+   * - [14]
+     - road flag
+     - the road stream was out of step: the event's tag is not the previous
+       event's tag plus one, or the event was cut by a tag change
+   * - [13]
+     - after reset
+     - first event accepted after a core reset; its roads or strips may be
+       incomplete
+   * - [12:0]
+     -
+     - 0
+
+Events and streams
+==================
+
+Normal operation
+----------------
+
+The road stream delivers an event's roads before its strips. The road loader
+accepts the roads of one event, reads each road's windows from the road table
+and stages them for the road array. Road k of an event (counted from 0) goes to
+slot k. Roads beyond ``SLOTS`` are accepted, dropped and counted. Once an event
+is staged, ``road_ready`` stays low until every layer has taken the staged
+windows, so at most one event is staged at a time.
+
+Each strip stream carries the strips of one event after another. A layer
+starts an event once that event's roads are staged, and closes it at its last
+word. A layer may run one event ahead of the others. The fit lane fits an
+event once all four layers have closed it, in slot order. Results within one
+event may leave in any order (a refitted road leaves later), but every word of
+an event leaves before any word of the next event, and the trailer is the
+event's last word.
+
+Tags
+----
+
+Each layer compares the tag of every strip word with the tag of the event that
+it expects, which is the tag of the next event from the road stream. The
+difference ``d = (word tag - expected tag) mod 8`` decides:
+
+* ``d = 0``: the word belongs to the event and is processed.
+* ``d = 4 to 7`` (an older event): the word is discarded and counted, and the
+  layer flag of the expected event is set. The layer stays open.
+* ``d = 1 to 3`` (a newer event): the word is held. The layer closes the
+  expected event at once, as if its last word had arrived, with the layer flag
+  set. The word is then compared with the next expected event.
+
+A lost last word thus closes the event at the first word of the next one, a
+repeated or stale event is discarded, and an event missing on one strip stream
+costs only that event on that layer. After a core reset the same rule brings
+the strip streams into step with the road stream.
+
+On the road stream, an event runs from its first word to the word with last
+or empty set. A word whose tag differs from the current event's tag ends that
+event before it and starts a new one, and both events get the road flag. An
+event whose tag is not the previous event's tag plus one gets the road flag
+(not checked for the first event after a core reset). Roads are never
+discarded for their tag.
+
+Strips
+------
+
+Strips of one event must arrive in ascending address order. A strip whose
+address is not above the previous strip of the same event on that layer is
+dropped and counted. An event with no roads is still read from every strip
+stream, and its clusters are found and counted, but no result is made.
+
+Clusters, centroids and hits
+============================
+
+Each layer has a 256x16 table, one word per group of eight strips:
+bits [7:0] mark bad strips (bit i for strip 8 g + i) and bits [15:8] hold the
+group's pedestal. A bad strip has value 0, and a good one has
+``v = max(0, ph - pedestal)``. Strips that are not in the stream have no value
+and are not part of any cluster.
+
+A cluster is a run of strips with consecutive addresses, each present in the
+stream with ``v >= T1``. A gap in the addresses or a strip below T1 ends it.
+Its center ``c`` is the strip with the highest value, the lowest address on a
+tie. A cluster is kept only if ``v(c) >= T2``. The window is ``c-1 .. c+1``, or
+``c-2 .. c+2`` when the layer's five-strip bit is set. Window strips that are
+not members of the cluster count as zero, so sector edges, cluster edges and
+long clusters need no other rule. With ``num = sum(k * v(c+k))`` and
+``den = sum(v(c+k))`` over the window, the centroid in quarter strips is
+
+``pos = 4 c + floor((8 num + den) / (2 den))``, or ``4 c`` when ``den = 0``.
+
+``pos`` is 13 bits (0 to 8191). The dE/dx code compares ``den`` with the
+layer's three thresholds: 3 if ``den >= D3``, else 2 if ``den >= D2``, else 1
+if ``den >= D1``, else 0. Centroids leave each layer in ascending order.
+
+The road table entry (64 bits) holds one window per layer in bits
+[16 L + 15 : 16 L]: the center strip ``C`` in [10:0] and the half-width ``H``
+in strips in [15:11]. A centroid is in the window when
+``|pos - 4 C| <= 4 H``, and its distance is ``|pos - 4 C|``. For each road and
+layer, the in-window centroid of the event with the smallest distance is the
+layer's hit. On equal distance the earlier centroid is kept.
+
+Fit
+===
+
+The fit of each road, its rounding and saturation, and the table formats are
+given in :doc:`algorithm`. A road with hits on four layers is fitted with the
+four-hit matrix. If its chi-square is above ``CHI2_THR`` the hit with the
+largest chi-square term is dropped (the lowest layer on a tie) and the road is
+fitted again with the three-hit matrix of the other three layers; the result
+reports the refit. A road with hits on exactly three layers is fitted once with
+the three-hit matrix of those layers. A road with fewer hits gives a failed
+result.
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore
+writes. Writes honour ``axi_wstrb``. A read or write to an address not listed
+returns 0 and ``OKAY``. Register values are held in the ``cfg_clk`` domain and
+read by the core as levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 68
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ID
+     - RO
+     - [31:16] 0x4B54, [15:8] version 1, [7:0] ``SLOTS``
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] RUN (0)
+   * - 0x008
+     - STATUS
+     - RO
+     - [0] IDLE, [1] RUNNING, [2] CORE_RESET
+   * - 0x00C
+     - COMMAND
+     - WO
+     - write 1: [0] clear counters, [1] clear sticky flags; reads 0
+   * - 0x010
+     - STICKY
+     - RO
+     - [3:0] layer flags, [4] road flag, [5] roads dropped; set by any event
+       that sets them, cleared by COMMAND[1] or a core reset
+   * - 0x020 + 0x10 L
+     - CH_THR
+     - RW
+     - [7:0] T1 (8), [15:8] T2 (16), [16] five-strip window (0)
+   * - 0x024 + 0x10 L
+     - CH_DEDX_A
+     - RW
+     - [10:0] D1 (64), [26:16] D2 (160)
+   * - 0x028 + 0x10 L
+     - CH_DEDX_B
+     - RW
+     - [10:0] D3 (320)
+   * - 0x060
+     - CHI2_THR
+     - RW
+     - [15:0] refit threshold (0xFFFF)
+   * - 0x064
+     - BEAM
+     - RW
+     - [15:0] beam-spot radius r_B, signed (0); [31:16] beam-spot angle
+       phi_B in units of 2 pi / 65536 (0)
+   * - 0x080
+     - TBL_SEL
+     - RW
+     - [2:0] table (0): 0 to 3 layer table L, 4 road table, 5 coordinate
+       table, 6 matrix table
+   * - 0x084
+     - TBL_ADDR
+     - RW
+     - [8:0] table address (0)
+   * - 0x088
+     - TBL_DATA_LO
+     - RW
+     - data bits [31:0]; a read performs a table read
+   * - 0x08C
+     - TBL_DATA_HI
+     - RW
+     - data bits [63:32]; a write performs a table write
+   * - 0x100 + 4 L
+     - STRIPS
+     - RO
+     - [15:0] strip words accepted on layer L, empty words excluded
+   * - 0x110 + 4 L
+     - DROPPED
+     - RO
+     - [15:0] strip words discarded on layer L (out of order or stale tag)
+   * - 0x120 + 4 L
+     - CLUSTERS
+     - RO
+     - [15:0] centroids sent by layer L
+   * - 0x130
+     - EVENTS
+     - RO
+     - [15:0] trailers written
+   * - 0x134
+     - ROADS
+     - RO
+     - [15:0] road words accepted, empty words excluded
+   * - 0x138
+     - ROADS_DROPPED
+     - RO
+     - [15:0] roads beyond ``SLOTS``
+   * - 0x13C
+     - FITS
+     - RO
+     - [15:0] result pairs written, failed fits included
+   * - 0x140
+     - REFITS
+     - RO
+     - [15:0] refits
+   * - 0x144
+     - FAILED
+     - RO
+     - [15:0] failed fits
+   * - 0x148
+     - MISMATCHES
+     - RO
+     - [15:0] out-of-step events: stale strip words, closes by a newer tag,
+       and road-flagged events
+
+Counters are 16 bits, live in the ``clk`` domain and saturate at 0xFFFF. A
+command acts on exactly one ``clk`` edge. On that edge a counter becomes 0 and
+an event in the same cycle is not counted.
+
+Control and status
+------------------
+
+RUN starts and stops the core. Only the road loader obeys it, at its event
+boundary: with RUN low it finishes the road event in progress and then accepts
+no more roads. Every event whose roads were accepted is still completed, strips
+included. RUNNING is high while the loader accepts events. After RUN is set
+again, the loader starts only once the core is idle. IDLE is high when no road
+event is in progress and no accepted event is still in a channel, the road
+array or the fit lane (its trailer has been written to the result buffer).
+Words may remain in the result buffer.
+
+Each unit copies the settings that it uses into shadow registers when it starts
+an event: a channel at the start of each event on its strip stream, the fit
+lane when it starts fitting an event. The copy happens only while RUN is high
+and RUNNING is high, so a stop or a configuration reset never changes the
+settings of an accepted event. A write while running takes effect in each unit
+from the next event that the unit starts.
+
+Table access
+------------
+
+The seven single-port tables are reached through TBL_SEL, TBL_ADDR and the two
+data registers. A 16-bit table uses data bits [15:0]. A write to TBL_DATA_HI
+writes ``{TBL_DATA_HI, TBL_DATA_LO}`` at TBL_ADDR, so software writes
+TBL_DATA_LO first. A read of TBL_DATA_LO reads the table at TBL_ADDR, returns
+bits [31:0] and loads bits [63:32] into TBL_DATA_HI. TBL_ADDR increments by
+one after each table write and after each read of TBL_DATA_HI.
+
+A table access is performed only while IDLE is high, RUNNING is low and the
+core is out of reset. Otherwise, or with TBL_SEL 7, or with TBL_ADDR beyond
+the table's depth (256 for layer tables), or when a core reset begins before
+the access completes, it ends with ``SLVERR``, changes nothing, returns 0 and
+does not increment TBL_ADDR. The result buffer is not reachable from AXI.
+
+AXI4-Lite ordering
+------------------
+
+The slave serves one transaction at a time. A write needs both its address
+and its data, and is accepted on the edge where ``axi_awready`` and
+``axi_wready`` are high together. When a write and a read are both pending,
+the write is served first, so a read issued with a write to the same register
+returns the new value. ``axi_bresp`` and ``axi_rresp`` are ``OKAY`` (00) or
+``SLVERR`` (10).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears the core: channel pipelines, event queues, staged windows,
+       slots, hit sets, the fit lane, result buffer pointers (buffered words
+       are lost), counters, sticky flags and shadow registers. Keeps the
+       configuration registers and all table contents. A table access in
+       progress ends with ``SLVERR``. ``strip<L>_ready``, ``road_ready`` and
+       ``result_valid`` are low from the first ``clk`` edge of the reset until
+       the second ``clk`` edge after ``rst_n`` rises. The first event accepted
+       afterwards has the after-reset flag in its trailer.
+   * - ``cfg_rst_n`` alone
+     - Returns every register to its reset value, so RUN falls. The loader
+       stops at its event boundary, and accepted events finish with their
+       shadowed settings. Every AXI ready and valid output is low from the
+       first ``cfg_clk`` edge of the reset until the second ``cfg_clk`` edge
+       after ``cfg_rst_n`` rises. A table access in progress completes in the
+       core, and its response is not sent.
+
+Both resets are asynchronous at the pins. Each is synchronized to its clock in
+assertion and in release, so all state changes on a clock edge. No port
+accepts a transfer while the logic behind it is in reset.
+
+Fixed latencies
+===============
+
+The fit-latency figure subtracts these latencies, each counted without
+backpressure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Name
+     - Cycles
+     - From and to
+   * - L_CH
+     - 8
+     - handshake of an event's last strip word to the handshake of the end of
+       that event on the layer's centroid bus
+   * - L_CLOSE
+     - 2
+     - the last layer's end of event accepted by the road array to the fit
+       lane's first hit-set read of the event
+   * - L_OUT
+     - 3
+     - the fit lane's first result word accepted by the result unit to
+       ``result_valid`` at the port, with the buffer empty
+
+The fit lane adds at most 30 cycles from its first hit-set read of a road to
+its first result word, table reads and chi-square included, without refit or
+stall.

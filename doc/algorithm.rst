@@ -136,8 +136,11 @@ Units used by the bench's geometry
 ==================================
 
 The model's table generator builds the tables from a simple four-layer
-geometry. Phi is in units of 2 pi / 65536. Lengths are in micrometres. The
-radius field is ``r * 2 pi / 65536 * 2^11`` and the curvature is in units of
-``2^-30`` per micrometre, so ``rsq = r^2 * 2^-19``. ``c = 2^16 / sigma^2``
-with ``sigma`` the hit resolution in micrometres. The matrices are the
-weighted least-squares solutions for these units, scaled by ``2^10``.
+geometry. Phi is in units of 2 pi / 65536. Lengths are in units of 2 um, so
+that the impact-parameter row of the three-hit matrix without layer 0 stays
+within 16 bits, and the impact parameter in the result is in the same unit.
+The radius field is ``r * 2 pi / 65536 * 2^11`` and the curvature is in units
+of ``2^-29`` per length unit (``2^-30`` per micrometre), so
+``rsq = r^2 * 2^-18``. ``c = 2^16 / sigma^2`` with ``sigma`` the hit
+resolution in length units. The matrices are the weighted least-squares
+solutions for these units, scaled by ``2^10``.

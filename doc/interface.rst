@@ -421,11 +421,13 @@ read by the core as levels.
    * - 0x100 + 4 L
      - STRIPS
      - RO
-     - [15:0] strip words accepted on layer L, empty words excluded
+     - [15:0] strip words taken from layer L's stream, empty words
+       excluded and discarded words included
    * - 0x110 + 4 L
      - DROPPED
      - RO
-     - [15:0] strip words discarded on layer L (out of order or stale tag)
+     - [15:0] strip words discarded on layer L (out of order or stale tag,
+       stale empty words included)
    * - 0x120 + 4 L
      - CLUSTERS
      - RO
@@ -457,8 +459,8 @@ read by the core as levels.
    * - 0x148
      - MISMATCHES
      - RO
-     - [15:0] out-of-step events: stale strip words, closes by a newer tag,
-       and road-flagged events
+     - [15:0] out-of-step streams: one for each layer flag and each road
+       flag that an event gets
 
 Counters are 16 bits, live in the ``clk`` domain and saturate at 0xFFFF. A
 command acts on exactly one ``clk`` edge. On that edge a counter becomes 0 and
@@ -474,7 +476,11 @@ included. RUNNING is high while the loader accepts events. After RUN is set
 again, the loader starts only once the core is idle. IDLE is high when no road
 event is in progress and no accepted event is still in a channel, the road
 array or the fit lane (its trailer has been written to the result buffer).
-Words may remain in the result buffer.
+Words may remain in the result buffer. IDLE is registered, so it follows the
+core by about two cycles, and reads 0 while CORE_RESET is 1. CORE_RESET stays
+set for one ``clk`` edge after the reset ends, so that a short core reset is
+always seen on ``cfg_clk``. Sticky flags are set when the event's trailer is
+written.
 
 Each unit copies the settings that it uses into shadow registers when it starts
 an event: a channel at the start of each event on its strip stream, the fit
@@ -497,7 +503,11 @@ A table access is performed only while IDLE is high, RUNNING is low and the
 core is out of reset. Otherwise, or with TBL_SEL 7, or with TBL_ADDR beyond
 the table's depth (256 for layer tables), or when a core reset begins before
 the access completes, it ends with ``SLVERR``, changes nothing, returns 0 and
-does not increment TBL_ADDR. The result buffer is not reachable from AXI.
+does not increment TBL_ADDR. A table write that a core reset interrupts may
+already have reached the SRAM, so software writes the word again. Reading a
+16-bit table loads 0 into TBL_DATA_HI. A read of TBL_DATA_LO does not change
+TBL_DATA_LO. TBL_ADDR is 9 bits and wraps. The result buffer is not reachable
+from AXI.
 
 AXI4-Lite ordering
 ------------------
@@ -521,18 +531,21 @@ Resets
    * - ``rst_n`` alone
      - Clears the core: channel pipelines, event queues, staged windows,
        slots, hit sets, the fit lane, result buffer pointers (buffered words
-       are lost), counters, sticky flags and shadow registers. Keeps the
-       configuration registers and all table contents. A table access in
-       progress ends with ``SLVERR``. ``strip<L>_ready``, ``road_ready`` and
-       ``result_valid`` are low from the first ``clk`` edge of the reset until
-       the second ``clk`` edge after ``rst_n`` rises. The first event accepted
-       afterwards has the after-reset flag in its trailer.
+       are lost), counters, sticky flags and shadow registers (the shadows
+       take the register reset values). Keeps the configuration registers and
+       all table contents. A table access in progress ends with ``SLVERR``.
+       ``strip<L>_ready``, ``road_ready`` and ``result_valid`` are low from
+       the second ``clk`` edge after ``rst_n`` falls, when the synchronized
+       reset reaches the core, until the second ``clk`` edge after ``rst_n``
+       rises. A word transferred on the first edge is cleared with the rest of
+       the core. The first event accepted afterwards has the after-reset flag
+       in its trailer.
    * - ``cfg_rst_n`` alone
      - Returns every register to its reset value, so RUN falls. The loader
        stops at its event boundary, and accepted events finish with their
        shadowed settings. Every AXI ready and valid output is low from the
-       first ``cfg_clk`` edge of the reset until the second ``cfg_clk`` edge
-       after ``cfg_rst_n`` rises. A table access in progress completes in the
+       second ``cfg_clk`` edge after ``cfg_rst_n`` falls until the second
+       ``cfg_clk`` edge after it rises. A table access in progress completes in the
        core, and its response is not sent.
 
 Both resets are asynchronous at the pins. Each is synchronized to its clock in
@@ -555,16 +568,22 @@ backpressure:
    * - L_CH
      - 8
      - handshake of an event's last strip word to the handshake of the end of
-       that event on the layer's centroid bus
+       that event on the layer's centroid bus, when the last word ends one
+       cluster that contains it (7 when it ends none, 9 when it also ends the
+       run before it)
    * - L_CLOSE
-     - 2
+     - 5
      - the last layer's end of event accepted by the road array to the fit
-       lane's first hit-set read of the event
+       lane's first hit-set read of the event, with the fit lane idle
    * - L_OUT
-     - 3
-     - the fit lane's first result word accepted by the result unit to
-       ``result_valid`` at the port, with the buffer empty
+     - 4
+     - the fit lane's first result word offered to the result unit to
+       ``result_valid`` at the port, with the result unit idle and its buffer
+       empty (one cycle of it wakes the result unit's clock)
 
 The fit lane adds at most 30 cycles from its first hit-set read of a road to
-its first result word, table reads and chi-square included, without refit or
-stall.
+its first result word, table reads and chi-square included, when no refit
+decision and no stall of the result unit fall in between. The design takes 26.
+The workload's fit-latency figure is the cycles from the last strip handshake
+of an event with one road to its first result word at the port, less
+L_CH + L_CLOSE + L_OUT.

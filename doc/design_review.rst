@@ -1,0 +1,157 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who saw only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second reading of the
+plan against the requirements later added the cases S1 to S5. This table keeps
+the result. The test or run named in the last column is the one that must
+show the fault fixed; its state is given in the README and in the pending
+lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With many roads per event the fit lane falls behind the channels. A
+       layer that runs one event ahead closes into slots whose hits are not yet
+       read, so roads are fitted with the next event's hits, and under result
+       backpressure the channels keep taking events without bound.
+     - serious
+     - Two hit sets per slot. A layer's close waits while its target hit set
+       is unread, so a full result buffer stops the fit lane, the close, the
+       channel and ``stripN_ready`` in turn.
+     - bench run ``test=stalls``
+   * - R2
+     - After a core reset or a lost delimiter the streams stay out of step for
+       good, and an event without roads leaves no trace in the output.
+     - serious
+     - Every stream word has a 3-bit tag and last and empty flags. Streams are
+       matched by tag, out-of-step words are discarded or the event is closed
+       early, and every event ends with a trailer.
+     - bench runs ``test=tags``, ``test=core_reset``
+   * - R3
+     - Table accesses complete with OKAY while the core is held in reset and
+       never reach the SRAM, and a reset can cut an SRAM write short.
+     - serious
+     - A synchronized core-in-reset flag turns table accesses into SLVERR, and
+       the core reset is synchronized in assertion and release, so SRAM
+       controls change only on clock edges.
+     - bench run ``test=core_reset`` (reset during table loading, read-back)
+   * - R4
+     - A configuration reset or a register write in mid-event changes an
+       event that is already running, possibly between clock edges.
+     - serious
+     - Units copy their settings into shadows at their own event start, and
+       only while the core runs. Configuration registers reset on
+       ``cfg_clk``.
+     - bench run ``test=cfg_reset``
+   * - R5
+     - Counters on ``cfg_clk`` miss or merge one-cycle core events, and a
+       ``cfg_clk`` command pulse lasts two core cycles.
+     - serious
+     - Counters and sticky flags live in the ``clk`` domain and are read as
+       levels. A command is a toggle that acts on one ``clk`` edge.
+     - bench run ``test=counters``
+   * - R6
+     - The fit, written with weighted sums before the matrix product, needs
+       about 54 products a road and misses the 30-cycle bound.
+     - serious
+     - The fit uses ``p = M . dphi`` with 30 products a road, and the lane's
+       schedule sizes the multipliers.
+     - goal ``bench_fit_latency_cycles``; the fit lane's latency assertion in
+       every run
+   * - R7
+     - With a new road every 16 cycles and up to 30 cycles of latency, a refit
+       either stalls the lane or reorders results.
+     - minor
+     - A refit takes the next free entry. Results may leave out of road order
+       within an event, each carries its road identifier, and the trailer
+       comes last.
+     - bench run ``test=refit``
+   * - R8
+     - The locked cell ceiling lets the design grow to three times the plan.
+     - not adopted
+     - The ceiling is twice the plan because synthesis settings alone move the
+       count by half. ``SLOTS`` holds the size, and the placed count is
+       reported with every run.
+     - cell counts per unit at the first synthesis; placed count in the run
+       table
+   * - R9
+     - Two 512x64 tables and the channel column do not fit on the north edge.
+     - serious
+     - One 512x64 table per long edge. The result buffer lies in the north-east
+       corner, the coordinate table stands on the east edge, the matrix table
+       lies on the south edge.
+     - floorplan picture and the CI floorplan check
+   * - R10
+     - A turned SRAM has its Metal4 supply bars parallel to the Metal5 straps,
+       so its supply pins may miss the grid.
+     - serious
+     - The channel tables stay unturned. The standing coordinate table gets a
+       macro grid whose TopMetal1 straps cross every bar group.
+     - ``signoff run --only macros,grid`` on the first grid
+   * - R11
+     - The cell estimates and the sizing rule disagree, and the SRAM input
+       hold is not budgeted.
+     - minor
+     - The sum is corrected, ``SLOTS`` is set on the placed count, and the
+       SRAM clocks are planned early with the remaining hold cells budgeted.
+     - first synthesis and placement counts; hold slack at the SRAM pins in the
+       first full pass
+   * - R12
+     - In scan shift the SRAM enables come from scan flops and can write the
+       tables.
+     - minor
+     - ``scan_mode`` holds every SRAM enable low in the SRAM wrappers.
+     - scan shift simulation followed by a table read-back
+   * - S1
+     - A stop or configuration reset in traffic: events already started are
+       fitted with the default settings, and an event whose roads are staged
+       is stranded, so either the core never becomes idle or it runs later
+       with stale windows.
+     - serious
+     - Only the road loader obeys a stop, at its event boundary. Every event
+       whose roads were accepted completes, strips included. Shadows are held
+       while the core is stopped, and a restart waits until the core is idle.
+     - bench run ``test=stop``
+   * - S2
+     - One event missing on a strip stream puts that stream out of step for
+       good, or hangs the block, or pairs event 12's hits with event 4's roads
+       through the 3-bit tag.
+     - serious
+     - Tags are compared modulo 8. A word of an older event is discarded
+       without closing the layer. A word of a newer event is held, and the
+       missing event is closed as empty with its layer flag set.
+     - bench run ``test=tags``
+   * - S3
+     - An asynchronous reset assertion just before a clock edge loads part of
+       an SRAM address and write enable, so a table that must survive a core
+       reset is corrupted.
+     - serious
+     - Both reset synchronizers assert and release on their clock edge, so
+       every path from the reset is timed. A table access that a core reset
+       interrupts ends with SLVERR.
+     - bench run ``test=core_reset``; recovery and removal in sign-off timing
+   * - S4
+     - A refit of an event's last road finishes after the next event's first
+       result, which is then read as part of the earlier event.
+     - serious
+     - Refits have priority at lane entry, and a result of a later event is
+       held until the earlier event's results and trailer are written.
+     - bench run ``test=order``
+   * - S5
+     - After a core reset the result reader can lose word alignment, and an
+       event cut by the reset looks complete.
+     - serious
+     - Every result word carries a two-bit type (first, second, trailer), and
+       the first event accepted after a core reset has the after-reset flag
+       in its trailer.
+     - bench run ``test=core_reset``

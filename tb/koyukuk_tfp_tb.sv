@@ -1,0 +1,1135 @@
+// Self-checking top-level testbench of koyukuk_tfp, driven by the case files of tests/cases/
+
+`timescale 1ns/1ps
+
+module koyukuk_tfp_tb;
+
+  // Fixed latencies of the interface specification ("Fixed latencies"),
+  // subtracted from the measured fit latency. They must match the RTL.
+  localparam int L_CH = 8;
+  localparam int L_CLOSE = 5;
+  localparam int L_OUT = 4;
+
+  localparam int MAX_WORDS = 8192;
+  localparam int MAX_TABLE = 2048;
+  localparam int MAX_SCRIPT = 1024;
+  localparam int MAX_EXPECTED = 8192;
+  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_PHASES = 256;
+
+  // script operations, as written by model/gen_cases.py
+  localparam int OP_WRITE = 8'h01;
+  localparam int OP_READ = 8'h02;
+  localparam int OP_POLL = 8'h03;
+  localparam int OP_LOAD = 8'h04;
+  localparam int OP_READBACK = 8'h05;
+  localparam int OP_REGS = 8'h06;
+  localparam int OP_SEND = 8'h07;
+  localparam int OP_WAIT_SENT = 8'h08;
+  localparam int OP_WAIT_EVENTS = 8'h09;
+  localparam int OP_CHECK = 8'h0A;
+  localparam int OP_DELAY = 8'h0B;
+  localparam int OP_CORE_RESET = 8'h0C;
+  localparam int OP_CFG_RESET = 8'h0D;
+  localparam int OP_KNOB = 8'h0E;
+  localparam int OP_STALL = 8'h0F;
+  localparam int OP_IDLE_MARK = 8'h10;
+  localparam int OP_FIGURES = 8'h11;
+  localparam int OP_LOAD_RESET = 8'h12;
+  localparam int OP_END = 8'h13;
+  localparam int OP_RACE = 8'h14;
+  localparam int OP_STROBE = 8'h15;
+
+  localparam int KNOB_STRIP_GAP = 1;
+  localparam int KNOB_ROAD_GAP = 2;
+  localparam int KNOB_BACKPRESSURE = 3;
+  localparam int KNOB_ROAD_PARITY = 4;
+  localparam int KNOB_BURST = 5;
+  localparam int KNOB_AXI_RESPONSE_DELAY = 6;
+  localparam int KNOB_AXI_ADDRESS_LEAD = 7;
+  localparam int KNOB_AXI_DATA_LEAD = 8;
+
+  localparam int RESET_TABLE_READ = 1;
+  localparam int RESET_FIRST_ACCESS = 2;
+  localparam int RESET_STATUS_READ = 4;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] TBL_SEL = 12'h080;
+  localparam logic [11:0] TBL_ADDR = 12'h084;
+  localparam logic [11:0] TBL_DATA_LO = 12'h088;
+  localparam logic [11:0] TBL_DATA_HI = 12'h08C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Ports
+
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  logic [3:0] strip_valid = '0;
+  wire [3:0] strip_ready;
+  logic [23:0] strip_data [4];
+
+  logic road_valid = 1'b0;
+  wire road_ready;
+  logic [31:0] road_data = '0;
+
+  wire result_valid;
+  logic result_ready = 1'b0;
+  wire [31:0] result_data;
+
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [11:0] axi_araddr = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  wire [7:0] scan_out;
+
+  initial begin
+    for (int layer = 0; layer < 4; layer++) strip_data[layer] = '0;
+  end
+
+  koyukuk_tfp dut (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .strip0_valid(strip_valid[0]),
+    .strip0_ready(strip_ready[0]),
+    .strip0_data(strip_data[0]),
+    .strip1_valid(strip_valid[1]),
+    .strip1_ready(strip_ready[1]),
+    .strip1_data(strip_data[1]),
+    .strip2_valid(strip_valid[2]),
+    .strip2_ready(strip_ready[2]),
+    .strip2_data(strip_data[2]),
+    .strip3_valid(strip_valid[3]),
+    .strip3_ready(strip_ready[3]),
+    .strip3_data(strip_data[3]),
+    .road_valid(road_valid),
+    .road_ready(road_ready),
+    .road_data(road_data),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Failure and finish
+
+  bit failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", reason);
+      $error("%s", reason);
+      $finish;
+    end
+  endtask
+
+  // Clocks: cfg_clk rises with every other rising edge of clk
+  //
+  // The bench samples the ports at before_edge, 10 ps ahead of each rising
+  // edge of clk, and drives them on the falling edge. Sampling on the edge
+  // itself races with the design in Verilator. cycle numbers the coming edge.
+
+  real period_ns = 8.51;
+  longint unsigned cycle = 0;
+  event before_edge;
+  event before_cfg_edge;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;
+    forever begin
+      #(period_ns / 2.0 - 0.010);
+      cycle++;
+      -> before_edge;
+      if (!cfg_clk) -> before_cfg_edge;
+      #0.010;
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Pseudo-random numbers, the same in every simulator
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // Case files
+
+  string test_name = "workload";
+  string case_name;
+  int unsigned seed = 1;
+
+  logic [31:0] strip_memory0 [MAX_WORDS];
+  logic [31:0] strip_memory1 [MAX_WORDS];
+  logic [31:0] strip_memory2 [MAX_WORDS];
+  logic [31:0] strip_memory3 [MAX_WORDS];
+  logic [39:0] road_memory [MAX_WORDS];
+  logic [83:0] table_memory [MAX_TABLE];
+  logic [47:0] register_memory [MAX_TABLE];
+  logic [95:0] script_memory [MAX_SCRIPT];
+  logic [43:0] expected_memory [MAX_EXPECTED];
+  logic [47:0] counter_memory [MAX_EXPECTED];
+
+  int strip_count [4] = '{default: 0};
+  int road_count = 0;
+  int table_count = 0;
+  int register_count = 0;
+  int script_count = 0;
+
+  function automatic logic [31:0] strip_entry(input int layer, input int index);
+    case (layer)
+      0: return strip_memory0[index];
+      1: return strip_memory1[index];
+      2: return strip_memory2[index];
+      default: return strip_memory3[index];
+    endcase
+  endfunction
+
+  task automatic read_case();
+    string folder;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    case_name = test_name;
+    if ($value$plusargs("case=%s", case_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    folder = {"tests/cases/", case_name, "/"};
+
+    script_memory[0] = '0;
+    $readmemh({folder, "strip0.hex"}, strip_memory0);
+    $readmemh({folder, "strip1.hex"}, strip_memory1);
+    $readmemh({folder, "strip2.hex"}, strip_memory2);
+    $readmemh({folder, "strip3.hex"}, strip_memory3);
+    $readmemh({folder, "roads.hex"}, road_memory);
+    $readmemh({folder, "tables.hex"}, table_memory);
+    $readmemh({folder, "regs.hex"}, register_memory);
+    $readmemh({folder, "script.hex"}, script_memory);
+    $readmemh({folder, "expected.hex"}, expected_memory);
+    $readmemh({folder, "counters.hex"}, counter_memory);
+
+    for (int layer = 0; layer < 4; layer++) strip_count[layer] = int'(strip_entry(layer, 0));
+    road_count = int'(road_memory[0]);
+    table_count = int'(table_memory[0]);
+    register_count = int'(register_memory[0]);
+    script_count = int'(script_memory[0]);
+    if (script_count == 0 || script_count >= MAX_SCRIPT)
+      fail($sformatf("case %s has no readable script (tests/cases/%s/script.hex)", case_name, case_name));
+    $display("NOTE case %s: %0d road words, %0d/%0d/%0d/%0d strip words, %0d table entries, %0d script steps",
+             case_name, road_count, strip_count[0], strip_count[1], strip_count[2], strip_count[3],
+             table_count, script_count);
+  endtask
+
+  // Knobs
+
+  int strip_gap = 0;
+  int road_gap = 0;
+  int backpressure = 0;
+  int burst = 1;
+  bit road_parity = 1'b0;
+  longint unsigned stall_until = 0;
+  int axi_response_delay = 0;
+  int axi_address_lead = 0;
+  int axi_data_lead = 0;
+
+  // Core reset window: no stream handshake, no result word
+
+  bit core_quiet = 1'b0;
+  bit cfg_quiet = 1'b0;
+  int abandon_requests = 0;
+
+  // Stream drivers
+
+  int send_limit [5] = '{default: 0};
+  int strip_next [4] = '{1, 1, 1, 1};
+  longint unsigned strip_first [4][MAX_PHASES] = '{default: '{default: 0}};
+  longint unsigned strip_last [4][MAX_PHASES] = '{default: '{default: 0}};
+  realtime strip_first_time [4][MAX_PHASES] = '{default: '{default: 0.0}};
+  realtime strip_last_time [4][MAX_PHASES] = '{default: '{default: 0.0}};
+  int strip_taken [4][MAX_PHASES] = '{default: '{default: 0}};
+  int strip_stalls [4] = '{default: 0};
+  int road_stalls = 0;
+
+  for (genvar layer = 0; layer < 4; layer++) begin : strip_driver
+    int unsigned state = 0;
+    bit offered = 1'b0;
+
+    always begin
+      int phase;
+      @(before_edge);
+      if (state == 0) state = 32'h9E3779B9 ^ (seed * 32'd7919) ^ (layer * 32'h01000193);
+      if (strip_valid[layer] && !strip_ready[layer]) strip_stalls[layer]++;
+      if (strip_valid[layer] && strip_ready[layer]) begin
+        phase = int'(strip_entry(layer, strip_next[layer])[31:24]);
+        if (strip_taken[layer][phase] == 0) begin
+          strip_first[layer][phase] = cycle;
+          strip_first_time[layer][phase] = $realtime;
+        end
+        strip_last[layer][phase] = cycle;
+        strip_last_time[layer][phase] = $realtime;
+        strip_taken[layer][phase]++;
+        strip_next[layer]++;
+        offered = 1'b0;
+      end
+      @(negedge clk);
+      if (!offered) begin
+        if (strip_next[layer] <= strip_count[layer]
+            && int'(strip_entry(layer, strip_next[layer])[31:24]) <= send_limit[layer]
+            && !(strip_gap > 0 && next_random(state) % 100 < strip_gap)) begin
+          strip_valid[layer] = 1'b1;
+          strip_data[layer] = strip_entry(layer, strip_next[layer])[23:0];
+          offered = 1'b1;
+        end else begin
+          strip_valid[layer] = 1'b0;
+        end
+      end
+    end
+  end
+
+  int road_next = 1;
+  int road_events_started = 0;
+  longint unsigned road_event_start [MAX_EVENTS] = '{default: 0};
+
+  initial begin : road_driver
+    int unsigned state;
+    bit offered;
+    bit event_start;
+    logic [31:0] word;
+    state = 0;
+    offered = 1'b0;
+    event_start = 1'b1;
+    forever begin
+      @(before_edge);
+      if (state == 0) state = 32'h2545F491 ^ (seed * 32'd104729);
+      if (road_valid && !road_ready) road_stalls++;
+      if (road_valid && road_ready) begin
+        word = road_memory[road_next][31:0];
+        if (event_start && road_events_started < MAX_EVENTS) begin
+          road_event_start[road_events_started] = cycle;
+          road_events_started++;
+        end
+        event_start = word[30] || word[31];
+        road_next++;
+        offered = 1'b0;
+      end
+      @(negedge clk);
+      if (!offered) begin
+        if (road_next <= road_count && int'(road_memory[road_next][39:32]) <= send_limit[4]
+            && !(road_gap > 0 && next_random(state) % 100 < road_gap)
+            && !(road_parity && event_start && ((cycle + 1) % 2) != (road_events_started % 2))) begin
+          road_valid = 1'b1;
+          road_data = road_memory[road_next][31:0];
+          offered = 1'b1;
+        end else begin
+          road_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Result stream: backpressure
+
+  initial begin : ready_driver
+    int unsigned state;
+    int hold;
+    state = 0;
+    hold = 0;
+    forever begin
+      @(negedge clk);
+      if (state == 0) state = 32'hB5297A4D ^ (seed * 32'd15485863);
+      if (cycle < stall_until) begin
+        result_ready = 1'b0;
+      end else if (hold > 0) begin
+        hold--;
+        result_ready = 1'b0;
+      end else if (backpressure > 0 && next_random(state) % 100 < backpressure) begin
+        hold = int'(next_random(state) % burst);
+        result_ready = 1'b0;
+      end else begin
+        result_ready = 1'b1;
+      end
+    end
+  end
+
+  // Expected results
+
+  int slots = 0;
+  int expected_base;
+  int expected_length;
+  int counter_base;
+  int counter_length;
+
+  int event_count = 0;
+  int event_first [MAX_EVENTS] = '{default: 0};
+  int event_words [MAX_EVENTS] = '{default: 0};
+  int event_segment [MAX_EVENTS] = '{default: 0};
+  int event_phase [MAX_EVENTS] = '{default: 0};
+
+  task automatic select_variant();
+    int variant;
+    variant = slots - 6;
+    expected_base = 15 + int'(expected_memory[1 + 2 * variant]);
+    expected_length = int'(expected_memory[2 + 2 * variant]);
+    counter_base = 15 + int'(counter_memory[1 + 2 * variant]);
+    counter_length = int'(counter_memory[2 + 2 * variant]);
+    event_count = 0;
+    event_first[0] = expected_base;
+    for (int index = expected_base; index < expected_base + expected_length; index++) begin
+      if (expected_memory[index][31:30] == 2'b11) begin
+        event_words[event_count] = index - event_first[event_count] + 1;
+        event_segment[event_count] = int'(expected_memory[index][43:40]);
+        event_phase[event_count] = int'(expected_memory[index][39:32]);
+        event_count++;
+        if (event_count >= MAX_EVENTS) fail("too many expected events");
+        event_first[event_count] = index + 1;
+      end
+    end
+    $display("NOTE SLOTS %0d: %0d expected events, %0d expected words", slots, event_count, expected_length);
+  endtask
+
+  // Result checker: each event is a set of pairs, then its trailer
+
+  int current_event = 0;
+  int events_done = 0;
+  int segment = 0;
+  int abandons_done = 0;
+  bit pair_open = 1'b0;
+  logic [31:0] pair_first;
+  bit matched [MAX_EXPECTED] = '{default: 1'b0};
+  longint unsigned previous_first [MAX_EVENTS] = '{default: 0};
+  longint unsigned first_valid_cycle [MAX_EVENTS] = '{default: 0};
+  longint unsigned largest_interval [MAX_EVENTS] = '{default: 0};
+  int result_stalls = 0;
+  int words_received = 0;
+  longint unsigned valid_since = 0;
+  bit valid_seen = 1'b0;
+  bit last_stalled = 1'b0;
+  logic [31:0] last_data;
+
+  function automatic string decode(input logic [31:0] word);
+    case (word[31:30])
+      2'b01: return $sformatf("first tag=%0d id=%0d hits=%b failed=%0d refit=%0d excluded=%0d phi0=%0d",
+                              word[29:27], word[26:21], word[20:17], word[16], word[15], word[14:13], word[11:0]);
+      2'b10: return $sformatf("second b=%0d kappa=%0d chi2=%0d dedx=%0d", $signed(word[29:17]),
+                              $signed(word[16:8]), word[7:2], word[1:0]);
+      2'b11: return $sformatf("trailer tag=%0d fitted=%0d dropped=%0d layers=%b road=%0d after_reset=%0d",
+                              word[29:27], word[26:23], word[22:19], word[18:15], word[14], word[13]);
+      default: return $sformatf("type-00 word %08h", word);
+    endcase
+  endfunction
+
+  function automatic string expected_pairs(input int number);
+    string text = "";
+    for (int index = event_first[number]; index < event_first[number] + event_words[number] - 1; index += 2)
+      if (!matched[index])
+        text = {text, $sformatf("\n    %08h %08h  %s | %s", expected_memory[index][31:0],
+                                expected_memory[index + 1][31:0], decode(expected_memory[index][31:0]),
+                                decode(expected_memory[index + 1][31:0]))};
+    return text;
+  endfunction
+
+  task automatic abandon_segment();
+    int skipped = 0;
+    pair_open = 1'b0;
+    while (current_event < event_count && event_segment[current_event] == segment) begin
+      current_event++;
+      events_done++;
+      skipped++;
+    end
+    segment++;
+    $display("NOTE core reset: %0d expected events of segment %0d left unchecked, %0d checked before it",
+             skipped, segment - 1, current_event - skipped);
+  endtask
+
+  task automatic take_word(input logic [31:0] word);
+    int first;
+    int last;
+    bit found;
+    words_received++;
+    if (current_event >= event_count) begin
+      fail($sformatf("result word %08h (%s) after the last expected event", word, decode(word)));
+      return;
+    end
+    if (event_segment[current_event] != segment) begin
+      fail($sformatf("result word %08h (%s) before the core reset that ends its segment", word, decode(word)));
+      return;
+    end
+    first = event_first[current_event];
+    last = first + event_words[current_event] - 1;
+    case (word[31:30])
+      2'b01: begin
+        if (pair_open) begin
+          fail($sformatf("event %0d: first word %08h follows first word %08h", current_event, word, pair_first));
+          return;
+        end
+        pair_open = 1'b1;
+        pair_first = word;
+        if (previous_first[current_event] == 0) first_valid_cycle[current_event] = valid_since;
+        else if (cycle - previous_first[current_event] > largest_interval[current_event])
+          largest_interval[current_event] = cycle - previous_first[current_event];
+        previous_first[current_event] = cycle;
+      end
+      2'b10: begin
+        if (!pair_open) begin
+          fail($sformatf("event %0d: second word %08h (%s) without a first word", current_event, word,
+                         decode(word)));
+          return;
+        end
+        pair_open = 1'b0;
+        found = 1'b0;
+        for (int index = first; index < last; index += 2) begin
+          if (!found && !matched[index] && expected_memory[index][31:0] == pair_first
+              && expected_memory[index + 1][31:0] == word) begin
+            matched[index] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          $display("NOTE event %0d: pairs still expected:%s", current_event, expected_pairs(current_event));
+          fail($sformatf("event %0d: unexpected pair %08h %08h (%s | %s)", current_event, pair_first, word,
+                         decode(pair_first), decode(word)));
+          return;
+        end
+      end
+      2'b11: begin
+        if (pair_open) begin
+          fail($sformatf("event %0d: trailer %08h inside a pair", current_event, word));
+          return;
+        end
+        for (int index = first; index < last; index += 2) begin
+          if (!matched[index]) begin
+            $display("NOTE event %0d: pairs still expected:%s", current_event, expected_pairs(current_event));
+            fail($sformatf("event %0d: trailer %08h (%s) before all its pairs", current_event, word,
+                           decode(word)));
+            return;
+          end
+        end
+        if (word != expected_memory[last][31:0]) begin
+          fail($sformatf("event %0d: trailer %08h (%s), expected %08h (%s)", current_event, word, decode(word),
+                         expected_memory[last][31:0], decode(expected_memory[last][31:0])));
+          return;
+        end
+        current_event++;
+        events_done++;
+      end
+      default: fail($sformatf("event %0d: result word %08h of type 00", current_event, word));
+    endcase
+  endtask
+
+  always @(before_edge) begin
+    if (abandons_done != abandon_requests) begin
+      abandon_segment();
+      abandons_done++;
+      valid_seen = 1'b0;
+      last_stalled = 1'b0;
+    end
+    if (result_valid && !valid_seen) begin
+      valid_seen = 1'b1;
+      valid_since = cycle;
+    end
+    if (last_stalled && !core_quiet && rst_n) begin
+      if (!result_valid) fail("result_valid fell before its word was taken");
+      else if (result_data != last_data)
+        fail($sformatf("result_data changed from %08h to %08h while result_ready was low", last_data,
+                       result_data));
+    end
+    last_stalled = result_valid && !result_ready;
+    if (last_stalled) result_stalls++;
+    last_data = result_data;
+    if (result_valid && result_ready) begin
+      if ($isunknown(result_data))
+        fail($sformatf("event %0d: result word %08h has unknown bits (%s)", current_event, result_data,
+                       decode(result_data)));
+      take_word(result_data);
+      valid_seen = 1'b0;
+    end
+  end
+
+  // Port rules checked on every edge
+
+  bit started = 1'b0;
+
+  always @(before_edge) begin
+    if (started && scan_out !== 8'h00) fail($sformatf("scan_out is %02h with scan_mode low", scan_out));
+    if (started && rst_n && $isunknown({strip_ready, road_ready, result_valid}))
+      fail("a stream ready or result_valid is unknown");
+    if (core_quiet) begin
+      if (strip_ready !== 4'b0000)
+        fail($sformatf("strip ready %b during the core reset, before edge %0d", strip_ready, cycle));
+      if (road_ready !== 1'b0) fail($sformatf("road_ready high during the core reset, before edge %0d", cycle));
+      if (result_valid !== 1'b0) fail($sformatf("result_valid high during the core reset, before edge %0d", cycle));
+    end
+  end
+
+  always @(before_cfg_edge) begin
+    if (cfg_quiet && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b00000)
+      fail($sformatf("AXI ready or valid high during the configuration reset (aw %b w %b b %b ar %b r %b)",
+                     axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+    if (started && cfg_rst_n && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      fail("an AXI ready or valid is unknown");
+  end
+
+  // Watchdog
+
+  longint unsigned max_cycles = 100000;
+
+  initial begin
+    if ($value$plusargs("max_cycles=%d", max_cycles)) begin end
+    wait (cycle >= max_cycles);
+    fail($sformatf("watchdog: no verdict after %0d cycles (event %0d of %0d, %0d result words)", max_cycles,
+                   current_event, event_count, words_received));
+  end
+
+  // AXI4-Lite master on cfg_clk, called on a falling edge of clk
+
+  localparam int AXI_TIMEOUT = 2000;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit address_now;
+    bit data_now;
+    int waited = 0;
+    int address_wait = axi_data_lead;
+    int data_wait = axi_address_lead;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = address_wait == 0;
+    axi_wvalid = data_wait == 0;
+    axi_bready = axi_response_delay == 0;
+    while (!(address_done && data_done)) begin
+      @(before_cfg_edge);
+      address_now = axi_awvalid && axi_awready;
+      data_now = axi_wvalid && axi_wready;
+      waited++;
+      if (waited > AXI_TIMEOUT) fail($sformatf("AXI write to %03h not accepted", address));
+      @(negedge clk);
+      if (address_now) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+      end
+      if (address_wait > 0) begin
+        address_wait--;
+        if (address_wait == 0) axi_awvalid = 1'b1;
+      end
+      if (data_wait > 0) begin
+        data_wait--;
+        if (data_wait == 0) axi_wvalid = 1'b1;
+      end
+    end
+    do begin
+      @(before_cfg_edge);
+      waited++;
+      if (waited > AXI_TIMEOUT) fail($sformatf("AXI write to %03h has no response", address));
+    end while (!axi_bvalid);
+    resp = axi_bresp;
+    if (axi_response_delay > 0) begin
+      repeat (axi_response_delay) begin
+        @(before_cfg_edge);
+        if (axi_bvalid !== 1'b1 || axi_bresp !== resp) fail("bvalid or bresp changed while bready was low");
+      end
+      @(negedge clk);
+      axi_bready = 1'b1;
+      @(before_cfg_edge);
+    end
+    @(negedge clk);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int waited = 0;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    do begin
+      @(before_cfg_edge);
+      waited++;
+      if (waited > AXI_TIMEOUT) fail($sformatf("AXI read of %03h not accepted", address));
+    end while (!axi_arready);
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    axi_rready = axi_response_delay == 0;
+    do begin
+      @(before_cfg_edge);
+      waited++;
+      if (waited > AXI_TIMEOUT) fail($sformatf("AXI read of %03h has no response", address));
+    end while (!axi_rvalid);
+    data = axi_rdata;
+    resp = axi_rresp;
+    if (axi_response_delay > 0) begin
+      repeat (axi_response_delay) begin
+        @(before_cfg_edge);
+        if (axi_rvalid !== 1'b1 || axi_rdata !== data || axi_rresp !== resp)
+          fail("rvalid, rdata or rresp changed while rready was low");
+      end
+      @(negedge clk);
+      axi_rready = 1'b1;
+      @(before_cfg_edge);
+    end
+    @(negedge clk);
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic write_checked(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] resp;
+    axi_write(address, data, 4'hF, resp);
+    if (resp !== expected)
+      fail($sformatf("write of %08h to %03h: response %b, expected %b", data, address, resp, expected));
+  endtask
+
+  task automatic read_checked(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== expected_resp)
+      fail($sformatf("read of %03h: response %b, expected %b", address, resp, expected_resp));
+    else if (data !== expected)
+      fail($sformatf("read of %03h: %08h, expected %08h", address, data, expected));
+  endtask
+
+  // Table window
+
+  int table_select = -1;
+  int table_address = -1;
+  int refused_writes = 0;
+  int table_writes_started = 0;
+
+  task automatic point_table(input int select, input int address);
+    if (select != table_select) begin
+      write_checked(TBL_SEL, select, OKAY);
+      table_select = select;
+    end
+    if (address != table_address) begin
+      write_checked(TBL_ADDR, address, OKAY);
+      table_address = address;
+    end
+  endtask
+
+  task automatic table_write(input int select, input int address, input logic [63:0] data, input bit retry);
+    logic [1:0] resp;
+    int tries = 0;
+    point_table(select, address);
+    write_checked(TBL_DATA_LO, data[31:0], OKAY);
+    forever begin
+      table_writes_started++;
+      axi_write(TBL_DATA_HI, data[63:32], 4'hF, resp);
+      if (resp == OKAY) break;
+      tries++;
+      if (!retry || resp != SLVERR || tries > 200) begin
+        fail($sformatf("table %0d entry %0d: write response %b", select, address, resp));
+        return;
+      end
+      refused_writes++;
+    end
+    table_address = address + 1;
+  endtask
+
+  task automatic table_check(input int select, input int address, input logic [63:0] data);
+    point_table(select, address);
+    read_checked(TBL_DATA_LO, data[31:0], OKAY);
+    read_checked(TBL_DATA_HI, data[63:32], OKAY);
+    table_address = address + 1;
+  endtask
+
+
+  task automatic load_group(input int group, input bit retry);
+    int entries = 0;
+    table_select = -1;
+    table_address = -1;
+    for (int index = 1; index <= table_count; index++) begin
+      if (int'(table_memory[index][83:80]) == group) begin
+        table_write(int'(table_memory[index][79:76]), int'(table_memory[index][75:64]),
+                    table_memory[index][63:0], retry);
+        entries++;
+      end
+    end
+    $display("NOTE table group %0d: %0d entries written", group, entries);
+  endtask
+
+  task automatic readback_group(input int group);
+    int entries = 0;
+    table_select = -1;
+    table_address = -1;
+    for (int index = 1; index <= table_count; index++) begin
+      if (int'(table_memory[index][83:80]) == group) begin
+        table_check(int'(table_memory[index][79:76]), int'(table_memory[index][75:64]), table_memory[index][63:0]);
+        entries++;
+      end
+    end
+    $display("NOTE table group %0d: %0d entries read back", group, entries);
+  endtask
+
+  // Resets in mid-run
+
+  task automatic core_reset_pulse(input int cycles, input int phase, input int flags);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit seen;
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("NOTE core reset asserted before edge %0d", cycle + 1);
+    // the synchronized reset reaches the core on the second edge
+    repeat (2) @(negedge clk);
+    core_quiet = 1'b1;
+    abandon_requests++;
+    if (phase > 0)
+      for (int stream = 0; stream < 5; stream++) send_limit[stream] = phase;
+    if (flags & RESET_STATUS_READ) begin
+      seen = 1'b0;
+      for (int tries = 0; tries < 4 && !seen; tries++) begin
+        axi_read(STATUS, data, resp);
+        seen = data[2];
+      end
+      if (!seen) fail("STATUS.CORE_RESET stays low during a core reset");
+    end
+    if (flags & RESET_TABLE_READ) begin
+      axi_read(TBL_ADDR, data, resp);
+      read_checked(TBL_DATA_LO, 32'h0, SLVERR);
+      read_checked(TBL_ADDR, data, OKAY);
+    end
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    $display("NOTE core reset released before edge %0d", cycle + 1);
+    repeat (2) @(negedge clk);
+    core_quiet = 1'b0;
+    if (flags & RESET_FIRST_ACCESS) read_checked(ID, {16'h4B54, 8'd1, 8'(slots)}, OKAY);
+    if (flags & RESET_STATUS_READ) begin
+      seen = 1'b1;
+      for (int tries = 0; tries < 8 && seen; tries++) begin
+        axi_read(STATUS, data, resp);
+        seen = data[2];
+      end
+      if (seen) fail("STATUS.CORE_RESET stays high after the core reset");
+    end
+  endtask
+
+  task automatic cfg_reset_pulse(input int cycles, input int flags);
+    @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    table_select = -1;
+    table_address = -1;
+    // the synchronized reset reaches the registers on the second cfg_clk edge
+    repeat (2) @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_quiet = 1'b1;
+    repeat (cycles) @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_quiet = 1'b0;
+    if (flags & RESET_FIRST_ACCESS) read_checked(ID, {16'h4B54, 8'd1, 8'(slots)}, OKAY);
+  endtask
+
+  task automatic load_with_reset(input int group, input int after, input int cycles);
+    refused_writes = 0;
+    table_writes_started = 0;
+    fork
+      load_group(group, 1'b1);
+      begin
+        // the reset starts while the write of entry after is on its way to the table
+        wait (table_writes_started > after);
+        core_reset_pulse(cycles, 0, 0);
+      end
+    join
+    $display("NOTE table loading across a core reset: %0d writes refused and repeated", refused_writes);
+  endtask
+
+  // Waiting
+
+  localparam longint unsigned WAIT_LIMIT = 40000;
+
+  function automatic bit phase_sent(input int phase, input int mask);
+    for (int layer = 0; layer < 4; layer++)
+      if (mask[layer] && strip_next[layer] <= strip_count[layer]
+          && int'(strip_entry(layer, strip_next[layer])[31:24]) <= phase)
+        return 1'b0;
+    if (mask[4] && road_next <= road_count && int'(road_memory[road_next][39:32]) <= phase) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_sent(input int phase, input int mask);
+    longint unsigned limit = cycle + WAIT_LIMIT;
+    while (!phase_sent(phase, mask)) begin
+      @(negedge clk);
+      if (cycle > limit)
+        fail($sformatf("phase %0d words not taken: roads %0d/%0d, strips %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
+                       phase, road_next - 1, road_count, strip_next[0] - 1, strip_count[0], strip_next[1] - 1,
+                       strip_count[1], strip_next[2] - 1, strip_count[2], strip_next[3] - 1, strip_count[3]));
+    end
+  endtask
+
+  task automatic wait_events(input int count);
+    longint unsigned limit = cycle + WAIT_LIMIT;
+    while (events_done < count) begin
+      @(negedge clk);
+      if (cycle > limit)
+        fail($sformatf("event %0d of %0d not complete (%0d result words so far, roads %0d/%0d taken)",
+                       events_done, count, words_received, road_next - 1, road_count));
+    end
+  endtask
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int tries = 0; tries < 2000; tries++) begin
+      axi_read(address, data, resp);
+      if (resp == OKAY && (data & mask) == value) return;
+    end
+    fail($sformatf("register %03h never reads %08h under mask %08h (last %08h)", address, value, mask, data));
+  endtask
+
+  function automatic string counter_name(input logic [11:0] address);
+    case (address)
+      12'h010: return "STICKY";
+      12'h130: return "EVENTS";
+      12'h134: return "ROADS";
+      12'h138: return "ROADS_DROPPED";
+      12'h13C: return "FITS";
+      12'h140: return "REFITS";
+      12'h144: return "FAILED";
+      12'h148: return "MISMATCHES";
+      default: begin
+        if (address >= 12'h100 && address < 12'h110) return $sformatf("STRIPS%0d", address[3:2]);
+        if (address >= 12'h110 && address < 12'h120) return $sformatf("DROPPED%0d", address[3:2]);
+        if (address >= 12'h120 && address < 12'h130) return $sformatf("CLUSTERS%0d", address[3:2]);
+        return $sformatf("register %03h", address);
+      end
+    endcase
+  endfunction
+
+  task automatic check_counters(input int checkpoint);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int count = 0;
+    for (int index = counter_base; index < counter_base + counter_length; index++) begin
+      if (int'(counter_memory[index][47:44]) == checkpoint) begin
+        axi_read(counter_memory[index][43:32], data, resp);
+        if (resp !== OKAY || data !== counter_memory[index][31:0])
+          fail($sformatf("checkpoint %0d: %s reads %0d (response %b), expected %0d", checkpoint,
+                         counter_name(counter_memory[index][43:32]), data, resp, counter_memory[index][31:0]));
+        count++;
+      end
+    end
+    $display("NOTE checkpoint %0d: %0d counters match", checkpoint, count);
+  endtask
+
+  // Figures of the sustained workload
+
+  realtime idle_start = 0;
+
+  task automatic print_figures(input int sustained, input int latency);
+    longint unsigned first = 0;
+    longint unsigned last = 0;
+    realtime first_time = 0;
+    realtime last_time = 0;
+    int strips = 0;
+    longint unsigned interval = 0;
+    longint unsigned last_strip = 0;
+    int latency_event = -1;
+    bit any = 1'b0;
+    for (int layer = 0; layer < 4; layer++) begin
+      if (strip_taken[layer][sustained] > 0) begin
+        if (!any || strip_first[layer][sustained] < first) begin
+          first = strip_first[layer][sustained];
+          first_time = strip_first_time[layer][sustained];
+        end
+        if (!any || strip_last[layer][sustained] > last) begin
+          last = strip_last[layer][sustained];
+          last_time = strip_last_time[layer][sustained];
+        end
+        any = 1'b1;
+        strips += strip_taken[layer][sustained];
+      end
+      if (strip_last[layer][latency] > last_strip) last_strip = strip_last[layer][latency];
+    end
+    for (int number = 0; number < event_count; number++) begin
+      if (event_phase[number] == sustained && largest_interval[number] > interval) interval = largest_interval[number];
+      if (event_phase[number] == latency && latency_event < 0) latency_event = number;
+    end
+    if (!any || latency_event < 0 || first_valid_cycle[latency_event] == 0) begin
+      fail("the workload's windows are empty");
+      return;
+    end
+    $display("FIGURE strips_per_cycle %0.4f", real'(strips) / real'(last - first + 1));
+    $display("FIGURE road_interval_cycles %0d", interval);
+    $display("FIGURE fit_latency_cycles %0d",
+             longint'(first_valid_cycle[latency_event]) - longint'(last_strip) - (L_CH + L_CLOSE + L_OUT));
+    $display("FIGURE load_start_ns %0.1f", first_time);
+    $display("FIGURE load_end_ns %0.1f", last_time);
+    $display("NOTE sustained window: %0d strips in %0d cycles; latency event: last strip at cycle %0d, result_valid at %0d",
+             strips, last - first + 1, last_strip, first_valid_cycle[latency_event]);
+  endtask
+
+  // Script
+
+  task automatic finish_run();
+    wait_events(event_count);
+    for (int layer = 0; layer < 4; layer++)
+      if (strip_next[layer] <= strip_count[layer])
+        fail($sformatf("layer %0d: %0d strip words never taken", layer, strip_count[layer] - strip_next[layer] + 1));
+    if (road_next <= road_count) fail($sformatf("%0d road words never taken", road_count - road_next + 1));
+    repeat (300) @(negedge clk);
+    if (road_events_started > 0) begin
+      int odd = 0;
+      for (int number = 0; number < road_events_started; number++) odd += int'(road_event_start[number] % 2);
+      $display("NOTE %0d road events, %0d of them started on an odd cycle", road_events_started, odd);
+    end
+    $display("NOTE cycles with valid high and ready low: strips %0d %0d %0d %0d, roads %0d, results %0d",
+             strip_stalls[0], strip_stalls[1], strip_stalls[2], strip_stalls[3], road_stalls, result_stalls);
+    $display("NOTE %0d events and %0d result words checked in %0d cycles", event_count, words_received, cycle);
+    if (failed) return;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic run_script();
+    logic [7:0] code;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [1:0] resp;
+    for (int step = 1; step <= script_count; step++) begin
+      {code, a, b, c} = script_memory[step];
+      case (int'(code))
+        OP_WRITE: write_checked(a[11:0], b, c[1:0]);
+        OP_READ: read_checked(a[11:0], b, c[1:0]);
+        OP_POLL: poll(a[11:0], b, c);
+        OP_LOAD: load_group(int'(a), 1'b0);
+        OP_READBACK: readback_group(int'(a));
+        OP_REGS: begin
+          for (int index = 1; index <= register_count; index++)
+            if (int'(register_memory[index][47:44]) == int'(a))
+              write_checked(register_memory[index][43:32], register_memory[index][31:0], OKAY);
+        end
+        OP_SEND: begin
+          for (int stream = 0; stream < 5; stream++) if (b[stream]) send_limit[stream] = int'(a);
+        end
+        OP_WAIT_SENT: wait_sent(int'(a), int'(b));
+        OP_WAIT_EVENTS: wait_events(int'(a));
+        OP_CHECK: check_counters(int'(a));
+        OP_DELAY: repeat (int'(a)) @(negedge clk);
+        OP_CORE_RESET: core_reset_pulse(int'(a), int'(b), int'(c));
+        OP_CFG_RESET: cfg_reset_pulse(int'(a), int'(c));
+        OP_KNOB: begin
+          case (int'(a))
+            KNOB_STRIP_GAP: strip_gap = int'(b);
+            KNOB_ROAD_GAP: road_gap = int'(b);
+            KNOB_BACKPRESSURE: backpressure = int'(b);
+            KNOB_ROAD_PARITY: road_parity = b[0];
+            KNOB_BURST: burst = int'(b) > 0 ? int'(b) : 1;
+            KNOB_AXI_RESPONSE_DELAY: axi_response_delay = int'(b);
+            KNOB_AXI_ADDRESS_LEAD: axi_address_lead = int'(b);
+            KNOB_AXI_DATA_LEAD: axi_data_lead = int'(b);
+            default: fail($sformatf("unknown knob %0d", a));
+          endcase
+        end
+        OP_STALL: stall_until = cycle + longint'(a);
+        OP_IDLE_MARK: begin
+          if (a == 0) begin
+            idle_start = $realtime;
+            $display("FIGURE idle_start_ns %0.1f", $realtime);
+          end else begin
+            $display("FIGURE idle_end_ns %0.1f", $realtime);
+          end
+        end
+        OP_FIGURES: print_figures(int'(a), int'(b));
+        OP_LOAD_RESET: load_with_reset(int'(a), int'(b), int'(c));
+        OP_RACE: begin
+          fork
+            write_checked(a[11:0], b, OKAY);
+            read_checked(a[11:0], c, OKAY);
+          join
+        end
+        OP_STROBE: begin
+          axi_write(a[11:0], b, c[3:0], resp);
+          if (resp !== OKAY) fail($sformatf("strobed write to %03h: response %b", a[11:0], resp));
+        end
+        OP_END: begin
+          finish_run();
+          return;
+        end
+        default: fail($sformatf("script step %0d has unknown operation %02h", step, code));
+      endcase
+    end
+    fail("the script ends without its END step");
+  endtask
+
+  // Start
+
+  initial begin : main
+    logic [31:0] data;
+    logic [1:0] resp;
+    read_case();
+
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    @(negedge clk);
+    started = 1'b1;
+
+    axi_read(ID, data, resp);
+    if (resp !== OKAY || data[31:8] !== {16'h4B54, 8'd1})
+      fail($sformatf("ID reads %08h with response %b", data, resp));
+    slots = int'(data[7:0]);
+    if (slots < 6 || slots > 12) fail($sformatf("ID gives SLOTS %0d, outside 6 to 12", slots));
+    select_variant();
+    $display("NOTE run %s, case %s, seed %0d, clock %0.3f ns", test_name, case_name, seed, period_ns);
+    run_script();
+  end
+
+endmodule

@@ -68,6 +68,12 @@ Ports
      - ``clk``, ``cfg_clk``
      - scan; ``scan_mode`` low and ``scan_en`` low in functional use
 
+In ``scan_mode`` the reset synchronizers pass the reset pins straight through,
+every SRAM's enable is held low, so no table and no result-buffer word is
+written or read, and ``scan_en`` opens every clock gate. A table write made
+through AXI4-Lite while ``scan_mode`` is high is lost, although it ends with
+``OKAY``. Stream results are not defined in ``scan_mode``.
+
 The AXI4-Lite ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
 ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
 ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,

@@ -1,0 +1,15 @@
+# Functional mode
+set constraints_dir [file dirname [file normalize [info script]]]
+set clk_period 8.51
+set cfg_clk_period 17.02
+set reset_bound 4.0
+
+source $constraints_dir/clocks.sdc
+
+# Functional mode: scan is off and every flop takes its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: clock gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints_dir/ports.sdc
+source $constraints_dir/resets.sdc

@@ -1,0 +1,66 @@
+# Layout settings of koyukuk_tfp for the ORFS makefile (DESIGN_CONFIG)
+
+export DESIGN_NAME = koyukuk_tfp
+export PLATFORM = ihp-sg13g2
+
+export FLOW_SETTINGS := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(FLOW_SETTINGS)/..)
+
+# Netlist and constraints
+# The netlist comes from synthesis ahead of this makefile, as 1_2_yosys.v.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/koyukuk_tfp_flow.sdc
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+
+# SRAMs at three corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT = 1.4
+export CORE_MARGIN = 10.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)/outline.tcl
+export MAKE_TRACKS = $(FLOW_SETTINGS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SETTINGS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan replacement
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_replace.tcl
+
+# Macros and pins
+export MACRO_HALO = 40
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_CHANNEL_LIMIT = 200
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/pins.tcl
+export TAPCELL_TCL = $(FLOW_SETTINGS)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
+
+# Placement
+# Timing-driven placement stays off while scan is edited into the
+# database between the placement steps.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan stitching, after the first global placement
+export SCAN_CHAIN_COUNT = 8
+export SCAN_CONFIG_CHAINS = 7
+export SCAN_BAND_HEIGHT = 60
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+
+# Clock tree and routing
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,86 @@
+# Layout flow through placement, with its checks
+# The including makefile gives RTL_FILES (the design's sources in order).
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= build
+FLOW_BUILD = $(abspath $(BUILD))/flow
+FLOW_THREADS ?= 8
+RTL_FILES ?=
+
+FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp_flow.sdc
+FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+FLOW_SCRIPTS = $(wildcard $(FLOW_ROOT)/flow/*.tcl) $(FLOW_ROOT)/flow/config.mk
+RTL_FILE_LIST = $(FLOW_BUILD)/rtl_files.f
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/koyukuk_tfp.v
+
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+CHECK_DIR = $(FLOW_BUILD)/checks
+PLACED_DEF = $(CHECK_DIR)/placed.def
+
+.PHONY: flow-synth flow-place flow-checks flow-early flow-picture flow-equivalence flow-ci floorplan-check floorplan-check-test
+
+# Source list, rewritten only when it changes
+$(RTL_FILE_LIST): FORCE
+	@test -n "$(RTL_FILES)" || (echo "RTL_FILES is empty"; exit 1)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+flow-synth: $(SYNTH_NETLIST)
+
+# Placement
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(@D) && cp $< $@
+
+$(ORFS_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC_FILES)
+	mkdir -p $(@D) && echo "source $(FLOW_SDC)" > $@
+
+# The ORFS makefile does not follow every hook, so placement starts over
+# from the floorplan whenever a netlist, constraint or script changes.
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(FLOW_SCRIPTS)
+	$(ORFS) clean_floorplan clean_place
+	$(ORFS) place
+
+flow-place: $(ORFS_RESULTS)/3_place.odb
+
+# Checks on the placed design
+$(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/checks/place_checks.tcl
+	rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/checks/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+		CHECK_DIR=$(CHECK_DIR) FLOW_SDC=$(FLOW_SDC) > $(CHECK_DIR)/place_checks.log 2>&1 \
+		|| (tail -30 $(CHECK_DIR)/place_checks.log; exit 1)
+
+flow-checks: $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/scripts/check_place_reports.py $(CHECK_DIR)
+
+floorplan-check: $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) \
+		--config $(FLOW_ROOT)/flow/config.mk --chains $(ORFS_RESULTS)/scan_chains.tsv
+
+floorplan-check-test: $(PLACED_DEF)
+	bash $(FLOW_ROOT)/tests/flow/test_check_floorplan.sh $(PLACED_DEF) \
+		$(FLOW_ROOT)/flow/config.mk $(ORFS_RESULTS)/scan_chains.tsv $(CHECK_DIR)/bad
+
+# Sign-off's early checks on the placed DEF
+flow-early: $(PLACED_DEF)
+	signoff run signoff/koyukuk_tfp.toml --early $(PLACED_DEF)
+
+# Picture of the placed design
+flow-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(CHECK_DIR)/placed.png \
+		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
+		> $(CHECK_DIR)/picture.log 2>&1 || (tail -20 $(CHECK_DIR)/picture.log; exit 1)
+
+# The CI path
+flow-ci: flow-checks floorplan-check floorplan-check-test
+
+# Synthesis and equivalence rules
+include $(FLOW_ROOT)/tools/tools.mk

@@ -1,0 +1,68 @@
+# Pin placement by side, next to the macros of each interface
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc macro_box {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    utl::error FLW 2 "no macro matches '$pattern'"
+}
+
+proc micron {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+        }
+    }
+    if {![llength $names]} { utl::error FLW 3 "no port matches $patterns" }
+    return [lsort -dictionary $names]
+}
+
+# West: each strip stream below its channel SRAM
+for {set channel 0} {$channel < 4} {incr channel} {
+    lassign [macro_box "^u_channel${channel}\[./\]"] x0 y0 x1 y1
+    if {$channel < 3} {
+        set next [expr {$channel + 1}]
+        set bottom [lindex [macro_box "^u_channel${next}\[./\]"] 3]
+    } else {
+        set bottom [$core yMin]
+    }
+    set_io_pin_constraint -pin_names [ports "strip${channel}_*"] \
+        -region left:[micron $bottom]-[micron $y0]
+}
+
+# North: road stream between the channel column and the road table
+set column_edge [lindex [macro_box {^u_channel0[./]}] 2]
+set road_edge [lindex [macro_box {^u_road_loader[./]}] 0]
+set_io_pin_constraint -pin_names [ports {road_*}] \
+    -region top:[micron $column_edge]-[micron $road_edge]
+
+# East: result stream between the result buffer and the coordinate table
+set result_bottom [lindex [macro_box {^u_result_out[./]}] 1]
+set coordinate_top [lindex [macro_box {^u_fit_lane[./].*coord}] 3]
+set_io_pin_constraint -pin_names [ports {result_*}] \
+    -region right:[micron $coordinate_top]-[micron $result_bottom]
+
+# South: configuration, scan, clocks and resets west of the matrix table
+set matrix_edge [lindex [macro_box {^u_fit_lane[./].*matrix}] 0]
+set_io_pin_constraint -pin_names [ports {axi_* scan_* clk cfg_clk rst_n cfg_rst_n}] \
+    -region bottom:[micron [$core xMin]]-[micron $matrix_edge]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+
+# Later steps keep these positions
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }
+}

@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+"""Writes a faulty copy of a placed DEF: make_bad_def.py KIND GOOD.def BAD.def
+
+KIND is rotated_macro (the coordinate table unturned), wrong_side_pin
+(strip0_valid moved to the east edge) or cell_in_halo (a flop moved next to
+a channel SRAM).
+"""
+import re
+import sys
+
+
+def main():
+    kind, good, bad = sys.argv[1:4]
+    text = open(good).read()
+    if kind == "rotated_macro":
+        text, count = re.subn(r"(- u_fit_lane\S*coord\S* \S+ \+ FIXED \( -?\d+ -?\d+ \)) E ", r"\1 N ", text)
+    elif kind == "wrong_side_pin":
+        die_x = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (\d+) (\d+) \)", text).group(1)
+        pattern = r"(- strip0_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ (-?\d+ \) )[NSEW]+"
+        text, count = re.subn(pattern, lambda m: f"{m.group(1)}{die_x} {m.group(2)}W", text, flags=re.S)
+    elif kind == "cell_in_halo":
+        macro = re.search(r"- u_channel1\S* \S+ \+ FIXED \( (-?\d+) (-?\d+) \)", text)
+        x, y = int(macro.group(1)), int(macro.group(2))
+        pattern = r"(- \S+ sg13g2_sdfrbpq_1 \+ PLACED \( )-?\d+ -?\d+( \) \S+)"
+        text, count = re.subn(pattern, lambda m: f"{m.group(1)}{x + 240000} {y + 3780}{m.group(2)}", text, count=1)
+    else:
+        sys.exit(f"unknown kind {kind}")
+    if count != 1:
+        sys.exit(f"{kind}: {count} edits, expected one")
+    open(bad, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()

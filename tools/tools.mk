@@ -1,0 +1,31 @@
+# Team tools behind the flow's make variables
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+PNR_EXE ?= $(shell command -v laypnr)
+SYNTHESIS_EXE ?= $(shell command -v gatesyn)
+EQUIVALENCE_EXE ?= $(shell command -v eqcheck)
+
+# Synthesis
+$(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	NUM_CORES=$(FLOW_THREADS) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILE_LIST) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[026]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real build folder with its inputs one folder below.
+EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_BUILD))/equivalence
+EQUIVALENCE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+flow-equivalence: $(PLACED_DEF) $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTHESIS_EXE) ref --top koyukuk_tfp $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(EQUIVALENCE_DIR)/in/ref.v $$(cat $(RTL_FILE_LIST)) \
+		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/
+	python3 $(TOOLS_DIR)/eqcheck_job.py $(EQUIVALENCE_DIR) $(CHECK_DIR)/placed.v $(EQUIVALENCE_LIBS)
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml

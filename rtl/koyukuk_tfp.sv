@@ -5,7 +5,7 @@
 // trailer per event into result_out. cfg_regs and core_status hold the
 // settings, counters and table access.
 module koyukuk_tfp #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        cfg_clk,

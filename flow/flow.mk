@@ -71,7 +71,7 @@ floorplan-check-test: $(PLACED_DEF)
 
 # Sign-off's early checks on the placed DEF
 flow-early: $(PLACED_DEF)
-	signoff run signoff/koyukuk_tfp.toml --early $(PLACED_DEF)
+	signoff run signoff/koyukuk_tfp.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Picture of the placed design
 flow-picture: $(PLACED_DEF)

@@ -1,6 +1,17 @@
 include = "signoff/koyukuk_tfp.limits.toml"
 design = "design.json"
 
+# cfg_clk is clk divided by two outside the block, rising edges together
+related_clocks = [["clk", "cfg_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/koyukuk_tfp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/koyukuk_tfp_shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 

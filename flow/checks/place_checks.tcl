@@ -20,6 +20,8 @@ check_setup -verbose > $out/check_setup.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/timing_setup_slow.rpt
 report_checks -corner slow -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold_slow.rpt
+report_checks -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end \
+    -digits 3 > $out/timing_endpoints_slow.rpt
 set summary [open $out/timing_summary.rpt w]
 foreach corner {slow fast} {
     puts $summary "setup_wns_$corner [worst_slack -corner $corner -max]"

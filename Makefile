@@ -1,0 +1,39 @@
+# Koyukuk-TFP: bench, model, layout flow and sign-off
+
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/koyukuk_tfp.toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: help bench mutants coverage ci signoff
+
+help:
+	@echo "make model-test   model unit tests"
+	@echo "make bench        sign-off bench check (lock, design, bench)"
+	@echo "make mutants      sign-off mutant check"
+	@echo "make coverage     sign-off coverage check"
+	@echo "make flow-ci      synthesis and layout through placement, with its checks"
+	@echo "make flow-early   sign-off early checks on the placed DEF"
+	@echo "make ci           everything that CI runs"
+	@echo "make signoff      the whole sign-off run"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/coverage
+
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+include tools/sim.mk
+include flow/flow.mk

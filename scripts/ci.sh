@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Every check of a landing, in order; prints one line per step and the count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+        tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A signoff run passes when its verdict is PASS, OPEN (misses on the pending
+# lists) or PARTIAL (a run limited by --only or --early), and fails otherwise.
+signoff_step() {
+    signoff run signoff/koyukuk_tfp.toml "$@" || return 1
+}
+
+step model-test make model-test
+step bench signoff_step --only lock,design,bench --out build/signoff/bench
+step mutants signoff_step --only mutants -j 8 --out build/signoff/mutants
+step coverage signoff_step --only coverage -j 4 --out build/signoff/coverage
+step flow-ci make flow-ci FLOW_THREADS=8
+step flow-early make flow-early
+step flow-equivalence make flow-equivalence FLOW_THREADS=8
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

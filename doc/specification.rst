@@ -83,6 +83,66 @@ sends them on the result stream.
        ``reset_sync``
      -
 
+Size
+----
+
+``SLOTS`` sets the size: 6 to 12 slots are accepted, and the plan was 8 slots
+and about 32,000 placed cells. The first synthesis gave 54,002 cells at
+``SLOTS`` = 8 and 45,317 at ``SLOTS`` = 6, so every legal value lies above
+the plan and ``SLOTS`` = 6 comes nearest. The planned size is therefore
+corrected to the design as built: about 52,500 placed cells at
+``SLOTS`` = 6, of which about 45,300 come from synthesis and the rest from
+buffering at placement. Nothing was added to reach a size and no function
+was cut. The cells per unit and the run that measured them are in the run
+record "SLOTS = 6, placement".
+
+.. list-table:: Cells per unit at the first synthesis
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Registers
+     - First estimate
+   * - ``strip_channel``, each of 4
+     - 3,376
+     - 570
+     - 2,500
+   * - ``road_slot``, each of 6
+     - 1,981
+     - 433
+     - 1,200
+   * - ``road_array`` outside the slots
+     - 1,893
+     - 644
+     -
+   * - ``road_loader``
+     - 1,221
+     - 330
+     - 500
+   * - ``fit_lane``
+     - 10,583
+     - 1,428
+     - 7,000
+   * - ``result_out``
+     - 667
+     - 173
+     - 500
+   * - ``cfg_regs``
+     - 2,168
+     - 419
+     - 1,500
+   * - ``core_status``
+     - 2,191
+     - 418
+     - 800
+
+A slot holds 433 registers (staged windows, current windows, best hits,
+metadata and two hit sets), and each register with a load enable costs a
+multiplexer, because the kit has no enable flip-flop. The nineteen 16-bit
+counters and the 325 bits of settings make up most of the status and
+configuration units.
+
 Backpressure runs from a full result buffer to the fit lane, to the close of a
 layer, to the channel and to ``stripN_ready``. The layers drift apart by at
 most one event, because the staged windows of the next event are refilled
@@ -210,7 +270,9 @@ standard-cell area of the netlist after scan replacement plus the macro area,
 over the core area, measured on the floorplan, and starts at 46%. The eight
 SRAMs take 659,082 um2: three 512x64 tables of 784.48 x 191.34 um, four
 256x16 tables of 236.8 x 118.78 um and one two-port 256x32 table of
-702.83 x 136.97 um.
+702.83 x 136.97 um. With 873,967 um2 of standard cells after scan replacement
+(``SLOTS`` = 6), 46% gives a core area of about 3,332,700 um2, and the flow rounds it to a core of
+2,160.0 x 1,542.2 um. The outline is fixed at RTL freeze.
 
 The data flow runs west to east. The four channel bands fill the west fifth,
 channel 0 at the top. Each band's 256x16 table stands unturned at the west

@@ -12,4 +12,6 @@ foreach lef [glob $sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_dir/RM_IHP
     read_lef $lef
 }
 read_def $def_file
-save_image -resolution 2.0 $image_file
+# microns per pixel
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution $image_file

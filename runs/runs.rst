@@ -1,0 +1,44 @@
+=========
+Run table
+=========
+
+Every run that decided something, newest last. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps of setup uncertainty; at
+placement the clocks are ideal and nothing but ``repair_design`` has run.
+Cells are placed cells without fill, decap or tap cells. Utilization is cells
+after scan replacement plus macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 12 9 9 9 9 9 11
+
+   * - Run
+     - RTL
+     - SLOTS
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / util.
+   * - :doc:`first-synthesis`
+     - before b9643fe
+     - 8
+     - placement
+     - -1.58
+     - -87.2
+     - -0.58
+     - not routed
+     - not routed
+     - 54,002 synth. / 47.8%
+   * - :doc:`slots-six`
+     - 5cd22c7
+     - 6
+     - placement
+     - -1.33
+     - -36.2
+     - -0.58
+     - not routed
+     - not routed
+     - 52,457 / 48%

@@ -42,6 +42,7 @@ OP_LOAD_RESET = 0x12
 OP_END = 0x13
 OP_RACE = 0x14
 OP_STROBE = 0x15
+OP_SCAN_MODE = 0x16
 
 # bench knobs
 KNOB_STRIP_GAP = 1
@@ -76,8 +77,11 @@ class Scene:
     """Strip regions, tables and road seeds of one case."""
 
     def __init__(self, rng, width=160, road_seeds=12, spread=0.03, msets=(0, 1), beam=(0.0, 0.0),
-                 half_widths=(10, 10, 10, 10), track_spread=(0.002, 20.0), wide_seeds=0, extreme_sets=False):
+                 half_widths=(10, 10, 10, 10), track_spread=(0.002, 20.0), wide_seeds=0, extreme_sets=False,
+                 spread_roads=False):
         self.rng = rng
+        # An odd stride puts the seeds' road entries all over the table, so that every index bit toggles
+        self.addresses = [(17 + 331 * index) % 512 if spread_roads else index for index in range(road_seeds)]
         self.beam = beam
         self.msets = msets
         self.half_widths = half_widths
@@ -109,7 +113,11 @@ class Scene:
             seed = geometry.Track(phi0=phi0, b=0.0, kappa=kappa)
             self.seeds.append(seed)
             widths = (31, 31, 31, 31) if index in self.wide else half_widths
-            self.tables.write(model.ROAD_TABLE, index, geometry.road_entry(seed, widths))
+            self.tables.write(model.ROAD_TABLE, self.addresses[index], geometry.road_entry(seed, widths))
+
+    def address_of(self, road):
+        """Road table address of a seed; a number beyond the seeds is taken as an address."""
+        return self.addresses[road] if road < len(self.addresses) else road
 
     def track_in_road(self, road):
         seed = self.seeds[road]
@@ -148,7 +156,7 @@ class EventSpec:
 
 
 def make_event(scene, tag, road_count, noise=4, fakes=0, fill=None, missing=None, shifts=None, ident_base=0,
-               roads=None, sub_threshold=8, sets=None):
+               roads=None, sub_threshold=8, sets=None, wide_layers=()):
     """Roads and strips of one event: one track per road, noise strips and fake clusters."""
     rng = scene.rng
     missing = missing or {}
@@ -161,7 +169,7 @@ def make_event(scene, tag, road_count, noise=4, fakes=0, fill=None, missing=None
         mset = sets.get(slot, scene.msets[(road + slot) % len(scene.msets)])
         track = scene.track_in_road(road % len(scene.seeds))
         sigmas = geometry.sigmas_of_set(mset if mset < FULL_SCALE_SET else 0)
-        spec = RoadSpec(road=road, ident=(ident_base + slot) & 0x3F, mset=mset, track=track,
+        spec = RoadSpec(road=scene.address_of(road), ident=(ident_base + slot) & 0x3F, mset=mset, track=track,
                         missing=missing.get(slot, ()), shift=shifts.get(slot, {}))
         specs.append(spec)
         for layer in range(LAYERS):
@@ -169,7 +177,8 @@ def make_event(scene, tag, road_count, noise=4, fakes=0, fill=None, missing=None
                 continue
             coordinate = track.coordinate(layer) + rng.gauss(0.0, sigmas[layer] / geometry.PITCH)
             coordinate += spec.shift.get(layer, 0.0)
-            for strip, signal in geometry.deposit(rng, coordinate).items():
+            deposit = geometry.wide_deposit if layer in wide_layers else geometry.deposit
+            for strip, signal in deposit(rng, coordinate).items():
                 if scene.in_range(layer, strip):
                     signals[layer][strip] = signals[layer].get(strip, 0.0) + signal
     strips = []
@@ -896,13 +905,98 @@ def case_cfg_reset():
     case.send()
     case.wait_events()
     case.checkpoint()
+
+    long_clusters(case, scene, 3, FitSettings(beam_radius=radius, beam_angle=angle), first_tag=1)
+    dedx_change_between_events(case, scene, 4, FitSettings(beam_radius=radius, beam_angle=angle), first_tag=5)
+    case.checkpoint()
     case.end()
     return case
 
 
+def long_clusters(case, scene, group, fit, first_tag, events=12):
+    """Tracks that share their charge over about five strips, in five-strip windows on layers 1 and 3."""
+    wide = Settings(channels=(thresholds(t1=6, t2=14), thresholds(t1=5, t2=14, five=True), thresholds(),
+                              thresholds(t1=5, t2=14, five=True)), fit=fit)
+    case.register_group(group, wide.registers())
+    case.op(OP_REGS, group)
+    case.set_settings(wide)
+    case.next_phase()
+    for number in range(events):
+        event = make_event(scene, (first_tag + number) % 8, 6, noise=4, ident_base=6 * number,
+                           wide_layers=range(LAYERS))
+        case.remember(event)
+        case.add_event(event)
+    case.send()
+    case.wait_events()
+
+
+def event_pairs(tables, settings, event):
+    roads = road_words_of(event)
+    strips = [strip_words_of(event, layer) for layer in range(LAYERS)]
+    return model.run_block(roads, strips, tables, settings).events[0].pairs
+
+
+def dedx_change_between_events(case, scene, group, fit, first_tag, rounds=3):
+    """D2 of layers 1 and 3 written while their channels hold an event, with the next event already waiting.
+
+    Every other dE/dx threshold is out of reach, so an event's dedx field is 0 unless a hit took the new D2.
+    Event A's strips on layers 1 and 3 are its track's cluster alone, so the cluster that closes A is still
+    in the channel when the next event B could start there. A must keep dedx 0, and B takes the new D2.
+    """
+    rng = case.rng
+    unreachable = thresholds(d1=2047, d2=2047, d3=2047)
+    base = Settings(channels=(unreachable,) * LAYERS, fit=fit)
+    tag = first_tag
+    for round_number in range(rounds):
+        changed = base
+        for layer in (1, 3):
+            changed = settings_with(changed, layer, thresholds(d1=2047, d2=rng.randint(16, 48), d3=2047))
+        case.register_group(group + round_number, base.registers())
+        case.op(OP_REGS, group + round_number)
+        case.set_settings(base)
+
+        # A must show the change on each layer alone, or the check proves nothing
+        for _ in range(50):
+            first = make_event(scene, tag, 1, noise=0, ident_base=40 + round_number)
+            old = event_pairs(case.current_tables(), base, first)
+            if all(event_pairs(case.current_tables(), settings_with(base, layer, changed.channels[layer]), first)
+                   != old for layer in (1, 3)):
+                break
+        else:
+            raise AssertionError("no one-road event whose dedx shows a D2 change on layers 1 and 3")
+        case.next_phase()
+        case.remember(first)
+        case.add_roads(road_words_of(first))
+        case.send(STREAM_ROADS)
+        case.wait_sent(STREAM_ROADS)
+        case.op(OP_DELAY, 24)
+
+        # the write lands while every channel holds A
+        values = changed.registers()
+        case.register_group(group + 8 + round_number, {model.ch_dedx_a(layer): values[model.ch_dedx_a(layer)]
+                                                       for layer in (1, 3)})
+        case.op(OP_REGS, group + 8 + round_number)
+        case.set_settings(changed)
+
+        case.next_phase()
+        second = make_event(scene, (tag + 1) % 8, 4, noise=6, ident_base=48 + 4 * round_number)
+        case.remember(second)
+        case.add_roads(road_words_of(second))
+        case.send(STREAM_ROADS)
+        case.wait_sent(STREAM_ROADS)
+        case.op(OP_DELAY, 24)
+
+        case.next_phase()
+        for layer in range(LAYERS):
+            case.add_strips(layer, strip_words_of(first, layer) + strip_words_of(second, layer))
+        case.send(STREAM_STRIPS)
+        case.wait_events()
+        tag = (tag + 2) % 8
+
+
 def case_counters():
     case = Case("counters", 606)
-    scene = Scene(case.rng, width=128, road_seeds=16, msets=(0,))
+    scene = Scene(case.rng, width=128, road_seeds=16, msets=(0,), spread_roads=True)
     start(case, scene, Settings())
     case.knob(KNOB_ROAD_PARITY, 1)
 
@@ -1095,7 +1189,7 @@ def case_random(name, seed, events=24):
     case = Case(name, seed)
     rng = case.rng
     scene = Scene(rng, width=160, road_seeds=16, msets=(0, 1, 2, 5), beam=(rng.uniform(0, 300), rng.uniform(0, 6.28)),
-                  wide_seeds=4, extreme_sets=True)
+                  wide_seeds=4, extreme_sets=True, spread_roads=True)
     radius, angle = geometry.beam_register(*scene.beam)
     channels = tuple(thresholds(t1=rng.randint(5, 12), t2=rng.randint(14, 30), five=rng.random() < 0.4,
                                 d1=rng.randint(40, 80), d2=rng.randint(100, 180), d3=rng.randint(200, 340))
@@ -1216,6 +1310,24 @@ def case_registers():
     case.knob(KNOB_AXI_ADDRESS_LEAD, 0)
     case.knob(KNOB_AXI_DATA_LEAD, 0)
 
+    # each value holds through a write elsewhere and two reads
+    # TBL_DATA_LO is left out because a read of it is a table read. These values come from a generator of
+    # their own, so that the events further down stay as they were.
+    values = random.Random(1112)
+    for address, mask in sorted(model.WRITE_MASKS.items()):
+        if address in (CTRL, TBL_DATA_LO, TBL_DATA_HI):
+            continue
+        other = CHI2_THR if address == BEAM else BEAM
+        value = values.getrandbits(32)
+        other_value = values.getrandbits(32)
+        case.write(address, value)
+        case.write(other, other_value)
+        case.read(address, value & mask)
+        case.read(address, value & mask)
+        case.read(other, other_value & model.WRITE_MASKS[other])
+        case.write(address, 0)
+        case.write(other, 0)
+
     # table window while stopped
     case.write(TBL_SEL, 4)
     case.write(TBL_ADDR, 40)
@@ -1233,6 +1345,26 @@ def case_registers():
     case.read(TBL_DATA_LO, scene.tables.memories[2][group])
     case.read(TBL_DATA_HI, 0)
     case.read(TBL_ADDR, group + 1)
+
+    # table writes in scan_mode are lost, although they end with OKAY
+    known = Tables()
+    lost = Tables()
+    for kind, addresses in ((0, (3, 250)), (1, (3, 250)), (2, (3, 250)), (3, (3, 250)),
+                            (model.ROAD_TABLE, (130, 300, 511)), (model.COORD_TABLE, (5, 500)),
+                            (model.MATRIX_TABLE, (300, 509))):
+        bits = model.TABLE_WIDTH[kind]
+        for address in addresses:
+            value = values.getrandbits(bits)
+            known.write(kind, address, value)
+            lost.write(kind, address, value ^ (values.getrandbits(bits) | 1))
+            scene.tables.write(kind, address, value)
+    case.load_tables(4, known)
+    case.load_tables(5, lost)
+    case.op(OP_LOAD, 4)
+    case.op(OP_SCAN_MODE, 1)
+    case.op(OP_LOAD, 5)
+    case.op(OP_SCAN_MODE, 0)
+    case.op(OP_READBACK, 4)
 
     # refused table accesses
     case.write(TBL_SEL, 7)
@@ -1386,6 +1518,26 @@ def fit_summary(cases):
     return lines
 
 
+def five_strip_outer_values(cases):
+    """Values of the strip two below the center, in five-strip windows where that strip is a cluster member."""
+    values = []
+    for case in cases:
+        for segment in range(case.segment + 1):
+            settings_for = case.settings_function(segment)
+            outcome = case.run_model(segment)
+            for layer in range(LAYERS):
+                for number, layer_event in enumerate(outcome.layer_events[layer]):
+                    channel = settings_for(number).channels[layer]
+                    if not channel.five:
+                        continue
+                    kept = dict(layer_event.kept)
+                    for centroid in layer_event.centroids:
+                        members = [kept.get(centroid.center - offset, -1) for offset in (1, 2)]
+                        if min(members) >= channel.t1:
+                            values.append(members[1])
+    return values
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
@@ -1417,6 +1569,10 @@ def main():
     print("fit residuals against the generated tracks (SLOTS 8):")
     for line in fit_summary(built):
         print(line)
+    outer = five_strip_outer_values(built)
+    odd = sum(value % 2 for value in outer)
+    print(f"five-strip windows with a member two strips below the center: {len(outer)}, "
+          f"{odd} of them with an odd value there")
 
 
 if __name__ == "__main__":

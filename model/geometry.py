@@ -228,6 +228,19 @@ def deposit(rng, coordinate):
     return signals
 
 
+def wide_deposit(rng, coordinate, spread=(0.9, 1.5)):
+    """Signal per strip of a track that shares its charge over about five strips (a shallow crossing)."""
+    charge = min(200.0, 70.0 + rng.expovariate(1 / 40.0))
+    sigma = rng.uniform(*spread)
+    center = math.floor(coordinate)
+    weights = {}
+    for strip in range(center - 3, center + 4):
+        if 0 <= strip < STRIPS:
+            weights[strip] = math.exp(-0.5 * ((strip + 0.5 - coordinate) / sigma) ** 2)
+    total = sum(weights.values())
+    return {strip: charge * weight / total for strip, weight in weights.items()}
+
+
 def pulse_heights(signals, layer_table, rng, noise=1.5):
     """Pulse heights of the strips with signal, pedestals added."""
     heights = {}

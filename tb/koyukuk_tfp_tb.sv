@@ -39,6 +39,7 @@ module koyukuk_tfp_tb;
   localparam int OP_END = 8'h13;
   localparam int OP_RACE = 8'h14;
   localparam int OP_STROBE = 8'h15;
+  localparam int OP_SCAN_MODE = 8'h16;
 
   localparam int KNOB_STRIP_GAP = 1;
   localparam int KNOB_ROAD_GAP = 2;
@@ -100,6 +101,7 @@ module koyukuk_tfp_tb;
   wire [31:0] axi_rdata;
   wire [1:0] axi_rresp;
 
+  logic scan_mode = 1'b0;
   wire [7:0] scan_out;
 
   initial begin
@@ -147,7 +149,7 @@ module koyukuk_tfp_tb;
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -594,7 +596,7 @@ module koyukuk_tfp_tb;
   bit started = 1'b0;
 
   always @(before_edge) begin
-    if (started && scan_out !== 8'h00) fail($sformatf("scan_out is %02h with scan_mode low", scan_out));
+    if (started && !scan_mode && scan_out !== 8'h00) fail($sformatf("scan_out is %02h with scan_mode low", scan_out));
     if (started && rst_n && $isunknown({strip_ready, road_ready, result_valid}))
       fail("a stream ready or result_valid is unknown");
     if (core_quiet) begin
@@ -1094,6 +1096,12 @@ module koyukuk_tfp_tb;
         OP_STROBE: begin
           axi_write(a[11:0], b, c[3:0], resp);
           if (resp !== OKAY) fail($sformatf("strobed write to %03h: response %b", a[11:0], resp));
+        end
+        OP_SCAN_MODE: begin
+          @(negedge clk);
+          scan_mode = a[0];
+          $display("NOTE scan_mode %0d before edge %0d", scan_mode, cycle + 1);
+          repeat (4) @(negedge clk);
         end
         OP_END: begin
           finish_run();

@@ -97,6 +97,18 @@ def test_five_strip_window_counts_non_members_as_zero():
     assert found[0].pos == 400 + (8 * 30 + 80) // 160
 
 
+def test_five_strip_window_weights_outer_strips_twice():
+    channel = ChannelSettings(t1=8, t2=16, five=True)
+    # num = -2 * 13 - 30 + 20 + 2 * 10 = -16, den = 13 + 30 + 50 + 20 + 10 = 123
+    found = centroids([(98, 13), (99, 30), (100, 50), (101, 20), (102, 10)], channel)
+    assert found[0].den == 123
+    assert found[0].pos == 400 + (8 * -16 + 123) // 246
+    assert found[0].pos == 399
+    # one count less on the odd outer strip: num = -14, floor(11 / 244) = 0
+    found = centroids([(98, 12), (99, 30), (100, 50), (101, 20), (102, 10)], channel)
+    assert found[0].pos == 400
+
+
 def test_long_cluster_uses_the_window_only():
     found = centroids([(10 + k, 20 + k) for k in range(8)])
     assert len(found) == 1
@@ -452,3 +464,26 @@ def test_generated_tracks_fit_within_their_resolution():
         errors.append(result.passes[0].b - track.b)
     rms = math.sqrt(sum(error * error for error in errors) / len(errors))
     assert rms < 90
+
+
+def test_wide_deposit_reaches_two_strips_either_side():
+    rng = random.Random(5)
+    for _ in range(100):
+        coordinate = rng.uniform(100, 1900)
+        signals = geometry.wide_deposit(rng, coordinate)
+        center = math.floor(coordinate)
+        peak = max(signals.values())
+        assert 70 <= sum(signals.values()) <= 200 + 1e-9
+        assert signals[center - 2] > 0.02 * peak
+        assert signals[center + 2] > 0.02 * peak
+
+
+def test_spread_road_addresses_cover_the_table():
+    import gen_cases
+    scene = gen_cases.Scene(random.Random(1), road_seeds=16, spread_roads=True)
+    assert len(set(scene.addresses)) == 16
+    assert any(address >= 256 for address in scene.addresses)
+    assert any(address < 256 for address in scene.addresses)
+    for address in scene.addresses:
+        assert address in scene.tables.memories[model.ROAD_TABLE]
+    assert scene.address_of(40) == 40

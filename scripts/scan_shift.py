@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of a stitched netlist through every chain.
+
+    scan_shift.py --netlist placed.v --chains scan_chains.tsv --out DIR --simulate "COMMAND"
+
+COMMAND compiles and runs a gate-level simulation: the kit's cell and SRAM
+models and the top scan_shift_tb, to which this script appends the chain
+map that it writes, the netlist, the bench and +seed. The run passes when
+the bench prints SCAN PASS, the simulator exits with 0, and the netlist's
+scan flops are exactly those of the chain file.
+
+Cells have no delay here. Behind a clock tree, a flop on a deeper branch
+would see its neighbour's new Q on the same edge, so a routed netlist needs
+a clock-to-Q delay in the models before this check means anything; that has
+not been tried yet.
+"""
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from collections import defaultdict
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+SRAM = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+SRAM_ENABLE = re.compile(r"[AB]_(BIST_)?MEN")
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_chains(path):
+    chains = defaultdict(list)
+    clocks = {}
+    problems = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            problems.append(f"{path}:{number}: expected 4 fields, found {len(fields)}")
+            continue
+        chain, position, clock, instance = int(fields[0]), int(fields[1]), fields[2], unescape(fields[3])
+        if position != len(chains[chain]):
+            problems.append(f"{path}:{number}: chain {chain} position {position} out of order")
+        if clocks.setdefault(chain, clock) != clock:
+            problems.append(f"{path}:{number}: chain {chain} mixes {clocks[chain]} and {clock}")
+        if clock not in ("clk", "cfg_clk"):
+            problems.append(f"{path}:{number}: unknown clock {clock}")
+        chains[chain].append(instance)
+    if sorted(chains) != list(range(len(chains))) or not chains:
+        problems.append(f"{path}: chains {sorted(chains)} are not numbered from 0")
+    return dict(chains), clocks, problems
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def sram_enables(netlist_text):
+    """Memory-enable pins of every SRAM, as (instance, pin)"""
+    enables = []
+    for _, name, connections in SRAM.findall(netlist_text):
+        for pin in re.findall(r"\.(\w+)\s*\(", connections):
+            if SRAM_ENABLE.fullmatch(pin):
+                enables.append((unescape(name), pin))
+    return enables
+
+
+def write_chain_map(path, chains, clocks, enables):
+    count = len(chains)
+    longest = max(len(members) for members in chains.values())
+    with open(path, "w") as out:
+        out.write("// Chain map for tb/scan_shift_tb.sv, written by scripts/scan_shift.py from the chain file\n\n")
+        out.write("package scan_chain_map;\n")
+        out.write(f"  localparam int CHAINS = {count};\n")
+        out.write(f"  localparam int MAX_LENGTH = {longest};\n")
+        lengths = ", ".join(str(len(chains[index])) for index in range(count))
+        out.write(f"  localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
+        on_cfg = ", ".join("1'b1" if clocks[index] == "cfg_clk" else "1'b0" for index in range(count))
+        out.write(f"  localparam bit ON_CFG_CLK [CHAINS] = '{{{on_cfg}}};\n")
+        out.write(f"  localparam int SRAM_ENABLES = {len(enables)};\n")
+        out.write("endpackage\n\n")
+        out.write("module scan_chain_probes;\n")
+        out.write("  import scan_chain_map::*;\n")
+        out.write("  wire [MAX_LENGTH-1:0] state [CHAINS];\n")
+        for index in range(count):
+            members = chains[index]
+            bits = [f"scan_shift_tb.dut.{verilog_name(name)}.Q" for name in reversed(members)]
+            if len(members) < longest:
+                bits.insert(0, f"{longest - len(members)}'b0")
+            out.write(f"  assign state[{index}] = {{\n    " + ",\n    ".join(bits) + "\n  };\n")
+        pins = [f"scan_shift_tb.dut.{verilog_name(name)}.{pin}" for name, pin in reversed(enables)]
+        out.write("  wire [SRAM_ENABLES-1:0] sram_enable = {\n    " + ",\n    ".join(pins) + "\n  };\n")
+        out.write("endmodule\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--simulate", required=True, help="simulator command, without sources")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tb", "scan_shift_tb.sv"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    args = parser.parse_args()
+
+    failures = []
+    for path in (args.netlist, args.chains, args.bench):
+        if not os.path.isfile(path):
+            failures.append(f"missing input {path}")
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+    os.makedirs(args.out, exist_ok=True)
+
+    # Chain file against the netlist's scan flops
+    chains, clocks, problems = read_chains(args.chains)
+    failures += problems
+    netlist_text = open(args.netlist).read()
+    netlist_flops = {unescape(name) for _, name in SCAN_FLOP.findall(netlist_text)}
+    enables = sram_enables(netlist_text)
+    if not enables:
+        failures.append("no SRAM memory-enable pin found in the netlist")
+    chained = [name for members in chains.values() for name in members]
+    repeated = len(chained) - len(set(chained))
+    if repeated:
+        failures.append(f"{repeated} flops appear twice in the chain file")
+    missing = sorted(set(chained) - netlist_flops)
+    outside = sorted(netlist_flops - set(chained))
+    if missing:
+        failures.append(f"{len(missing)} chained flops are not in the netlist, first {missing[0]}")
+    if outside:
+        failures.append(f"{len(outside)} scan flops of the netlist are in no chain, first {outside[0]}")
+    print(f"netlist {args.netlist}: {len(netlist_flops)} scan flops, {len(enables)} SRAM enable pins; chain file: {len(chained)} flops in {len(chains)} chains")
+    for index in sorted(chains):
+        print(f"  chain {index}: {len(chains[index])} flops on {clocks[index]}")
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+
+    # Simulation
+    chain_map = os.path.join(args.out, "scan_chain_map.sv")
+    write_chain_map(chain_map, chains, clocks, enables)
+    command = shlex.split(args.simulate) + [chain_map, args.netlist, args.bench, f"+seed={args.seed}"]
+    log_path = os.path.join(args.out, "scan_shift.log")
+    with open(os.path.join(args.out, "scan_shift.cmd"), "w") as out:
+        out.write(shlex.join(command) + "\n")
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = None
+    seconds = time.time() - start
+    log = open(log_path, errors="replace").read()
+
+    for line in log.splitlines():
+        if line.startswith("NOTE chain") or line.startswith("NOTE order"):
+            print(line[5:])
+    # Name the flops behind the chain and position of each error
+    for line in log.splitlines():
+        if not line.startswith("SCAN ERROR"):
+            continue
+        name = ""
+        match = re.search(r"chain (\d+) position (\d+)", line)
+        if match and int(match.group(1)) in chains and int(match.group(2)) < len(chains[int(match.group(1))]):
+            name = f" [{chains[int(match.group(1))][int(match.group(2))]}]"
+        match = re.search(r"SRAM enable (\d+)", line)
+        if match and int(match.group(1)) < len(enables):
+            name = " [{}/{}]".format(*enables[int(match.group(1))])
+        failures.append(line[len("SCAN ERROR "):] + name)
+
+    if status is None:
+        failures.append(f"simulation timed out after {args.timeout} s")
+    elif status != 0:
+        failures.append(f"simulator exited with {status}, see {log_path}")
+    if not re.search(r"^SCAN PASS$", log, re.M) or "SCAN FAIL" in log:
+        verdict = re.search(r"^SCAN FAIL.*$", log, re.M)
+        failures.append(verdict.group(0) if verdict else f"no verdict in {log_path}")
+
+    print(f"simulation: {seconds:.0f} s, log {log_path}")
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+    print("PASS scan shift through every chain, table words kept over the shift")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -37,3 +37,4 @@ signoff:
 
 include tools/sim.mk
 include flow/flow.mk
+include tools/own_checks.mk

@@ -1,10 +1,6 @@
 # Power grid
-# Metal1 rails drop straight to vertical TopMetal1 straps, which are the
-# block's supply pins and which the chip's TopMetal2 straps cross. Metal5
-# straps run only over the upright SRAMs, where they cross the Metal4 bars.
-# Over the core they would run parallel to the rails, and with them the
-# grid left rails beside each strap unconnected (PDN-0179). TopMetal2 is
-# left to the chip.
+# Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, whose
+# strap pins are the block's supply pins. TopMetal2 is left to the chip.
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -17,10 +13,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# The rails run parallel to the Metal5 straps, so both are tied to TopMetal1:
+# the rails by via stacks, the straps where they cross it.
+# Metal5 straps are kept at 1.4 um. Metal5 asks for two cuts above that width
+# (MINIMUMCUT 2 WIDTH 1.4), and with wider straps pdngen dropped the via stacks
+# of the rails beside each strap and stopped with PDN-0179. Each strap lies in
+# the middle of the gap between two rails, and the pair repeats every 32 rows
+# (120.96 um, about twice the TopMetal1 pitch), which costs some 3% of the Metal5
+# tracks over the road array.
+set row_height 3.78
+set metal5_width 1.4
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width \
+    -spacing [expr {$row_height - $metal5_width}] \
+    -pitch [expr {32 * $row_height}] -offset [expr {4.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Upright SRAMs
 # Their VDD!, VDDARRAY! and VSS! pins are vertical Metal4 bars. VDD! covers
@@ -33,10 +43,24 @@ add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
 
 # Standing SRAM
-# Turned by 90 degrees, the bars run east to west, parallel to Metal5. The
-# core's TopMetal1 straps run on across this macro, so that they cross every
-# bar group (VDD! in the 38.8 um next to the pin edge, VDDARRAY! and VSS!
-# beyond), and land on the bars directly.
+# Turned by 90 degrees, the coordinate table has its bars east to west. Its
+# own TopMetal1 straps cross them every 20 um, so that they meet VDD! next to
+# the pin edge and VDDARRAY! beyond it. The core's Metal5 straps run on over
+# the macro and tie these straps to the rest of the grid.
 define_pdn_grid -name sram_standing -macro -voltage_domains CORE \
     -cells {RM_IHPSG13_.*} -orient {R90 R270 MXR90 MYR90}
-add_pdn_connect -grid sram_standing -layers {Metal4 TopMetal1}
+add_pdn_stripe -grid sram_standing -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram_standing -layers {Metal5 TopMetal1}
+pdngen
+
+# Standing SRAM bars
+# A macro grid with via stacks from Metal4 to TopMetal1 keeps Metal5 clear
+# over the macro and its halo, which would stop the core's Metal5 straps short
+# of it. So the stacks onto the bars are added by a second build, on the
+# straps that are already laid. The first build warns (PSM-9098) that the
+# coordinate table's pins are still cut off.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name sram_standing_bars -macro -voltage_domains CORE \
+    -cells {RM_IHPSG13_.*} -orient {R90 R270 MXR90 MYR90}
+add_pdn_connect -grid sram_standing_bars -layers {Metal4 TopMetal1}

@@ -59,8 +59,9 @@ export SCAN_BAND_HEIGHT = 60
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 
-# Clock tree and routing
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Clock tree, routing and the router's own options
+# They stand in files of their own, so that a change there restarts the
+# flow at the clock tree or at global routing, not at the floorplan.
+include $(FLOW_SETTINGS)/cts.mk
+include $(FLOW_SETTINGS)/route.mk
+include $(PROJECT_ROOT)/tools/router.mk

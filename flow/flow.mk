@@ -1,4 +1,4 @@
-# Layout flow through placement, with its checks
+# Layout flow from synthesis to GDS, with its checks
 # The including makefile gives RTL_FILES (the design's sources in order).
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -9,7 +9,13 @@ RTL_FILES ?=
 
 FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp_flow.sdc
 FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-FLOW_SCRIPTS = $(wildcard $(FLOW_ROOT)/flow/*.tcl) $(FLOW_ROOT)/flow/config.mk
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
+	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl) \
+	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
+ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \
+	detail_route_post.tcl fill_post.tcl stage_report.tcl)
+FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk final_post.tcl stage_report.tcl)
 RTL_FILE_LIST = $(FLOW_BUILD)/rtl_files.f
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/koyukuk_tfp.v
@@ -23,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_DIR = $(FLOW_BUILD)/checks
 PLACED_DEF = $(CHECK_DIR)/placed.def
 
-.PHONY: flow-synth flow-place flow-checks flow-early flow-picture flow-equivalence flow-ci floorplan-check floorplan-check-test
+.PHONY: flow-synth flow-place flow-checks flow-early flow-picture flow-equivalence flow-ci floorplan-check floorplan-check-test \
+	flow-cts flow-global-route flow-route flow-gds flow-route-picture
 
 # Source list, rewritten only when it changes
 $(RTL_FILE_LIST): FORCE
@@ -45,11 +52,64 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC_FILES)
 
 # The ORFS makefile does not follow every hook, so placement starts over
 # from the floorplan whenever a netlist, constraint or script changes.
+# The flow keeps its own 1_synth.odb from an older netlist unless it goes.
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(FLOW_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc
 	$(ORFS) clean_floorplan clean_place
 	$(ORFS) place
 
 flow-place: $(ORFS_RESULTS)/3_place.odb
+
+# Clock tree, routing and GDS
+# Each stage starts from the results of the one before through the ORFS
+# per-stage targets, so a change restarts the flow only where it bites.
+# The settings of each stage are in its own files (CTS_SCRIPTS and so on).
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+flow-cts: $(ORFS_RESULTS)/4_cts.odb
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+# Detailed routing starts only from a global route without overflow and
+# with setup slack at both corners above ROUTE_SETUP_LIMIT (ns).
+ROUTE_SETUP_LIMIT ?= -0.1
+GRT_CHECK = $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_check.txt
+$(GRT_CHECK): $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/scripts/check_global_route.py $(FLOW_ROOT)/scripts/congestion_map.py
+	python3 $(FLOW_ROOT)/scripts/congestion_map.py --def $(ORFS_RESULTS)/5_1_grt.def \
+		$(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/congestion.rpt $(FLOW_BUILD)/congestion.png
+	python3 $(FLOW_ROOT)/scripts/check_global_route.py --setup-limit $(ROUTE_SETUP_LIMIT) \
+		--log $(ORFS_WORK)/logs/ihp-sg13g2/koyukuk_tfp/base/5_1_grt.log \
+		--slack $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_slack.txt > $@.new
+	mv $@.new $@
+
+flow-global-route: $(GRT_CHECK)
+
+$(ORFS_RESULTS)/5_route.odb: $(GRT_CHECK)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-route: $(ORFS_RESULTS)/5_route.odb
+
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
+
+$(FINAL_DEF): $(ORFS_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+
+flow-gds: $(FINAL_GDS)
+
+# Picture of the routed design
+flow-route-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/routed.png \
+		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
+		> $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1)
 
 # Checks on the placed design
 $(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/checks/place_checks.tcl

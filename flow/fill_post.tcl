@@ -1,0 +1,2 @@
+# After fill cells
+write_def $::env(RESULTS_DIR)/5_3_fillcell.def

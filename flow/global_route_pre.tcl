@@ -1,0 +1,9 @@
+# Before global routing
+# Layers as at the floorplan. The capacity reserve is smaller than the one
+# that placement plans with (fastroute.tcl): with 0.65 on Metal2 the logic
+# band overflowed the reserve by 35,000 tracks while every edge still had
+# free tracks.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Congestion map of a global route, as a PNG, from the router's congestion report."""
+import argparse
+import re
+import struct
+import zlib
+
+
+def read_report(path):
+    """Each entry of the report as (x0, y0, x1, y1, overflow in tracks)."""
+    entries = []
+    overflow = None
+    with open(path) as report:
+        for line in report:
+            found = re.search(r"congestion:(-?\d+)", line)
+            if found:
+                overflow = int(found.group(1))
+                continue
+            found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if found and overflow is not None:
+                entries.append(tuple(float(value) for value in found.groups()) + (overflow,))
+                overflow = None
+    return entries
+
+
+def die_size(path):
+    """Width and height of the die in um, from a DEF's UNITS and DIEAREA."""
+    units = None
+    with open(path) as layout:
+        for line in layout:
+            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found and units:
+                x0, y0, x1, y1 = (int(value) for value in found.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+    raise SystemExit(f"{path}: no UNITS and DIEAREA")
+
+
+def write_png(path, pixels, width, height):
+    rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n")
+        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        image.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        image.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report")
+    parser.add_argument("image")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed stage, for the die size")
+    parser.add_argument("--pixel", type=float, default=7.2, help="um per pixel")
+    arguments = parser.parse_args()
+
+    die_width, die_height = die_size(arguments.def_file)
+    width = int(die_width / arguments.pixel) + 1
+    height = int(die_height / arguments.pixel) + 1
+    grid = [0] * (width * height)
+    entries = read_report(arguments.report)
+    for x0, y0, x1, y1, overflow in entries:
+        for column in range(int(x0 / arguments.pixel), min(width, int(x1 / arguments.pixel) + 1)):
+            for row in range(int(y0 / arguments.pixel), min(height, int(y1 / arguments.pixel) + 1)):
+                grid[row * width + column] += overflow
+
+    # white for none, yellow to red as overflow grows, saturating at 10 tracks
+    pixels = bytearray()
+    for row in reversed(range(height)):
+        for column in range(width):
+            value = min(grid[row * width + column], 10) / 10.0
+            if value <= 0:
+                pixels += bytes((255, 255, 255))
+            else:
+                pixels += bytes((255, int(220 * (1 - value)), 0))
+    write_png(arguments.image, pixels, width, height)
+    total = sum(entry[4] for entry in entries)
+    print(f"{len(entries)} congested gcell edges, {total} tracks over the adjusted capacity")
+
+
+if __name__ == "__main__":
+    main()

@@ -17,6 +17,8 @@ $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(FLOW_SDC_FILES) $(TOOLS_DIR)/s
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
 EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_BUILD))/equivalence
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET_S ?= 900
 EQUIVALENCE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -26,6 +28,7 @@ flow-equivalence: $(PLACED_DEF) $(SYNTH_NETLIST)
 	$(SYNTHESIS_EXE) ref --top koyukuk_tfp $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(EQUIVALENCE_DIR)/in/ref.v $$(cat $(RTL_FILE_LIST)) \
 		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
-	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/
-	python3 $(TOOLS_DIR)/eqcheck_job.py $(EQUIVALENCE_DIR) $(CHECK_DIR)/placed.v $(EQUIVALENCE_LIBS)
+	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/
+	python3 $(TOOLS_DIR)/eqcheck_job.py --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S) \
+		$(EQUIVALENCE_DIR) $(CHECK_DIR)/placed.v $(EQUIVALENCE_LIBS)
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml

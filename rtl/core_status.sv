@@ -87,8 +87,8 @@ module core_status (
   logic [2:0]          increment [COUNTERS];
   logic [5:0]          sticky_q;
 
+  logic [11:0]         unit_busy_q;
   logic                idle_now;
-  logic                core_idle_q;
   logic                reset_recent_q;
 
   logic                request_free;
@@ -113,9 +113,23 @@ module core_status (
   assign trailer_now = w_valid & w_ready & (w_type == 2'b11);
   assign trailer_flags = {(w_flags[22:19] != 4'd0), w_flags[14], w_flags[18:15]};
 
+  // Idle terms
+  // The busy levels come from every unit of the core, so each is registered
+  // here before they are combined. The registers run on the free clock
+  // because nothing else wakes this unit when the core falls idle, and they
+  // reset to busy so that IDLE reads 0 during the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_busy_q <= '1;
+    end else begin
+      unit_busy_q <= {channel_busy, evt_valid, loader_busy, array_busy, fit_busy, hdr_valid};
+    end
+  end
+
+  assign idle_now = ~(|unit_busy_q);
+
   // Unit clock gate
-  assign idle_now = ~(|channel_busy | |evt_valid | loader_busy | array_busy | fit_busy | hdr_valid);
-  assign wake = (|pulses) | trailer_now | (req != ack_q) | active_q | (idle_now != core_idle_q);
+  assign wake = (|pulses) | trailer_now | (req != ack_q) | active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +155,7 @@ module core_status (
   assign clear_counters = command_now & req_clear_counters;
   assign clear_sticky = command_now & req_clear_sticky;
   assign table_now = request_free & ~req_command;
-  assign table_refused = ~core_idle_q | running | (req_table == 3'd7);
+  assign table_refused = ~idle_now | running | (req_table == 3'd7);
 
   // Input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,21 +225,19 @@ module core_status (
   // cfg_regs, which samples on every second clk edge, never misses a reset.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_idle_q <= 1'b0;
       reset_recent_q <= 1'b1;
     end else begin
-      core_idle_q <= idle_now;
       reset_recent_q <= 1'b0;
     end
   end
 
-  assign core_idle = core_idle_q;
+  assign core_idle = idle_now;
   assign core_in_reset = reset_recent_q;
   assign shadow_en = run & running;
 
   // The loader sees the core busy while a request is open, so running cannot
   // rise under a table access.
-  assign loader_idle = core_idle_q & ~req & ~active_q & ~ack_q;
+  assign loader_idle = idle_now & ~req & ~active_q & ~ack_q;
 
   // Table routing
   assign unit_ack = (|channel_tbl_ack) | loader_tbl_ack | coord_tbl_ack | matrix_tbl_ack;

@@ -1,7 +1,7 @@
 // Fit lane. It starts an event when its header and its closed hit set are both there, and fits
 // the event's roads in slot order on a fixed schedule, one road or refit entering at most every
 // 16 cycles, so that two passes overlap without needing a table or a multiplier in the same
-// cycle. A pass ends in cycle 25 with a result, which goes to the output register or waits in a
+// cycle. A pass ends in cycle 26 with a result, which goes to the output register or waits in a
 // two-entry store, or with a refit, which takes the next free entry. A road enters only when a
 // store entry is free for its result, so a stall on w_ready holds back new roads, never the
 // pipeline.
@@ -270,7 +270,7 @@ module fit_lane #(
 
   // entry of roads and refits
 
-  logic [25:0] stage_q;
+  logic [26:0] stage_q;
   logic [2:0]  refit_stage_q;
   logic [2:0]  parity_stage_q;
   logic [1:0]  last_stage_q;
@@ -283,19 +283,21 @@ module fit_lane #(
   logic        entry_parity;
   logic        refit_pending_q;
   logic        refit_now;
+  logic        refit_possible;
   logic        result_now;
   logic [1:0]  outstanding_q;
   logic        rd_valid_q;
   logic [3:0]  rd_slot_q;
 
   // A pass uses each table and multiplier within a window of 16 cycles, so passes that enter 16
-  // or more cycles apart never need one in the same cycle. A refit decided in this cycle keeps
-  // the next road out, so that it goes first.
+  // or more cycles apart never need one in the same cycle. No road enters while a four-hit pass
+  // decides on its refit, so that a refit goes first. The decision itself comes too late in the
+  // cycle to gate the entry.
   assign spacing_ok = ~(|stage_q[14:0]);
   assign issue_slots = start ? hdr_roads : slots_left_q;
   assign issue_open = start | issue_busy_q;
   assign entry_refit = spacing_ok & refit_pending_q;
-  assign entry_road = spacing_ok & ~refit_pending_q & ~refit_now & issue_open & (issue_slots != 4'd0) & (outstanding_q != 2'd2);
+  assign entry_road = spacing_ok & ~refit_pending_q & ~refit_possible & issue_open & (issue_slots != 4'd0) & (outstanding_q != 2'd2);
   assign entry_slot = start ? 4'd0 : next_slot_q;
   assign entry_parity = start ? start_parity_q : issue_parity_q;
 
@@ -314,7 +316,7 @@ module fit_lane #(
       release_q <= 1'b0;
       guard_q <= 1'b0;
     end else begin
-      stage_q <= {stage_q[24:0], entry_road | entry_refit};
+      stage_q <= {stage_q[25:0], entry_road | entry_refit};
       refit_stage_q <= {refit_stage_q[1:0], entry_refit};
       parity_stage_q <= {parity_stage_q[1:0], entry_parity};
       last_stage_q <= {last_stage_q[0], entry_road & (issue_slots == 4'd1)};
@@ -392,7 +394,7 @@ module fit_lane #(
     end
   end
 
-  // The early copy serves cycles 3 to 16 and the late copy cycles 13 to 25, so that each copy is
+  // The early copy serves cycles 3 to 16 and the late copy cycles 13 to 26, so that each copy is
   // free again when the next pass writes it.
   always_ff @(posedge gated_clk) begin
     if (stage_q[2]) begin
@@ -442,17 +444,17 @@ module fit_lane #(
     end
   end
 
-  // Matrix rows 2, 1 and 0 are read in cycles 7 to 9, and the weights of the used layers in
+  // Matrix rows 2, 1 and 0 are read in cycles 6 to 8, and the weights of the used layers in
   // cycles 14 to 17. A three-hit matrix keeps rows 0 and 1 in one word, which is read twice.
   always_comb begin
     matrix_read = 1'b0;
     matrix_read_word = 4'd0;
     if (early_q.four) begin
-      matrix_read = |stage_q[8:6];
-      matrix_read_word = stage_q[6] ? 4'd2 : (stage_q[7] ? 4'd1 : 4'd0);
+      matrix_read = |stage_q[7:5];
+      matrix_read_word = stage_q[5] ? 4'd2 : (stage_q[6] ? 4'd1 : 4'd0);
     end else if (early_q.fitted) begin
-      matrix_read = |stage_q[8:6];
-      matrix_read_word = stage_q[6] ? 4'd5 + {1'b0, early_q.excluded, 1'b0} : 4'd4 + {1'b0, early_q.excluded, 1'b0};
+      matrix_read = |stage_q[7:5];
+      matrix_read_word = stage_q[5] ? 4'd5 + {1'b0, early_q.excluded, 1'b0} : 4'd4 + {1'b0, early_q.excluded, 1'b0};
     end
     for (int layer = 0; layer < 4; layer++) begin
       if (stage_q[13 + layer]) begin
@@ -530,62 +532,112 @@ module fit_lane #(
 
   // phi, cycles 5 to 8
 
-  logic [1:0]  reference;
-  logic [1:0]  phi_layer;
-  logic        phi_step;
-  logic [5:0]  phi_offset;
+  logic        phi_step_q;
+  logic [3:0]  phi_layer_q;
+  logic        phi_first_q;
+  logic [5:0]  phi_offset_q;
   logic [15:0] phi_base;
   logic [15:0] phi_value;
   logic [15:0] phi_reference_q;
   logic [15:0] dphi_q [1:3];
 
-  assign reference = {1'b0, early_q.second_reference};
-
-  always_comb begin
-    phi_step = 1'b0;
-    phi_layer = 2'd0;
-    for (int layer = 0; layer < 4; layer++) begin
-      if (stage_q[5 + layer]) begin
-        phi_step = early_q.used[layer];
-        phi_layer = 2'(layer);
-      end
-    end
-    phi_offset = early_q.pos[13*phi_layer +: 6];
-    phi_base = (phi_layer == reference) ? 16'd0 : phi_reference_q;
-  end
-
-  // Subtracting the reference phi here gives dphi in the same cycle. Whole multiples of 64 pass
-  // through the rounding of slope x offset unchanged, so the result is the same as rounding first.
-  assign phi_value = 16'((22'(signed'(coord_data_q[31:16]) * signed'({1'b0, phi_offset})) + 22'd32 + {coord_data_q[15:0], 6'd0} - {phi_base, 6'd0}) >> 6);
-
-  always_ff @(posedge gated_clk) begin
-    if (phi_step) begin
-      if (phi_layer == reference) begin
-        phi_reference_q <= phi_value;
-      end
-      for (int layer = 1; layer < 4; layer++) begin
-        if (phi_layer == 2'(layer)) begin
-          dphi_q[layer] <= (phi_layer == reference) ? 16'd0 : phi_value;
+  // The layer, offset and reference flag of the next phi step are registered a cycle ahead.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_step_q <= 1'b0;
+      phi_layer_q <= 4'd0;
+      phi_first_q <= 1'b0;
+      phi_offset_q <= 6'd0;
+    end else begin
+      phi_step_q <= 1'b0;
+      phi_layer_q <= 4'd0;
+      for (int layer = 0; layer < 4; layer++) begin
+        if (stage_q[4 + layer]) begin
+          phi_step_q <= early_q.used[layer];
+          phi_layer_q <= 4'd1 << layer;
+          phi_first_q <= (layer == 0) ? 1'b1 : ((layer == 1) & early_q.second_reference);
+          phi_offset_q <= early_q.pos[13*layer +: 6];
         end
       end
     end
   end
 
-  // multipliers
+  // Subtracting the reference phi here gives dphi in the same cycle. Whole multiples of 64 pass
+  // through the rounding of slope x offset unchanged, so the result is the same as rounding first.
+  assign phi_base = phi_first_q ? 16'd0 : phi_reference_q;
+  assign phi_value = 16'((22'(signed'(coord_data_q[31:16]) * signed'({1'b0, phi_offset_q})) + 22'd32 + {coord_data_q[15:0], 6'd0} - {phi_base, 6'd0}) >> 6);
 
+  always_ff @(posedge gated_clk) begin
+    if (phi_step_q) begin
+      if (phi_first_q) begin
+        phi_reference_q <= phi_value;
+      end
+      for (int layer = 1; layer < 4; layer++) begin
+        if (phi_layer_q[layer]) begin
+          dphi_q[layer] <= phi_first_q ? 16'd0 : phi_value;
+        end
+      end
+    end
+  end
+
+  // operand selects
+
+  // Every multiplier registers its operands and the recoded digits of its multiplier, so the
+  // cycles below are those in which the sources are picked. The picks are one-hot flags,
+  // registered a cycle earlier, each source gated by its flag and the gated sources ORed.
+  typedef struct packed {
+    logic row_low;
+    logic row_high;
+    logic dphi_1;
+    logic dphi_2;
+    logic kappa_new;
+    logic kappa_held;
+    logic weighted;
+  } select_a_t;
+
+  typedef struct packed {
+    logic       row_low;
+    logic       row_high;
+    logic       dphi_2;
+    logic       dphi_3_new;
+    logic       dphi_3_held;
+    logic       difference;
+    logic [3:1] difference_layer;
+  } select_b_t;
+
+  typedef struct packed {
+    logic row_new;
+    logic row_held;
+    logic beam;
+    logic weight;
+    logic weight_3;
+  } select_c_t;
+
+  function automatic logic [15:0] masked(input logic enable, input logic [15:0] value);
+    return enable ? value : 16'd0;
+  endfunction
+
+  select_a_t          select_a_q;
+  select_b_t          select_b_q;
+  select_c_t          select_c_q;
+  logic               rows_next;
+  logic               upper_next;
   logic signed [15:0] left [3];
   logic signed [15:0] right [3];
-  logic [15:0]        addend [3];
-  logic signed [31:0] product [3];
-  logic               column_0_layer_1;
-  logic               column_1_layer_2;
-  logic signed [15:0] b_q;
+  logic signed [23:0] low_partial [3];
+  logic signed [23:0] high_partial [3];
+  logic signed [31:0] product_a_q;
+  logic signed [31:0] product_c_q;
+  logic signed [15:0] parameter_value;
   logic signed [15:0] kappa_q;
   logic signed [15:0] phirel_q;
-  logic signed [15:0] difference_q;
+  logic signed [15:0] b_q;
   logic signed [15:0] sine_q;
-  logic signed [15:0] residual_q [4];
-  logic signed [15:0] weighted_q;
+  logic signed [15:0] difference_dphi;
+  logic signed [15:0] difference_value;
+  logic signed [15:0] residual_value;
+  logic signed [15:0] residual_q [3];
+  logic signed [15:0] weighted_value;
   logic [3:0]         used_late;
   logic               parity_late;
 
@@ -593,230 +645,269 @@ module fit_lane #(
   assign parity_late = late_q.parity;
 
   // The matrix columns belong to the used layers above the reference, in order. Column 0 is
-  // layer 1 or 2, column 1 is layer 2 or 3, and column 2 (four-hit only) is layer 3.
-  assign column_0_layer_1 = early_q.column_0_layer_1;
-  assign column_1_layer_2 = early_q.column_1_layer_2;
+  // layer 1 or 2, column 1 is layer 2 or 3, and column 2 (four-hit only) is layer 3. A
+  // three-hit matrix has row 1 in the upper half of the word read twice.
+  assign rows_next = (|stage_q[9:7]) & early_q.fitted;
+  assign upper_next = stage_q[8] & ~early_q.four;
 
-  // Operand selects are flat: each source is gated by its own stage bit and layer mask, and
-  // the gated sources are ORed, to keep the select short in front of the multipliers.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_a_q <= '0;
+      select_b_q <= '0;
+      select_c_q <= '0;
+    end else begin
+      select_a_q.row_low <= rows_next & ~upper_next;
+      select_a_q.row_high <= rows_next & upper_next;
+      select_a_q.dphi_1 <= rows_next & early_q.column_0_layer_1;
+      select_a_q.dphi_2 <= rows_next & ~early_q.column_0_layer_1;
+      select_a_q.kappa_new <= stage_q[12] & early_q.used[0];
+      select_a_q.kappa_held <= |(stage_q[15:13] & early_q.used[3:1]);
+      select_a_q.weighted <= |(stage_q[21:18] & used_late);
+
+      select_b_q.row_low <= rows_next & ~upper_next;
+      select_b_q.row_high <= rows_next & upper_next;
+      select_b_q.dphi_2 <= rows_next & early_q.column_1_layer_2;
+      select_b_q.dphi_3_new <= stage_q[7] & early_q.fitted & ~early_q.column_1_layer_2;
+      select_b_q.dphi_3_held <= (|stage_q[9:8]) & early_q.fitted & ~early_q.column_1_layer_2;
+      select_b_q.difference <= |(stage_q[15:12] & early_q.used);
+      select_b_q.difference_layer <= stage_q[15:13];
+
+      select_c_q.row_new <= stage_q[7] & early_q.four;
+      select_c_q.row_held <= (|stage_q[9:8]) & early_q.four;
+      select_c_q.beam <= stage_q[14] & early_q.fitted;
+      select_c_q.weight <= |(stage_q[17:15] & used_late[2:0]);
+      select_c_q.weight_3 <= stage_q[18] & used_late[3];
+    end
+  end
+
+  // e of the layer whose residual products are picked now (layer 0 is always the reference
+  // when it is used)
   always_comb begin
-    logic rows;
-    logic four;
-    logic three_row1;
-
-    rows = (|stage_q[11:9]) & early_q.fitted;
-    four = early_q.four;
-    three_row1 = stage_q[10] & ~four;
-
-    for (int unit = 0; unit < 3; unit++) begin
-      left[unit] = 16'sd0;
-      right[unit] = 16'sd0;
-      addend[unit] = 16'd0;
+    difference_dphi = 16'sd0;
+    for (int layer = 1; layer < 4; layer++) begin
+      difference_dphi = difference_dphi | masked(select_b_q.difference_layer[layer], dphi_q[layer]);
     end
+  end
 
-    // Cycles 9 to 11: rows 2, 1 and 0 against the dphi columns, one row a cycle. A carries the
-    // 512 that makes the shift by 10 round half up.
-    if (rows) begin
-      left[0] = three_row1 ? signed'(matrix_data_q[47:32]) : signed'(matrix_data_q[15:0]);
-      right[0] = signed'(column_0_layer_1 ? dphi_q[1] : dphi_q[2]);
-      addend[0] = 16'd512;
-      left[1] = three_row1 ? signed'(matrix_data_q[63:48]) : signed'(matrix_data_q[31:16]);
-      right[1] = signed'(column_1_layer_2 ? dphi_q[2] : dphi_q[3]);
-    end
-    if (rows & four) begin
-      left[2] = signed'(matrix_data_q[47:32]);
-      right[2] = signed'(dphi_q[3]);
-    end
+  assign difference_value = clamp_16(40'(phirel_q) - 40'(difference_dphi));
+  assign weighted_value = clamp_16(40'(product_c_q >>> 6));
 
-    // Cycles 13 to 16: kappa x rsq on A and e x r on B, one layer a cycle from the second
-    // coordinate read. The addend rounds the shift by 11 that follows.
-    for (int layer = 0; layer < 4; layer++) begin
-      if (stage_q[13 + layer] & early_q.used[layer]) begin
-        left[0] = left[0] | kappa_q;
-        right[0] = right[0] | signed'(coord_data_q[63:48]);
-        addend[0] = addend[0] | 16'd1024;
-        left[1] = left[1] | difference_q;
-        right[1] = right[1] | signed'(coord_data_q[47:32]);
-        addend[1] = addend[1] | 16'd1024;
-      end
-    end
+  // Cycles 8 to 10: rows 2, 1 and 0 against the dphi columns, one row a cycle. The dphi of layer
+  // 3 comes straight from the phi step in cycle 8.
+  // Cycles 13 to 16: kappa x rsq on A and e x r on B, one layer a cycle from the second
+  // coordinate read. The kappa of cycle 13 comes straight from its row sum.
+  // Cycles 15 to 19: beam spot on C, then c x res, with each residual straight from its sum.
+  // Cycles 19 to 22: t x res on A, with t straight from the product of C.
+  // The rounding constants are added where the partial products are summed.
+  always_comb begin
+    left[0] = masked(select_a_q.row_low, matrix_data_q[15:0])
+              | masked(select_a_q.row_high, matrix_data_q[47:32])
+              | masked(select_a_q.kappa_new, parameter_value)
+              | masked(select_a_q.kappa_held, kappa_q)
+              | masked(select_a_q.weighted, weighted_value);
+    right[0] = masked(select_a_q.dphi_1, dphi_q[1])
+               | masked(select_a_q.dphi_2, dphi_q[2])
+               | masked(select_a_q.kappa_new | select_a_q.kappa_held, coord_data_q[63:48])
+               | masked(select_a_q.weighted, residual_q[2]);
 
-    // cycle 14: beam spot on C
-    if (stage_q[14] & early_q.fitted) begin
-      left[2] = left[2] | sine_q;
-      right[2] = right[2] | signed'(event_beam_r_q[early_q.parity]);
-      addend[2] = addend[2] | 16'd8192;
-    end
+    left[1] = masked(select_b_q.row_low, matrix_data_q[31:16])
+              | masked(select_b_q.row_high, matrix_data_q[63:48])
+              | masked(select_b_q.difference, difference_value);
+    right[1] = masked(select_b_q.dphi_2, dphi_q[2])
+               | masked(select_b_q.dphi_3_new, phi_value)
+               | masked(select_b_q.dphi_3_held, dphi_q[3])
+               | masked(select_b_q.difference, coord_data_q[47:32]);
 
-    // cycles 16 to 19: c x res on C, the weight from the second matrix read
-    for (int layer = 0; layer < 4; layer++) begin
-      if (stage_q[16 + layer] & used_late[layer]) begin
-        left[2] = left[2] | ((layer == 3) ? signed'(matrix_data_q[15:0]) : signed'(matrix_data_q[63:48]));
-        right[2] = right[2] | residual_q[layer];
-        addend[2] = addend[2] | 16'd32;
-      end
-    end
-
-    // cycles 19 to 22: t x res on A
-    for (int layer = 0; layer < 4; layer++) begin
-      if (stage_q[19 + layer] & used_late[layer]) begin
-        left[0] = left[0] | weighted_q;
-        right[0] = right[0] | residual_q[layer];
-      end
-    end
+    left[2] = masked(select_c_q.row_new | select_c_q.row_held, matrix_data_q[47:32])
+              | masked(select_c_q.beam, sine_q)
+              | masked(select_c_q.weight, matrix_data_q[63:48])
+              | masked(select_c_q.weight_3, matrix_data_q[15:0]);
+    right[2] = masked(select_c_q.row_new, phi_value)
+               | masked(select_c_q.row_held, dphi_q[3])
+               | masked(select_c_q.beam, event_beam_r_q[early_q.parity])
+               | masked(select_c_q.weight | select_c_q.weight_3, residual_value);
   end
 
   fit_multiplier u_multiplier_a (
     .clk          (gated_clk),
     .multiplicand (left[0]),
     .multiplier   (right[0]),
-    .addend       (addend[0]),
-    .product      (product[0])
+    .low_partial  (low_partial[0]),
+    .high_partial (high_partial[0])
   );
 
   fit_multiplier u_multiplier_b (
     .clk          (gated_clk),
     .multiplicand (left[1]),
     .multiplier   (right[1]),
-    .addend       (addend[1]),
-    .product      (product[1])
+    .low_partial  (low_partial[1]),
+    .high_partial (high_partial[1])
   );
 
   fit_multiplier u_multiplier_c (
     .clk          (gated_clk),
     .multiplicand (left[2]),
     .multiplier   (right[2]),
-    .addend       (addend[2]),
-    .product      (product[2])
+    .low_partial  (low_partial[2]),
+    .high_partial (high_partial[2])
   );
 
-  // parameters, cycles 11 to 13
+  // whole products of A for the chi-square, and of C with the rounding constant of the beam spot
+  // (cycle 17) or of t
+  // The sums of partial products here and below are registered in every cycle, without an
+  // enable, which would only lengthen their paths, and are read in the cycles that need them.
+  always_ff @(posedge gated_clk) begin
+    product_c_q <= (32'(high_partial[2]) <<< 8) + 32'(low_partial[2]) + (stage_q[17] ? 32'sd8192 : 32'sd32);
+    product_a_q <= (32'(high_partial[0]) <<< 8) + 32'(low_partial[0]);
+  end
 
-  logic signed [35:0] parameter_sum;
-  logic signed [15:0] parameter_value;
+  // parameters, cycles 10 to 14
 
-  assign parameter_sum = 36'(product[0]) + 36'(product[1]) + 36'(product[2]);
-  assign parameter_value = clamp_16(40'(parameter_sum >>> 10));
+  // A row's three products are summed in two steps, the high and the low partial products on
+  // their own and then together, and the sum is registered before its rounding shift and
+  // saturation. The low sum carries the 512 that makes the shift by 10 round half up.
+  logic signed [25:0] row_high_q;
+  logic signed [25:0] row_low_q;
+  logic signed [35:0] row_sum_q;
+
+  assign parameter_value = clamp_16(40'(row_sum_q >>> 10));
 
   always_ff @(posedge gated_clk) begin
-    if (stage_q[11]) begin
+    row_high_q <= 26'(high_partial[0]) + 26'(high_partial[1]) + 26'(high_partial[2]);
+    row_low_q <= 26'(low_partial[0]) + 26'(low_partial[1]) + 26'(low_partial[2]) + 26'sd512;
+    row_sum_q <= (36'(row_high_q) <<< 8) + 36'(row_low_q);
+
+    if (stage_q[12]) begin
       phirel_q <= parameter_value;
     end
-    if (stage_q[12]) begin
+    if (stage_q[13]) begin
       kappa_q <= parameter_value;
     end
-    if (stage_q[13]) begin
+    if (stage_q[14]) begin
       b_q <= parameter_value;
     end
   end
 
-  // residuals and beam spot, cycles 12 to 18
+  // residuals and beam spot, cycles 13 to 21
 
+  // A residual is summed straight from the partial products of A and B, in the cycle in which
+  // their products would be formed, and registered before its saturation. A product rounded half
+  // up by 11 bits is (high >>> 3) + (low >>> 11) + round, where round (0 to 2) is the carry out of
+  // high[2:0] + low[10:8] + 4, because the lower bits of low cannot carry into bit 11. Each
+  // residual is kept for three cycles, until A multiplies it by t.
+  function automatic logic signed [23:0] rounded_product(input logic signed [23:0] high, input logic signed [23:0] low);
+    logic [1:0] round;
+    round = 2'((5'(high[2:0]) + 5'(low[10:8]) + 5'd4) >> 3);
+    return (high >>> 3) + (low >>> 11) + signed'({22'd0, round});
+  endfunction
+
+  logic signed [23:0] residual_sum_q;
   logic [11:0]        phi0_field_q;
   logic [8:0]         kappa_field_q;
   logic [7:0]         sine_index_q;
   logic signed [15:0] sine_value;
+  logic signed [18:0] beam_sum_q;
   logic [12:0]        b_field_q;
-  logic [15:0]        difference_dphi;
-  logic signed [15:0] residual_value;
 
   sine_table u_sine_table (
     .index (sine_index_q),
     .value (sine_value)
   );
 
-  // dphi of the layer whose residual products start in the next cycle (layer 0 is always the
-  // reference when it is used)
-  always_comb begin
-    difference_dphi = 16'd0;
-    for (int layer = 1; layer < 4; layer++) begin
-      if (stage_q[12 + layer]) begin
-        difference_dphi = difference_dphi | dphi_q[layer];
-      end
-    end
-  end
-
-  assign residual_value = clamp_16(40'(b_q) - 40'(product[0] >>> 11) + 40'(product[1] >>> 11));
+  assign residual_value = clamp_16(40'(residual_sum_q));
 
   always_ff @(posedge gated_clk) begin
-    if (|stage_q[15:12]) begin
-      difference_q <= clamp_16(40'(phirel_q) - 40'(signed'(difference_dphi)));
-    end
+    residual_sum_q <= 24'(b_q) - rounded_product(high_partial[0], low_partial[0]) + rounded_product(high_partial[1], low_partial[1]);
 
-    if (stage_q[12]) begin
+    if (stage_q[13]) begin
       phi0_field_q <= 12'((phi_reference_q + phirel_q + 16'd8) >> 4);
       sine_index_q <= 8'((event_beam_phi_q[early_q.parity] - phi_reference_q - phirel_q + 16'd128) >> 8);
     end
 
-    if (stage_q[13]) begin
+    if (stage_q[14]) begin
       kappa_field_q <= clamp_9(16'((17'(kappa_q) + 17'sd1) >>> 1));
       sine_q <= sine_value;
     end
 
-    for (int layer = 0; layer < 4; layer++) begin
-      if (stage_q[15 + layer]) begin
-        residual_q[layer] <= residual_value;
-      end
-    end
+    residual_q[0] <= residual_value;
+    residual_q[1] <= residual_q[0];
+    residual_q[2] <= residual_q[1];
 
-    if (stage_q[16]) begin
-      b_field_q <= clamp_13(clamp_16(40'(b_q) + 40'(product[2] >>> 14)));
+    beam_sum_q <= 19'(b_q) + 19'(product_c_q >>> 14);
+    if (stage_q[19]) begin
+      b_field_q <= clamp_13(clamp_16(40'(beam_sum_q)));
     end
   end
 
-  // chi-square, cycles 18 to 24
+  // chi-square, cycles 21 to 25
 
-  logic signed [35:0] chi_sum_q;
-  logic signed [35:0] chi_next;
-  logic signed [31:0] largest_term_q;
-  logic [1:0]         largest_layer_q;
-  logic [15:0]        chi2_q;
-  logic [1:0]         worst_layer_q;
-  logic [1:0]         term_layer;
-  logic               term_larger;
+  // The largest term is found from pairwise comparisons, each made when the later term arrives,
+  // so that no register waits on a comparison and a multiplexer in one cycle. A later layer wins
+  // only if its term is strictly larger than every earlier one, so a tie keeps the lower layer.
+  // The earlier terms pass along a short shift register.
+  logic signed [25:0] chi_high_q;
+  logic signed [26:0] chi_low_q;
+  logic signed [25:0] chi_shifted_q;
+  logic signed [31:0] term_q [3];
+  logic [2:0]         above;
+  logic               above_1_0_q;
+  logic               above_2_0_q;
+  logic               above_2_1_q;
+  logic [2:0]         above_3_q;
+  logic [1:0]         worst_layer;
 
   always_comb begin
-    term_layer = 2'd0;
-    for (int layer = 0; layer < 4; layer++) begin
-      if (stage_q[21 + layer]) begin
-        term_layer = 2'(layer);
-      end
+    for (int age = 0; age < 3; age++) begin
+      above[age] = product_a_q > term_q[age];
     end
   end
 
-  // The sum starts at 512 for the rounding. A later layer replaces the largest term only if it
-  // is strictly larger, so a tie keeps the lower layer.
-  assign chi_next = (stage_q[21] ? 36'sd512 : chi_sum_q) + 36'(product[0]);
-  assign term_larger = stage_q[21] || (product[0] > largest_term_q);
-
+  // The terms are summed from the partial products of A, the high and the low ones apart, and the
+  // two sums are added in cycle 25. The low sum starts at 512 for the rounding. The sum is kept
+  // shifted by 10, and its saturation is left to the decision.
   always_ff @(posedge gated_clk) begin
-    if (|stage_q[21:18]) begin
-      weighted_q <= clamp_16(40'(product[2] >>> 6));
-    end
+    chi_high_q <= (stage_q[21] ? 26'sd0 : chi_high_q) + 26'(high_partial[0]);
+    chi_low_q <= (stage_q[21] ? 27'sd512 : chi_low_q) + 27'(low_partial[0]);
+    chi_shifted_q <= 26'(((36'(chi_high_q) <<< 8) + 36'(chi_low_q)) >>> 10);
 
-    if (|stage_q[23:21]) begin
-      chi_sum_q <= chi_next;
-      if (term_larger) begin
-        largest_term_q <= product[0];
-        largest_layer_q <= term_layer;
-      end
-    end
+    term_q[0] <= product_a_q;
+    term_q[1] <= term_q[0];
+    term_q[2] <= term_q[1];
 
+    if (stage_q[23]) begin
+      above_1_0_q <= above[0];
+    end
     if (stage_q[24]) begin
-      if (chi_next < 36'sd0) begin
-        chi2_q <= 16'd0;
-      end else if ((chi_next >>> 10) > 36'sd65535) begin
-        chi2_q <= 16'hffff;
-      end else begin
-        chi2_q <= 16'(chi_next >>> 10);
-      end
-      worst_layer_q <= (product[0] > largest_term_q) ? 2'd3 : largest_layer_q;
+      above_2_0_q <= above[1];
+      above_2_1_q <= above[0];
+    end
+
+    if (stage_q[25]) begin
+      above_3_q <= above;
     end
   end
 
-  // decision and result store, cycle 25
+  // the worst layer, in the decision cycle
+  always_comb begin
+    if (&above_3_q) begin
+      worst_layer = 2'd3;
+    end else if (above_2_0_q & above_2_1_q & ~above_3_q[0]) begin
+      worst_layer = 2'd2;
+    end else if (above_1_0_q & ~above_2_1_q & ~above_3_q[1]) begin
+      worst_layer = 2'd1;
+    end else begin
+      worst_layer = 2'd0;
+    end
+  end
+
+  // decision and result store, cycle 26
 
   logic        failed_late;
+  logic        chi2_negative;
+  logic        chi2_saturated;
+  logic        chi2_over;
+  logic [5:0]  chi2_field;
+  logic [15:0] threshold_late_q;
   logic [26:0] first_fields;
   logic [29:0] second_fields;
   logic [1:0]  store_valid_q;
@@ -825,12 +916,19 @@ module fit_lane #(
   logic        store_index;
 
   assign failed_late = ~late_q.fitted;
-  assign refit_now = stage_q[25] & late_q.four & (chi2_q > event_threshold_q[parity_late]);
-  assign result_now = stage_q[25] & ~refit_now;
+  assign refit_possible = stage_q[26] & late_q.four;
+  // chi2 is the shifted sum saturated to 0 and 65535. It exceeds the threshold when the shifted
+  // sum does, except at a threshold of 65535, which a saturated chi2 cannot exceed.
+  assign chi2_negative = chi_shifted_q[25];
+  assign chi2_saturated = |chi_shifted_q[24:16];
+  assign chi2_over = ~chi2_negative & ((chi2_saturated & (threshold_late_q != 16'hffff)) | (chi_shifted_q[15:0] > threshold_late_q));
+  assign chi2_field = chi2_negative ? 6'd0 : ((chi2_saturated | (|chi_shifted_q[15:6])) ? 6'd63 : chi_shifted_q[5:0]);
+  assign refit_now = refit_possible & chi2_over;
+  assign result_now = stage_q[26] & ~refit_now;
 
   always_comb begin
     first_fields = {late_q.id, late_q.hits, failed_late, late_q.refit, late_q.excluded, 1'b0, phi0_field_q};
-    second_fields = {b_field_q, kappa_field_q, (chi2_q > 16'd63) ? 6'd63 : chi2_q[5:0], late_q.dedx_max};
+    second_fields = {b_field_q, kappa_field_q, chi2_field, late_q.dedx_max};
     if (failed_late) begin
       first_fields[11:0] = 12'd0;
       first_fields[14:13] = 2'd0;
@@ -838,21 +936,28 @@ module fit_lane #(
     end
   end
 
+  // The store entry, the refit register and the output register are written in every decision
+  // cycle, and only their valid bits wait for the decision. The entry is free, because a pass
+  // in flight holds one of the two outstanding entries, and a refit has read the refit register
+  // before any later pass decides.
   assign store_index = store_valid_q[0];
 
   always_ff @(posedge gated_clk) begin
-    if (result_now) begin
+    if (stage_q[25]) begin
+      threshold_late_q <= event_threshold_q[late_q.parity];
+    end
+    if (stage_q[26]) begin
       store_data_q[store_index] <= {first_fields, second_fields};
     end
   end
 
   // the road held for its refit, without the worst hit
   always_ff @(posedge gated_clk) begin
-    if (refit_now) begin
+    if (refit_possible) begin
       refit_road_q <= late_q;
       refit_road_q.refit <= 1'b1;
-      refit_road_q.excluded <= worst_layer_q;
-      refit_road_q.used <= late_q.hits & ~(4'd1 << worst_layer_q);
+      refit_road_q.excluded <= worst_layer;
+      refit_road_q.used <= late_q.hits & ~(4'd1 << worst_layer);
     end
   end
 
@@ -866,6 +971,7 @@ module fit_lane #(
   logic [1:0]  eligible;
   logic        pick;
   logic        load_first;
+  logic        bypass_ready;
   logic        load_bypass;
   logic        trailer_ready;
   logic        out_parity;
@@ -882,7 +988,8 @@ module fit_lane #(
 
   // A result of the oldest event that finds the output register free goes there at once, and
   // only its second word waits in the store.
-  assign load_bypass = load & ~second_pending_q & ~(|eligible) & result_now & (parity_late == out_parity);
+  assign bypass_ready = load & ~second_pending_q & ~(|eligible) & stage_q[26] & (parity_late == out_parity);
+  assign load_bypass = bypass_ready & ~refit_now;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -912,10 +1019,10 @@ module fit_lane #(
         w_data_q <= {2'b01, event_tag_q[out_parity], store_data_q[pick][56:30]};
         second_pending_q <= 1'b1;
         second_index_q <= pick;
-      end else if (load_bypass) begin
-        w_valid_q <= 1'b1;
+      end else if (bypass_ready) begin
+        w_valid_q <= load_bypass;
         w_data_q <= {2'b01, event_tag_q[out_parity], first_fields};
-        second_pending_q <= 1'b1;
+        second_pending_q <= load_bypass;
         second_index_q <= store_index;
       end else if (load_trailer) begin
         w_valid_q <= 1'b1;

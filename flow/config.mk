@@ -48,7 +48,9 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 # Placement
 # Timing-driven placement stays off while scan is edited into the
 # database between the placement steps.
-export PLACE_DENSITY = 0.55
+# The density is near the standard cells' share of the free core (about
+# 0.4), so that the logic spreads instead of packing the middle of the core.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 

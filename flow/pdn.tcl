@@ -28,7 +28,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width \
     -spacing [expr {$row_height - $metal5_width}] \
     -pitch [expr {32 * $row_height}] -offset [expr {4.5 * $row_height}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 10.0
+# Each TopMetal1 strap drops a via stack onto every rail, and the stacks close
+# Metal2 and Metal4 under the strap for vertical wires. Narrow straps at a wide
+# pitch keep that to about 5% of the vertical tracks; at 4 um every 60 um it
+# was 13%, and global routing overflowed on Metal2 and Metal4.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 90.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -483,7 +483,7 @@ again, the loader starts only once the core is idle. IDLE is high when no road
 event is in progress and no accepted event is still in a channel, the road
 array or the fit lane (its trailer has been written to the result buffer).
 Words may remain in the result buffer. IDLE is registered, so it follows the
-core by about two cycles, and reads 0 while CORE_RESET is 1. CORE_RESET stays
+units by one cycle, and reads 0 while CORE_RESET is 1. CORE_RESET stays
 set for one ``clk`` edge after the reset ends, so that a short core reset is
 always seen on ``cfg_clk``. Sticky flags are set when the event's trailer is
 written.
@@ -589,7 +589,7 @@ backpressure:
 
 The fit lane adds at most 30 cycles from its first hit-set read of a road to
 its first result word, table reads and chi-square included, when no refit
-decision and no stall of the result unit fall in between. The design takes 26.
+decision and no stall of the result unit fall in between. The design takes 27.
 The workload's fit-latency figure is the cycles from the last strip handshake
 of an event with one road to its first result word at the port, less
 L_CH + L_CLOSE + L_OUT.

@@ -42,3 +42,23 @@ after scan replacement plus macros over the core.
      - not routed
      - not routed
      - 52,457 / 48%
+   * - :doc:`operands-registered`
+     - 7d759f2
+     - 6
+     - placement
+     - -0.32
+     - -1.09
+     - -0.58
+     - not routed
+     - not routed
+     - 45,967 synth.
+   * - :doc:`global-route`
+     - working copy
+     - 6
+     - global route
+     - +1.16
+     - 0.00
+     - +0.16
+     - 243
+     - not routed
+     - 45,967 synth.

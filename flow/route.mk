@@ -3,12 +3,15 @@
 # Global route
 # Share of each layer's tracks kept back from global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route_pre.tcl
-# The last overflow (243 tracks, run pdn-straps) lay in wires crossing the
-# west column at mid-height, away from pin-dense cells, so a little less is
-# held back on Metal2 and Metal3 than the stock reserve.
-export ROUTE_ADJUST_METAL2 = 0.40
-export ROUTE_ADJUST_METAL3 = 0.30
-export ROUTE_ADJUST_UPPER = 0.1
+# The last overflows (243 and then 63 tracks) lay in wires crossing the west
+# column at mid-height, away from pin-dense cells, so less is held back on
+# Metal2 and Metal3 than the stock reserve.
+export ROUTE_ADJUST_METAL2 = 0.35
+export ROUTE_ADJUST_METAL3 = 0.25
+# The overflow left after that (47 tracks) was all on vertical edges along the
+# core's mid-height in the west half, where the north and south channels'
+# wires cross, so Metal4 keeps a smaller reserve too.
+export ROUTE_ADJUST_UPPER = 0.05
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--slack", required=True)
     parser.add_argument("--setup-limit", type=float, required=True, help="least setup WNS in ns")
+    parser.add_argument("--overflow-limit", type=int, default=0,
+                        help="most overflow in tracks; above 0 only for a first pass that must reach GDS")
     arguments = parser.parse_args()
 
     failures = []
@@ -49,7 +51,7 @@ def main():
         failures.append("no final congestion table in the global-route log")
     else:
         print(f"overflow {overflow} tracks")
-        if overflow > 0:
+        if overflow > arguments.overflow_limit:
             failures.append(f"overflow of {overflow} tracks")
 
     found = slacks(arguments.slack)

@@ -18,7 +18,8 @@ help:
 	@echo "make flow-ci      synthesis and layout through placement, with its checks"
 	@echo "make flow-early   sign-off early checks on the placed DEF"
 	@echo "make ci           everything that CI runs"
-	@echo "make signoff      the whole sign-off run"
+	@echo "make flow-gds     the layout through routing to GDS"
+	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -32,8 +33,17 @@ coverage:
 ci:
 	bash scripts/ci.sh
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The whole sign-off on a layout built from this checkout, then the
+# project's own checks: scan shift and utilization on the placed design,
+# the rest on the final netlist and its parasitics
+signoff: flow-gds flow-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-scan own-utilization || status=1; \
+	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(ORFS_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(ORFS_RESULTS)/6_final.v \
+		OWN_DEF=$(ORFS_RESULTS)/6_final.def OWN_SPEF=$(ORFS_RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 include tools/sim.mk
 include flow/flow.mk

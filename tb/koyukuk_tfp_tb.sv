@@ -383,7 +383,8 @@ module koyukuk_tfp_tb;
     forever begin
       @(negedge clk);
       if (state == 0) state = 32'hB5297A4D ^ (seed * 32'd15485863);
-      if (cycle < stall_until) begin
+      // nothing is taken before the resets have acted: the start state is random
+      if (!started || cycle < stall_until) begin
         result_ready = 1'b0;
       end else if (hold > 0) begin
         hold--;

@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; scan_en stays low in functional mode"
 
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "road_data[20]", "road_data[21]", "road_data[22]", "road_data[23]", "road_data[24]", "road_data[25]", "road_data[26]"]
+reason = "the registers are word-addressed, so the two byte-offset bits are ignored, and road word bits 26 to 20 are reserved"
+
 # Both reset pins are asynchronous; each domain synchronizes assertion and
 # release with two flops that have no reset of their own
 [[crossing]]

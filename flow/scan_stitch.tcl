@@ -189,3 +189,19 @@ dict for {index members} [lsort -integer -stride 2 -index 0 $chains] {
     puts "scan chain $index: $clock, [llength $members] flops"
 }
 close $record
+
+# Port buffers
+# Ports were buffered before the chains existed, so the scan inputs, which
+# drove nothing then, and the scan outputs, whose gates were tied off, still
+# meet logic directly. Each gets a buffer of its own at the pin.
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_in*" [$bterm getName]] && ![string match "scan_out*" [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match "sg13g2_buf*" [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+        -buffer_name scan_port_buffer -net_name scan_port_net
+}

@@ -272,7 +272,7 @@ SRAMs take 659,082 um2: three 512x64 tables of 784.48 x 191.34 um, four
 256x16 tables of 236.8 x 118.78 um and one two-port 256x32 table of
 702.83 x 136.97 um. With 873,967 um2 of standard cells after scan replacement
 (``SLOTS`` = 6), 46% gives a core area of about 3,332,700 um2, and the flow rounds it to a core of
-2,160.0 x 1,542.2 um. The outline is fixed at RTL freeze.
+2,160.0 x 1,542.2 um. The outline is fixed at RTL freeze (below).
 
 The data flow runs west to east. The four channel bands fill the west fifth,
 channel 0 at the top. Each band's 256x16 table stands unturned at the west
@@ -296,3 +296,22 @@ supply pins. An unturned SRAM's supply pins are vertical Metal4 bars, which
 the Metal5 straps cross. The standing coordinate table has its bars
 horizontal, so it gets a macro grid of its own whose TopMetal1 straps cross
 every bar group. TopMetal2 is the chip's.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7d759f2: the first full pass to GDS and the whole
+sign-off on it called for changes to the testbench, the sign-off
+configuration and the flow, and none to the RTL. From here on an RTL change
+needs a reason from a report, a review or a failing test.
+
+The frozen netlist has 45,967 cells after synthesis (8,825 registers). Its
+standard-cell area after scan replacement is 898,983 um2, and the eight SRAMs
+take 659,082 um2. At 46% utilization the core area is
+
+``(898,983 + 659,082) / 0.46 = 3,387,100 um2``
+
+and a width-to-height ratio of 1.4 gives ``sqrt(3,387,100 x 1.4) = 2,177.6``
+um by 1,555.4 um. On the 0.48 um site grid and whole 3.78 um rows the core is
+2,177.76 x 1,557.36 um (412 rows), and with the 10.08 um margin the die is
+2,197.92 x 1,577.52 um. The flow takes these figures as fixed from now on.

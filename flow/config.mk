@@ -24,6 +24,9 @@ export CORNERS = slow fast
 # Floorplan
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.4
+# Fixed at RTL freeze (commit 7d759f2): 46% of the frozen netlist at 1.4:1
+export FROZEN_CORE_WIDTH = 2177.76
+export FROZEN_CORE_HEIGHT = 1557.36
 export CORE_MARGIN = 10.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)/outline.tcl
 export MAKE_TRACKS = $(FLOW_SETTINGS)/tracks.tcl

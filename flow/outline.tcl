@@ -35,6 +35,13 @@ set row_height 3.78
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
 
+# Since RTL freeze the outline is fixed; the figures above are only reported
+if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
+    puts [format "outline from the netlist: core %.2f x %.2f um" $core_width $core_height]
+    set core_width $::env(FROZEN_CORE_WIDTH)
+    set core_height $::env(FROZEN_CORE_HEIGHT)
+}
+
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

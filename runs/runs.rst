@@ -62,3 +62,23 @@ after scan replacement plus macros over the core.
      - 243
      - not routed
      - 45,967 synth.
+   * - :doc:`first-full-pass`
+     - 7d759f2
+     - 6
+     - GDS
+     - +1.05 (flow)
+     - 0.00
+     - +0.034 / +0.021
+     - 27
+     - 0 (router)
+     - routed, 49%
+   * - scan ports buffered (1c6c866)
+     - 7d759f2
+     - 6
+     - GDS
+     - +0.75 (flow); -0.23 at placement
+     - 0.00
+     - +0.160 / +0.043
+     - 53
+     - 0 (router)
+     - 56,828 routed

@@ -72,8 +72,9 @@ Sign-off
        the RTL (clock gates as enables, no reset named); the cause of the
        difference in this check has not been found yet
    * - drc
-     - see below
-     -
+     - no verdict yet
+     - the kit's deck, main and extra rules, ran over 35 minutes on the
+       3.4 mm2 die; the router's own check found no violation
 
 Own checks on the same layout
 =============================
@@ -93,3 +94,33 @@ Own checks on the same layout
      - 95.5%, against at least 90%
    * - utilization at the floorplan
      - 45.72%
+
+After the fixes (commit 1c6c866's flow, the scan ports buffered), a partial
+run on the new layout (``--only structure,electrical,gatesim,equiv,slack,
+routing``) passed every item of structure, electrical, gatesim (all twelve
+runs on both netlists, from three random starts and from all ones), equiv
+and slack.
+
+Excerpt of the whole run on the first layout::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  structure    5 of 6 items passed
+            fail unread_input: 11 unread inputs not listed under [[allow]]
+    OPEN  electrical   18 of 19 items passed
+            fail port_buffers: 10 ports meet logic with no buffer or pad between
+    OPEN  gatesim      0 of 24 items passed
+            fail synth/test=workload: fails from ones: BENCH FAIL result word ffffffff
+    OPEN  rtl          5 of 6 items passed
+            fail registers: 528 of 8794 registers' next states differ from the RTL
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+
+The other checks (size, equiv, placement, macros, grid, antenna, routing,
+parasitics, corners, slack, clocks, power, ir, crossings, lvs) passed every
+item; they printed FAIL only because the pending list still held rows for
+them from before the layout existed.

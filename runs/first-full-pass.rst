@@ -72,9 +72,9 @@ Sign-off
        the RTL (clock gates as enables, no reset named); the cause of the
        difference in this check has not been found yet
    * - drc
-     - no verdict yet
-     - the kit's deck, main and extra rules, ran over 35 minutes on the
-       3.4 mm2 die; the router's own check found no violation
+     - pass
+     - the kit's deck with the main and extra rules, 74 minutes on the
+       3.4 mm2 die; density not checked
 
 Own checks on the same layout
 =============================
@@ -120,7 +120,11 @@ Excerpt of the whole run on the first layout::
     PASS  constrained  19 of 19 items passed
     PASS  sdc          21 of 21 items passed
 
+The whole run's figures include setup slack 0.765 ns, hold slack 0.037 ns
+and 71.4 mW of power in the workload's load window.
+
 The other checks (size, equiv, placement, macros, grid, antenna, routing,
-parasitics, corners, slack, clocks, power, ir, crossings, lvs) passed every
+parasitics, corners, slack, clocks, power, ir, crossings, lvs, drc, goals)
+passed every
 item; they printed FAIL only because the pending list still held rows for
 them from before the layout existed.

@@ -70,7 +70,7 @@ after scan replacement plus macros over the core.
      - 0.00
      - +0.034 / +0.021
      - 27
-     - 0 (router)
+     - 0 (router and kit deck)
      - routed, 49%
    * - scan ports buffered (1c6c866)
      - 7d759f2

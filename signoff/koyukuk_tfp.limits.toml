@@ -88,3 +88,9 @@ max = 16.0
 [[goal]]
 figure = "bench_fit_latency_cycles"
 max = 30.0
+
+# outline fixed at RTL freeze: 46% utilization of the frozen netlist and its
+# eight SRAMs at 1.4:1, core 2,177.76 x 1,557.36 um, die 2,197.92 x 1,577.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 3467263.0

@@ -265,7 +265,9 @@ stream's ready output comes from a register.
 Floorplan
 =========
 
-The outline is a rectangle of width to height 1.4 to 1. Utilization is the
+The core is a rectangle of width to height 1.4 to 1, and the ratio fixes the
+core, not the die: with the 10.08 um margin on every side the die comes to
+1.393 to 1. Utilization is the
 standard-cell area of the netlist after scan replacement plus the macro area,
 over the core area, measured on the floorplan, and starts at 46%. The eight
 SRAMs take 659,082 um2: three 512x64 tables of 784.48 x 191.34 um, four
@@ -311,7 +313,7 @@ take 659,082 um2. At 46% utilization the core area is
 
 ``(898,983 + 659,082) / 0.46 = 3,387,100 um2``
 
-and a width-to-height ratio of 1.4 gives ``sqrt(3,387,100 x 1.4) = 2,177.6``
+and a core width-to-height ratio of 1.4 gives ``sqrt(3,387,100 x 1.4) = 2,177.6``
 um by 1,555.4 um. On the 0.48 um site grid and whole 3.78 um rows the core is
 2,177.76 x 1,557.36 um (412 rows), and with the 10.08 um margin the die is
 2,197.92 x 1,577.52 um. The flow takes these figures as fixed from now on.

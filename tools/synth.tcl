@@ -48,7 +48,10 @@ foreach line [split [read $list_channel] \n] {
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
 close $list_channel
-read_rtl -top $top {*}$sources
+# Bits of unpacked arrays are named as the sign-off's reader names them
+# (element 0 at the top of the flattened vector), so that its register-by-
+# register comparison with the RTL pairs each bit with its own element.
+read_rtl -top $top -arrays bits {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

@@ -77,13 +77,7 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 # Detailed routing starts only from a global route without overflow and
 # with setup slack at both corners above ROUTE_SETUP_LIMIT (ns).
 ROUTE_SETUP_LIMIT ?= -0.1
-# The overflow left at global route varies from 27 to 65 tracks between
-# placements with the same settings (under 0.01% of the demand), all on
-# vertical edges where the channels' wires cross the west column at
-# mid-height. The first full pass went on with 27 and detailed routing
-# finished with no violation, so the gate allows 100 until the floorplan
-# removes that crossing.
-ROUTE_OVERFLOW_LIMIT ?= 100
+ROUTE_OVERFLOW_LIMIT ?= 0
 GRT_CHECK = $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_check.txt
 $(GRT_CHECK): $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/scripts/check_global_route.py $(FLOW_ROOT)/scripts/congestion_map.py
 	python3 $(FLOW_ROOT)/scripts/congestion_map.py --def $(ORFS_RESULTS)/5_1_grt.def \

@@ -69,7 +69,8 @@ proc serpentine {insts band} {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
-    return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+    # lsort is stable, so the last sort (by band) is the main key
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # Chains of one domain

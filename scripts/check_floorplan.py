@@ -336,6 +336,23 @@ def main():
                 first_stage_ends.append(f"chain {index} ends on {tail}")
     checks.expect(not first_stage_ends, "no chain ends on a synchronizer's first stage", "; ".join(first_stage_ends))
 
+    # Chains follow the placement: each hop from a flop to the next is on
+    # average shorter than one serpentine band
+    band = float(settings["SCAN_BAND_HEIGHT"]) * units
+    hops = []
+    for members in chains.values():
+        for previous, current in zip(members, members[1:]):
+            (x0, y0), (x1, y1) = components[previous]["location"], components[current]["location"]
+            hops.append(abs(x1 - x0) + abs(y1 - y0))
+    hops.sort()
+    total = sum(hops) / units
+    checks.expect(hops and sum(hops) <= band * len(hops),
+                  f"scan hops within one band of {settings['SCAN_BAND_HEIGHT']} um on average",
+                  f"{total / 1000:.0f} mm over {len(hops)} hops, median {hops[len(hops) // 2] / units:.0f} um"
+                  if hops else "no hops")
+    print(f"scan hops: {len(hops)}, {total / 1000:.1f} mm in all, median {hops[len(hops) // 2] / units:.1f} um, "
+          f"longest {hops[-1] / units:.0f} um" if hops else "scan hops: none")
+
     # scan_en reaches every scan flop and clock gate through its own buffer tree
     tree = reached(connections["PIN"].get("scan_en"))
     enabled = [name for name, c in components.items() if re.match(r"sg13g2_(sdfrbp|sdfrbpq|slgcp)_", c["master"])]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Congestion map of a global route, as a PNG, from the router's congestion report."""
 import argparse
+import os
 import re
 import struct
 import zlib
@@ -64,7 +65,13 @@ def main():
     width = int(die_width / arguments.pixel) + 1
     height = int(die_height / arguments.pixel) + 1
     grid = [0] * (width * height)
-    entries = read_report(arguments.report)
+    # The router writes no report when no edge is congested; the gate reads
+    # the overflow from the router's log either way
+    if os.path.exists(arguments.report):
+        entries = read_report(arguments.report)
+    else:
+        print(f"{arguments.report} not written: no congested edge")
+        entries = []
     for x0, y0, x1, y1, overflow in entries:
         for column in range(int(x0 / arguments.pixel), min(width, int(x1 / arguments.pixel) + 1)):
             for row in range(int(y0 / arguments.pixel), min(height, int(y1 / arguments.pixel) + 1)):

@@ -2,9 +2,11 @@
 """Writes a faulty copy of a placed DEF: make_bad_def.py KIND GOOD.def BAD.def
 
 KIND is rotated_macro (the coordinate table unturned), wrong_side_pin
-(strip0_valid moved to the east edge) or cell_in_halo (a flop moved next to
-a channel SRAM).
+(strip0_valid moved to the east edge), cell_in_halo (a flop moved next to
+a channel SRAM) or scattered_flops (the places of the scan flops shuffled,
+so that each chain jumps across the core).
 """
+import random
 import re
 import sys
 
@@ -23,6 +25,13 @@ def main():
         x, y = int(macro.group(1)), int(macro.group(2))
         pattern = r"(- \S+ sg13g2_sdfrbpq_1 \+ PLACED \( )-?\d+ -?\d+( \) \S+)"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{x + 240000} {y + 3780}{m.group(2)}", text, count=1)
+    elif kind == "scattered_flops":
+        pattern = r"(- \S+ sg13g2_sdfrbpq_1 \+ PLACED \( )(-?\d+ -?\d+ \) \S+)"
+        places = [m.group(2) for m in re.finditer(pattern, text)]
+        random.Random(1).shuffle(places)
+        shuffled = iter(places)
+        text, edits = re.subn(pattern, lambda m: m.group(1) + next(shuffled), text)
+        count = 1 if edits > 1000 else 0
     else:
         sys.exit(f"unknown kind {kind}")
     if count != 1:

@@ -16,7 +16,8 @@ fi
 # Each faulty copy has to fail, and on the fault that was put in
 for case in "rotated_macro:coord_ram.u_macro orientation E" \
             "wrong_side_pin:pins on their planned sides" \
-            "cell_in_halo:no standard cell within 40 um"; do
+            "cell_in_halo:no standard cell within 40 um" \
+            "scattered_flops:scan hops within one band"; do
     kind=${case%%:*} expected=${case#*:}
     if ! python3 "$here/make_bad_def.py" "$kind" "$placed" "$work/$kind.def" > "$work/$kind.log" 2>&1; then
         echo "FAIL $kind: faulty copy not made: $(cat "$work/$kind.log")"; failed=$((failed + 1))

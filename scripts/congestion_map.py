@@ -24,6 +24,27 @@ def read_report(path):
     return entries
 
 
+def cell_places(path):
+    """Places of the placed standard cells in um, from a DEF's COMPONENTS."""
+    places = []
+    units = 1000
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", line)
+                if found:
+                    places.append((int(found.group(1)) / units, int(found.group(2)) / units))
+    return places
+
+
 def die_size(path):
     """Width and height of the die in um, from a DEF's UNITS and DIEAREA."""
     units = None
@@ -57,8 +78,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("image")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed stage, for the die size")
-    parser.add_argument("--pixel", type=float, default=7.2, help="um per pixel")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed stage, for the die size and the cells")
+    parser.add_argument("--pixel", type=float, default=3.6, help="um per pixel")
     arguments = parser.parse_args()
 
     die_width, die_height = die_size(arguments.def_file)
@@ -77,15 +98,24 @@ def main():
             for row in range(int(y0 / arguments.pixel), min(height, int(y1 / arguments.pixel) + 1)):
                 grid[row * width + column] += overflow
 
-    # white for none, yellow to red as overflow grows, saturating at 10 tracks
+    # Placed cells in grey, so that the macros show as white blocks
+    occupied = [False] * (width * height)
+    for x, y in cell_places(arguments.def_file):
+        column, row = int(x / arguments.pixel), int(y / arguments.pixel)
+        if 0 <= column < width and 0 <= row < height:
+            occupied[row * width + column] = True
+
+    # Overflow from yellow to red, saturating at 10 tracks
     pixels = bytearray()
     for row in reversed(range(height)):
         for column in range(width):
             value = min(grid[row * width + column], 10) / 10.0
-            if value <= 0:
-                pixels += bytes((255, 255, 255))
-            else:
+            if value > 0:
                 pixels += bytes((255, int(220 * (1 - value)), 0))
+            elif occupied[row * width + column]:
+                pixels += bytes((200, 200, 200))
+            else:
+                pixels += bytes((255, 255, 255))
     write_png(arguments.image, pixels, width, height)
     total = sum(entry[4] for entry in entries)
     print(f"{len(entries)} congested gcell edges, {total} tracks over the adjusted capacity")

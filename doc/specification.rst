@@ -299,6 +299,215 @@ the Metal5 straps cross. The standing coordinate table has its bars
 horizontal, so it gets a macro grid of its own whose TopMetal1 straps cross
 every bar group. TopMetal2 is the chip's.
 
+Test plan
+=========
+
+The testbench (``koyukuk_tfp_tb``) checks the block at its ports only. Each
+run reads one case folder written by the model's case generator: table
+contents, register groups, the strip and road streams cut into phases, and a
+script of AXI steps, resets and waits. The result checker takes every result
+word and compares each event's pairs (in any order) and its trailer with the
+bit-exact model, and counter checkpoints compare every counter and STICKY.
+The model has no cycles, so a core reset starts a new segment of expected
+events, and the events that a reset cuts short are skipped.
+
+A few port rules are checked on every edge of every run. A result word must
+hold while ``result_ready`` is low, ``scan_out`` must be low with
+``scan_mode`` low, and no stream ready, ``result_valid`` or AXI ready and
+valid may be unknown once the resets have acted. Every stream ready and
+``result_valid`` must be low while a core reset holds the core, and every AXI
+ready and valid while a configuration reset holds the registers, from the
+second edge after the reset pin falls to the second edge after it rises. An
+AXI response must belong to an accepted request. The fit lane's latency
+assertion holds in every run, and a watchdog ends a run that stops making
+progress.
+
+Bench runs
+----------
+
+The last column gives the section of :doc:`interface` or the design-review
+case that a run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 30 26
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - an idle window, then six events of eight roads with 160 strips per
+       layer, roads sent ahead, then one event of one road
+     - results and counters; prints strips per cycle, cycles between roads,
+       fit latency and the idle and load windows
+     - throughput, the 30-cycle fit bound, activity for the power check
+   * - ``stalls``
+     - 20 events of 8 to 10 roads with uneven layer lengths, strip gaps,
+       result backpressure in bursts and a long result stall
+     - results under backpressure, roads beyond ``SLOTS``, data held while
+       ready is low
+     - backpressure from the result buffer to ``stripN_ready`` (R1)
+   * - ``tags``
+     - lost last words, repeated and missing events, stale and out-of-order
+       strips, events without roads or strips, a cut road event, empty words,
+       tag wrap, with stream gaps
+     - layer and road flags, discarded words, trailers of every event
+     - "Tags" and "Strips" (R2, S2)
+   * - ``core_reset``
+     - four core resets, see below
+     - see below
+     - "Resets" (R2, R3, S3)
+   * - ``cfg_reset``
+     - a threshold write inside an event, three configuration resets,
+       five-strip clusters, a dE/dx change between events
+     - see below, and that a write while running counts from the next event
+     - "Resets", "Control and status" (R4)
+   * - ``counters``
+     - events of 12 and 16 roads started one at a time on alternate cycles,
+       a stale word, a cut road event, COMMAND clears
+     - every counter and STICKY before and after each clear
+     - "Registers" counters and commands (R5)
+   * - ``refit``
+     - displaced hits, three-hit and failed fits, wide windows, saturating
+       matrix sets, a low chi-square threshold, a beam spot
+     - fit words, refit and excluded fields, result order within an event
+     - "Fit" and :doc:`algorithm` (R7)
+   * - ``stop``
+     - RUN cleared with events fitting, waiting, in the channels and staged,
+       new settings and tables while stopped, restart
+     - accepted events finish with their settings, tables written while idle
+     - "Control and status" (S1)
+   * - ``order``
+     - event pairs in which a refitted road of the first event finishes late
+     - no word of an event after the next event's first word
+     - "Normal operation" (S4)
+   * - ``random``, ``random2``
+     - 24 events each with random settings, road counts, missing and
+       displaced hits, lost delimiters, empty layers, gaps and backpressure
+       (seeds 1 and 2)
+     - results and counters
+     - the rules above in combination
+   * - ``registers``
+     - reset values, unlisted addresses, writable bits, byte strobes with
+       address or data ahead and late response readies, the table window,
+       table writes in ``scan_mode``, refused table accesses, a write and a
+       read together, a beam-angle sweep over 86 events
+     - read values and responses, TBL_ADDR increments, results of each sweep
+       step
+     - "Registers", "Table access", "AXI4-Lite ordering", ``scan_mode``
+
+Resets
+------
+
+Each reset is tested alone, in mid-traffic and with an access at the first
+edge at which the block may take one. A port may take a transfer again from
+the third edge after its reset pin rises, so the bench offers a word on every
+stopped port there. ``cfg_rst_n`` stays high in ``core_reset``, and ``rst_n``
+stays high in ``cfg_reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Run and step
+     - Checked
+   * - core reset alone
+     - ``core_reset``: a reset after half an event and two roads of the next
+       were taken, one during a table load and one while idle
+     - tables kept (read-back), registers kept (the events after it use the
+       settings from before), counters cleared, STATUS CORE_RESET read 1
+       during the reset and 0 after, stale strips of the cut event discarded
+       with the layer flags
+   * - core reset in mid-traffic
+     - ``core_reset``, fourth reset: asserted on an edge where a road word
+       and strip words are taken, every strip stream offers a word and the
+       result buffer holds words. Words taken on the next two edges are cut
+       with the core, and the untaken words of those events are withdrawn.
+     - readies and ``result_valid`` low from the second edge, no word of the
+       cut events after the reset, results and counters of the events sent
+       afterwards
+   * - core reset, table access
+     - ``core_reset``: a table load with a reset on the way, and a table read
+       during a reset
+     - the write on its way ends with SLVERR and is repeated, the table reads
+       back whole, the read ends with SLVERR and leaves TBL_ADDR
+   * - first access after the core reset
+     - ``core_reset``, first and fourth resets: a word on each of the four
+       strip streams and the road stream, and ``result_ready`` high, at the
+       third edge after release; an ID read right after
+     - ``result_valid`` low there (buffered words are lost); each word taken
+       then or later enters the first event, whose trailer has the
+       after-reset flag, and the STRIPS and ROADS counters count it
+   * - configuration reset alone
+     - ``cfg_reset``: all three resets
+     - CTRL, CH_THR, CHI2_THR and the table window read their reset values,
+       RUNNING falls, counters and tables kept
+   * - configuration reset in mid-traffic
+     - ``cfg_reset``, first reset: asserted while strips of E5 and the roads
+       of E6 are taken, results wait and a STATUS read is on its way, with
+       E7's roads offered at the port
+     - the read answers only before the reset acts (0x2), E5 and E6 finish
+       with their settings, E7's roads are not taken while RUN is low and
+       run with the new settings after RUN is set
+   * - configuration reset, table access
+     - ``cfg_reset``: the reset pin falls right after the edge that accepts a
+       table read, and later a table write (core stopped and idle)
+     - no response for either, TBL_SEL, TBL_ADDR and TBL_DATA_HI read 0, the
+       write reaches the table and no other entry changes
+   * - first access after the configuration reset
+     - ``cfg_reset``, first reset: a write and a read of TBL_ADDR issued
+       together at the third ``cfg_clk`` edge after release
+     - no response pending there, both OKAY, the read returns the written
+       value because a pending write goes first
+
+The frozen RTL fails the last step of ``cfg_reset`` because the table write
+is lost. The status unit passes the request to the table unit on the edge at
+which the reset reaches the registers, and the table unit samples the
+address, data and write flag one edge later, after the reset has cleared
+them, so it reads entry 0 instead. With the reset pin falling one
+``cfg_clk`` cycle later the write completes.
+
+Own checks and sign-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What it shows
+   * - scan shift (own)
+     - every chain of the stitched netlist shifts a pattern through, and the
+       tables read back unchanged after shifting
+   * - known outputs (own)
+     - in a four-state run of ``workload``, ``core_reset`` and ``cfg_reset``
+       on a netlist from X, no control output is unknown after reset, and no
+       output after the first result word
+   * - idle and load power (own)
+     - idle standard-cell power is at most 15% of full load, from the
+       workload run's windows on the netlist
+   * - gated flops (own)
+     - at least 90% of the flops are reached through a clock gate
+   * - utilization (own)
+     - standard cells after scan plus macros over the core area is 46%, within
+       one point
+   * - ``bench``
+     - every run passes on the RTL in Verilator with the clocks and resets of
+       the design description
+   * - ``gatesim``
+     - every run passes on the synthesized and final netlists, from three
+       random starts and from all ones
+   * - ``mutants``
+     - the runs catch 26 of 30 drawn mutants and 14 of 20 in control logic
+   * - ``coverage``
+     - the runs reach 90% of the RTL's lines and branches
+   * - ``equiv``
+     - the final netlist is proved equal to the synthesized one
+   * - ``rtl``
+     - the final netlist matches the RTL, by proof and over random cycles
+
 RTL freeze
 ==========
 

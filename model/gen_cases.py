@@ -43,6 +43,7 @@ OP_END = 0x13
 OP_RACE = 0x14
 OP_STROBE = 0x15
 OP_SCAN_MODE = 0x16
+OP_HELD = 0x17
 
 # bench knobs
 KNOB_STRIP_GAP = 1
@@ -58,6 +59,11 @@ KNOB_AXI_DATA_LEAD = 8
 RESET_TABLE_READ = 1
 RESET_FIRST_ACCESS = 2
 RESET_STATUS_READ = 4
+RESET_IN_TRAFFIC = 8
+RESET_FIRST_WORDS = 16
+RESET_CUT = 32
+RESET_CUT_WRITE = 64
+RESET_CUT_SILENT = 128
 
 STREAM_STRIPS = 0xF
 STREAM_ROADS = 0x10
@@ -780,7 +786,7 @@ def case_core_reset():
 
     # reset with the next words waiting at the ports
     case.next_phase()
-    case.op(OP_CORE_RESET, 6, case.phase, RESET_FIRST_ACCESS | RESET_STATUS_READ)
+    case.op(OP_CORE_RESET, 6, case.phase, RESET_FIRST_ACCESS | RESET_STATUS_READ | RESET_FIRST_WORDS)
     case.core_reset()
     case.remember(e4)
     case.add_roads(e4_roads[2:])
@@ -825,6 +831,28 @@ def case_core_reset():
         case.remember(event)
         case.add_event(event)
     case.send()
+    case.wait_events()
+    case.checkpoint()
+
+    # Reset while strips and roads are taken and the result buffer holds
+    # words. Two roads and many strips per event keep the channels ahead of
+    # the fit lane, so strips stream while the next roads are taken. Roads
+    # are taken in one phase of the fit lane's 16-cycle schedule and results
+    # leave in another, so the result stream is stalled to keep words waiting.
+    case.next_phase()
+    for tag in range(1, 8):
+        event = make_event(scene, tag, 2, noise=40)
+        case.remember(event)
+        case.add_event(event)
+    case.op(OP_STALL, 600)
+    case.send()
+    case.next_phase()
+    case.op(OP_CORE_RESET, 6, case.phase, RESET_IN_TRAFFIC | RESET_FIRST_WORDS | RESET_FIRST_ACCESS)
+    case.core_reset()
+    for tag in (0, 1):
+        event = make_event(scene, tag, 4, noise=12)
+        case.remember(event)
+        case.add_event(event)
     case.wait_events()
     case.checkpoint()
     case.end()
@@ -872,36 +900,60 @@ def case_cfg_reset():
     e5 = make_event(scene, 5, 6, noise=30, fakes=1)
     case.remember(e5)
     rest5 = split_event(case, e5, fraction=0.2)
+    # results wait in the buffer through the reset below
+    case.op(OP_STALL, 1500)
     case.send()
     case.wait_sent()
 
-    # configuration reset while E5's strips stream in
+    # Configuration reset while E5's strips stream in, E6's roads are taken
+    # and a read of STATUS is on its way. Both events finish with the
+    # settings of E5.
     case.next_phase()
     add_rest(case, rest5)
+    e6 = make_event(scene, 6, 5, noise=10, fakes=1)
+    case.remember(e6)
+    case.add_event(e6)
+    finished = case.completed_events()
     case.send()
-    case.op(OP_DELAY, 6)
-    case.op(OP_CFG_RESET, 4, 0, RESET_FIRST_ACCESS)
+
+    # E7's roads wait at the port while the loader is stopped
+    after = Settings(channels=(thresholds(), thresholds(t1=9, t2=18, five=True), thresholds(five=True),
+                               thresholds(t1=12, t2=30)),
+                     fit=FitSettings(chi2_thr=12, beam_radius=radius, beam_angle=angle))
+    case.next_phase()
+    case.set_settings(after)
+    e7 = make_event(scene, 7, 5, noise=10, fakes=1)
+    case.remember(e7)
+    case.add_event(e7)
+    case.send(STREAM_ROADS)
+    case.op(OP_CFG_RESET, 4, model.STATUS_RUNNING,
+            RESET_IN_TRAFFIC | RESET_CUT | (STATUS << 20) | RESET_FIRST_WORDS | (0x1A5 << 8))
     case.poll(STATUS, 0, model.STATUS_RUNNING)
     case.read(CTRL, 0)
     case.read(model.ch_thr(2), RESET_VALUES[model.ch_thr(2)])
     case.read(CHI2_THR, 0xFFFF)
-    case.wait_sent()
-    case.wait_events()
+    case.op(OP_WAIT_SENT, case.phase - 1, STREAM_ALL)
+    case.op(OP_WAIT_EVENTS, finished)
     case.wait_idle()
+    case.op(OP_HELD, case.phase, STREAM_ROADS)
+
+    # a table read on its way loads nothing once the reset has acted
+    address = 0x1F0
+    case.write(TBL_SEL, model.ROAD_TABLE)
+    case.write(TBL_ADDR, address)
+    case.op(OP_CFG_RESET, 3, 0, RESET_CUT | RESET_CUT_SILENT | (TBL_DATA_LO << 20))
+    case.read(TBL_ADDR, 0)
+    case.read(TBL_DATA_HI, 0)
     readback_sample(case, 3, scene.tables)
     case.op(OP_READBACK, 3)
 
-    # new settings after the restart
-    after = Settings(channels=(thresholds(), thresholds(t1=9, t2=18, five=True), thresholds(five=True),
-                               thresholds(t1=12, t2=30)),
-                     fit=FitSettings(chi2_thr=12, beam_radius=radius, beam_angle=angle))
-    case.set_settings(after)
+    # the loader takes E7 once RUN is set again
     configure(case, 2, after)
+    case.send(STREAM_STRIPS)
     case.next_phase()
-    for tag in (6, 7, 0):
-        event = make_event(scene, tag, 5, noise=10, fakes=1)
-        case.remember(event)
-        case.add_event(event)
+    event = make_event(scene, 0, 5, noise=10, fakes=1)
+    case.remember(event)
+    case.add_event(event)
     case.send()
     case.wait_events()
     case.checkpoint()
@@ -909,6 +961,22 @@ def case_cfg_reset():
     long_clusters(case, scene, 3, FitSettings(beam_radius=radius, beam_angle=angle), first_tag=1)
     dedx_change_between_events(case, scene, 4, FitSettings(beam_radius=radius, beam_angle=angle), first_tag=5)
     case.checkpoint()
+
+    # A table write on its way when the reset falls still reaches the table,
+    # and no other entry changes. This comes last so that a failure here
+    # leaves the rest of the run checked.
+    case.write(CTRL, 0)
+    case.wait_idle()
+    entry = case.rng.getrandbits(64)
+    case.write(TBL_SEL, model.ROAD_TABLE)
+    case.write(TBL_ADDR, address)
+    case.write(TBL_DATA_LO, entry & 0xFFFFFFFF)
+    case.op(OP_CFG_RESET, 3, entry >> 32, RESET_CUT | RESET_CUT_WRITE | RESET_CUT_SILENT | (TBL_DATA_HI << 20))
+    for register in (TBL_SEL, TBL_ADDR, TBL_DATA_HI):
+        case.read(register, 0)
+    case.table_loads.append((5, model.ROAD_TABLE, address, entry))
+    case.op(OP_READBACK, 5)
+    case.op(OP_READBACK, 3)
     case.end()
     return case
 

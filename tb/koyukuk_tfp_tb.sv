@@ -40,6 +40,7 @@ module koyukuk_tfp_tb;
   localparam int OP_RACE = 8'h14;
   localparam int OP_STROBE = 8'h15;
   localparam int OP_SCAN_MODE = 8'h16;
+  localparam int OP_HELD = 8'h17;
 
   localparam int KNOB_STRIP_GAP = 1;
   localparam int KNOB_ROAD_GAP = 2;
@@ -53,6 +54,11 @@ module koyukuk_tfp_tb;
   localparam int RESET_TABLE_READ = 1;
   localparam int RESET_FIRST_ACCESS = 2;
   localparam int RESET_STATUS_READ = 4;
+  localparam int RESET_IN_TRAFFIC = 8;
+  localparam int RESET_FIRST_WORDS = 16;
+  localparam int RESET_CUT = 32;
+  localparam int RESET_CUT_WRITE = 64;
+  localparam int RESET_CUT_SILENT = 128;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] STATUS = 12'h008;
@@ -284,6 +290,9 @@ module koyukuk_tfp_tb;
   bit cfg_quiet = 1'b0;
   int abandon_requests = 0;
 
+  // First edge at which the ports may transfer again after a core reset
+  longint unsigned first_open_edge = 0;
+
   // Stream drivers
 
   int send_limit [5] = '{default: 0};
@@ -295,6 +304,11 @@ module koyukuk_tfp_tb;
   int strip_taken [4][MAX_PHASES] = '{default: '{default: 0}};
   int strip_stalls [4] = '{default: 0};
   int road_stalls = 0;
+
+  // Words of earlier phases still untaken when a core reset reaches the core
+  // are withdrawn, as the sender would drop them in its own reset.
+  bit [4:0] withdraw = '0;
+  int withdrawn [5] = '{default: 0};
 
   for (genvar layer = 0; layer < 4; layer++) begin : strip_driver
     int unsigned state = 0;
@@ -315,6 +329,15 @@ module koyukuk_tfp_tb;
         strip_last_time[layer][phase] = $realtime;
         strip_taken[layer][phase]++;
         strip_next[layer]++;
+        offered = 1'b0;
+      end
+      if (withdraw[layer]) begin
+        while (strip_next[layer] <= strip_count[layer]
+               && int'(strip_entry(layer, strip_next[layer])[31:24]) < send_limit[layer]) begin
+          strip_next[layer]++;
+          withdrawn[layer]++;
+        end
+        withdraw[layer] = 1'b0;
         offered = 1'b0;
       end
       @(negedge clk);
@@ -358,6 +381,15 @@ module koyukuk_tfp_tb;
         road_next++;
         offered = 1'b0;
       end
+      if (withdraw[4]) begin
+        while (road_next <= road_count && int'(road_memory[road_next][39:32]) < send_limit[4]) begin
+          road_next++;
+          withdrawn[4]++;
+        end
+        withdraw[4] = 1'b0;
+        event_start = 1'b1;
+        offered = 1'b0;
+      end
       @(negedge clk);
       if (!offered) begin
         if (road_next <= road_count && int'(road_memory[road_next][39:32]) <= send_limit[4]
@@ -384,7 +416,11 @@ module koyukuk_tfp_tb;
       @(negedge clk);
       if (state == 0) state = 32'hB5297A4D ^ (seed * 32'd15485863);
       // nothing is taken before the resets have acted: the start state is random
-      if (!started || cycle < stall_until) begin
+      if (!started) begin
+        result_ready = 1'b0;
+      end else if (cycle + 1 == first_open_edge) begin
+        result_ready = 1'b1;
+      end else if (cycle < stall_until) begin
         result_ready = 1'b0;
       end else if (hold > 0) begin
         hold--;
@@ -606,6 +642,17 @@ module koyukuk_tfp_tb;
       if (road_ready !== 1'b0) fail($sformatf("road_ready high during the core reset, before edge %0d", cycle));
       if (result_valid !== 1'b0) fail($sformatf("result_valid high during the core reset, before edge %0d", cycle));
     end
+    if (first_open_edge != 0 && cycle == first_open_edge) begin
+      if (strip_valid !== 4'b1111 || road_valid !== 1'b1 || result_ready !== 1'b1)
+        fail($sformatf("the first edge after the core reset finds strip valid %b, road valid %b, result ready %b",
+                       strip_valid, road_valid, result_ready));
+      if (result_valid !== 1'b0)
+        fail($sformatf("result_valid high at the first edge after the core reset (edge %0d), with the buffer cleared",
+                       cycle));
+      $display("NOTE first edge after the core reset (%0d): strip ready %b, road ready %b", cycle, strip_ready,
+               road_ready);
+      first_open_edge = 0;
+    end
   end
 
   always @(before_cfg_edge) begin
@@ -614,6 +661,22 @@ module koyukuk_tfp_tb;
                      axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
     if (started && cfg_rst_n && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
       fail("an AXI ready or valid is unknown");
+  end
+
+  // Responses only for accepted requests
+
+  int writes_open = 0;
+  int reads_open = 0;
+
+  always @(before_cfg_edge) begin
+    if (started && !cfg_quiet) begin
+      if (axi_bvalid === 1'b1 && writes_open == 0) fail("bvalid with no write accepted");
+      if (axi_rvalid === 1'b1 && reads_open == 0) fail("rvalid with no read accepted");
+      if (axi_bvalid && axi_bready && writes_open > 0) writes_open--;
+      if (axi_rvalid && axi_rready && reads_open > 0) reads_open--;
+      if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) writes_open++;
+      if (axi_arvalid && axi_arready) reads_open++;
+    end
   end
 
   // Watchdog
@@ -745,6 +808,7 @@ module koyukuk_tfp_tb;
   int table_address = -1;
   int refused_writes = 0;
   int table_writes_started = 0;
+  int cut_table_write = 0;
 
   task automatic point_table(input int select, input int address);
     if (select != table_select) begin
@@ -765,6 +829,9 @@ module koyukuk_tfp_tb;
     forever begin
       table_writes_started++;
       axi_write(TBL_DATA_HI, data[63:32], 4'hF, resp);
+      if (table_writes_started == cut_table_write && resp !== SLVERR)
+        fail($sformatf("table %0d entry %0d: the write that a core reset cuts ends with %b, not SLVERR", select,
+                       address, resp));
       if (resp == OKAY) break;
       tries++;
       if (!retry || resp != SLVERR || tries > 200) begin
@@ -777,9 +844,16 @@ module koyukuk_tfp_tb;
   endtask
 
   task automatic table_check(input int select, input int address, input logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] low_resp;
+    logic [1:0] high_resp;
     point_table(select, address);
-    read_checked(TBL_DATA_LO, data[31:0], OKAY);
-    read_checked(TBL_DATA_HI, data[63:32], OKAY);
+    axi_read(TBL_DATA_LO, low, low_resp);
+    axi_read(TBL_DATA_HI, high, high_resp);
+    if (low_resp !== OKAY || high_resp !== OKAY || {high, low} !== data)
+      fail($sformatf("table %0d entry %0d reads %08h %08h (responses %b %b), expected %08h %08h", select, address,
+                     high, low, high_resp, low_resp, data[63:32], data[31:0]));
     table_address = address + 1;
   endtask
 
@@ -817,15 +891,28 @@ module koyukuk_tfp_tb;
     logic [31:0] data;
     logic [1:0] resp;
     bit seen;
+    if (flags & RESET_IN_TRAFFIC) wait_busy_streams();
     @(negedge clk);
     rst_n = 1'b0;
     $display("NOTE core reset asserted before edge %0d", cycle + 1);
+
     // the synchronized reset reaches the core on the second edge
-    repeat (2) @(negedge clk);
+    repeat (2) begin
+      @(before_edge);
+      if (flags & RESET_IN_TRAFFIC)
+        $display("NOTE edge %0d, core reset on its way: strips %b, road %b, result %b transferred", cycle,
+                 strip_valid & strip_ready, road_valid & road_ready, result_valid & result_ready);
+      @(negedge clk);
+    end
     core_quiet = 1'b1;
     abandon_requests++;
     if (phase > 0)
       for (int stream = 0; stream < 5; stream++) send_limit[stream] = phase;
+    if (flags & RESET_IN_TRAFFIC) begin
+      withdrawn = '{default: 0};
+      withdraw = '1;
+    end
+
     if (flags & RESET_STATUS_READ) begin
       seen = 1'b0;
       for (int tries = 0; tries < 4 && !seen; tries++) begin
@@ -840,8 +927,13 @@ module koyukuk_tfp_tb;
       read_checked(TBL_ADDR, data, OKAY);
     end
     repeat (cycles) @(negedge clk);
+    if (flags & RESET_IN_TRAFFIC)
+      $display("NOTE core reset withdrew %0d %0d %0d %0d strip words and %0d road words", withdrawn[0],
+               withdrawn[1], withdrawn[2], withdrawn[3], withdrawn[4]);
+
     rst_n = 1'b1;
     $display("NOTE core reset released before edge %0d", cycle + 1);
+    if (flags & RESET_FIRST_WORDS) first_open_edge = cycle + 3;
     repeat (2) @(negedge clk);
     core_quiet = 1'b0;
     if (flags & RESET_FIRST_ACCESS) read_checked(ID, {16'h4B54, 8'd1, 8'(slots)}, OKAY);
@@ -855,22 +947,95 @@ module koyukuk_tfp_tb;
     end
   endtask
 
-  task automatic cfg_reset_pulse(input int cycles, input int flags);
-    @(posedge cfg_clk);
+  // Besides its flag bits, c holds the address of the access that the reset
+  // cuts in [31:20] and the TBL_ADDR value written right after it in [16:8].
+  task automatic cfg_reset_pulse(input int cycles, input logic [31:0] data, input logic [31:0] flags);
+    bit cut_write = (flags & RESET_CUT_WRITE) != 0;
+    bit cut_open = 1'b0;
+    bit answered;
+    int waited = 0;
+    if (flags & RESET_IN_TRAFFIC) wait_busy_streams();
+
+    // access in progress when the reset falls
+    if (flags & RESET_CUT) begin
+      @(negedge clk);
+      if (cut_write) begin
+        axi_awaddr = flags[31:20];
+        axi_wdata = data;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        axi_bready = 1'b1;
+      end else begin
+        axi_araddr = flags[31:20];
+        axi_arvalid = 1'b1;
+        axi_rready = 1'b1;
+      end
+      do begin
+        @(before_cfg_edge);
+        waited++;
+        if (waited > AXI_TIMEOUT) fail($sformatf("AXI access to %03h not accepted", flags[31:20]));
+      end while (!(cut_write ? axi_awvalid && axi_awready : axi_arvalid && axi_arready));
+      cut_open = 1'b1;
+      $display("NOTE access to %03h accepted at cfg_clk edge %0d, configuration reset falls after it", flags[31:20],
+               cycle);
+    end else begin
+      @(posedge cfg_clk);
+    end
     @(negedge clk);
+    if (flags & RESET_CUT) begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+    end
     cfg_rst_n = 1'b0;
     table_select = -1;
     table_address = -1;
+
     // the synchronized reset reaches the registers on the second cfg_clk edge
-    repeat (2) @(posedge cfg_clk);
+    repeat (2) begin
+      @(before_cfg_edge);
+      answered = cut_write ? axi_bvalid && axi_bready : axi_rvalid && axi_rready;
+      if (cut_open && answered) begin
+        cut_open = 1'b0;
+        if (flags & RESET_CUT_SILENT)
+          fail($sformatf("the access to %03h that the configuration reset cuts is answered (response %b)",
+                         flags[31:20], cut_write ? axi_bresp : axi_rresp));
+        else if (cut_write ? axi_bresp !== OKAY : axi_rresp !== OKAY || axi_rdata !== data)
+          fail($sformatf("the access to %03h answered before the configuration reset acts: %08h, response %b",
+                         flags[31:20], axi_rdata, cut_write ? axi_bresp : axi_rresp));
+        else
+          $display("NOTE the access to %03h is answered before the configuration reset acts", flags[31:20]);
+      end
+      @(posedge cfg_clk);
+    end
     @(negedge clk);
     cfg_quiet = 1'b1;
+    writes_open = 0;
+    reads_open = 0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (cut_open) $display("NOTE the access to %03h is dropped unanswered", flags[31:20]);
+
     repeat (cycles) @(posedge cfg_clk);
     @(negedge clk);
     cfg_rst_n = 1'b1;
     repeat (2) @(posedge cfg_clk);
     @(negedge clk);
     cfg_quiet = 1'b0;
+    if (flags & RESET_FIRST_WORDS) begin
+      fork
+        write_checked(TBL_ADDR, 32'(flags[16:8]), OKAY);
+        read_checked(TBL_ADDR, 32'(flags[16:8]), OKAY);
+        begin
+          @(before_cfg_edge);
+          if ({axi_awvalid, axi_wvalid, axi_arvalid} !== 3'b111)
+            fail("the first cfg_clk edge after the configuration reset finds no write and read on the bus");
+          $display("NOTE first cfg_clk edge after the configuration reset (%0d): awready %b, arready %b", cycle,
+                   axi_awready, axi_arready);
+        end
+      join
+    end
     if (flags & RESET_FIRST_ACCESS) read_checked(ID, {16'h4B54, 8'd1, 8'(slots)}, OKAY);
   endtask
 
@@ -882,9 +1047,11 @@ module koyukuk_tfp_tb;
       begin
         // the reset starts while the write of entry after is on its way to the table
         wait (table_writes_started > after);
+        cut_table_write = table_writes_started;
         core_reset_pulse(cycles, 0, 0);
       end
     join
+    cut_table_write = 0;
     $display("NOTE table loading across a core reset: %0d writes refused and repeated", refused_writes);
   endtask
 
@@ -910,6 +1077,25 @@ module koyukuk_tfp_tb;
                        phase, road_next - 1, road_count, strip_next[0] - 1, strip_count[0], strip_next[1] - 1,
                        strip_count[1], strip_next[2] - 1, strip_count[2], strip_next[3] - 1, strip_count[3]));
     end
+  endtask
+
+  task automatic wait_busy_streams();
+    longint unsigned limit = cycle + WAIT_LIMIT;
+    do begin
+      @(before_edge);
+      if (cycle > limit) fail("no edge with road and strip words taken while every stream offers a word");
+    end while (!(strip_valid === 4'b1111 && (strip_valid & strip_ready) != 4'b0000 && road_valid && road_ready
+                 && result_valid));
+    $display("NOTE every stream busy at edge %0d: strip ready %b, road taken, result ready %b", cycle, strip_ready,
+             result_ready);
+  endtask
+
+  task automatic check_held(input int phase, input int mask);
+    for (int layer = 0; layer < 4; layer++)
+      if (mask[layer] && strip_next[layer] > 1 && int'(strip_entry(layer, strip_next[layer] - 1)[31:24]) >= phase)
+        fail($sformatf("layer %0d has taken a strip word of phase %0d", layer, phase));
+    if (mask[4] && road_next > 1 && int'(road_memory[road_next - 1][39:32]) >= phase)
+      fail($sformatf("road word %0d of phase %0d taken", road_next - 1, phase));
   endtask
 
   task automatic wait_events(input int count);
@@ -1063,7 +1249,7 @@ module koyukuk_tfp_tb;
         OP_CHECK: check_counters(int'(a));
         OP_DELAY: repeat (int'(a)) @(negedge clk);
         OP_CORE_RESET: core_reset_pulse(int'(a), int'(b), int'(c));
-        OP_CFG_RESET: cfg_reset_pulse(int'(a), int'(c));
+        OP_CFG_RESET: cfg_reset_pulse(int'(a), b, c);
         OP_KNOB: begin
           case (int'(a))
             KNOB_STRIP_GAP: strip_gap = int'(b);
@@ -1098,6 +1284,7 @@ module koyukuk_tfp_tb;
           axi_write(a[11:0], b, c[3:0], resp);
           if (resp !== OKAY) fail($sformatf("strobed write to %03h: response %b", a[11:0], resp));
         end
+        OP_HELD: check_held(int'(a), int'(b));
         OP_SCAN_MODE: begin
           @(negedge clk);
           scan_mode = a[0];

@@ -1167,6 +1167,8 @@ module koyukuk_tfp_tb;
     longint unsigned last_strip = 0;
     int latency_event = -1;
     bit any = 1'b0;
+    real rate;
+    longint fit_latency;
     for (int layer = 0; layer < 4; layer++) begin
       if (strip_taken[layer][sustained] > 0) begin
         if (!any || strip_first[layer][sustained] < first) begin
@@ -1190,10 +1192,16 @@ module koyukuk_tfp_tb;
       fail("the workload's windows are empty");
       return;
     end
-    $display("FIGURE strips_per_cycle %0.4f", real'(strips) / real'(last - first + 1));
+    rate = real'(strips) / real'(last - first + 1);
+    fit_latency = longint'(first_valid_cycle[latency_event]) - longint'(last_strip) - (L_CH + L_CLOSE + L_OUT);
+    $display("FIGURE strips_per_cycle %0.4f", rate);
     $display("FIGURE road_interval_cycles %0d", interval);
-    $display("FIGURE fit_latency_cycles %0d",
-             longint'(first_valid_cycle[latency_event]) - longint'(last_strip) - (L_CH + L_CLOSE + L_OUT));
+    $display("FIGURE fit_latency_cycles %0d", fit_latency);
+
+    // Bounds of the specification's throughput and latency
+    if (rate < 3.99) fail($sformatf("%0.4f strips per cycle in the sustained window, below 3.99", rate));
+    if (interval > 16) fail($sformatf("%0d cycles between roads in the sustained window, above 16", interval));
+    if (fit_latency > 30) fail($sformatf("fit latency of %0d cycles, above 30", fit_latency));
     $display("FIGURE load_start_ns %0.1f", first_time);
     $display("FIGURE load_end_ns %0.1f", last_time);
     $display("NOTE sustained window: %0d strips in %0d cycles; latency event: last strip at cycle %0d, result_valid at %0d",

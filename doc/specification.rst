@@ -462,12 +462,12 @@ stays high in ``cfg_reset``.
      - no response pending there, both OKAY, the read returns the written
        value because a pending write goes first
 
-The frozen RTL fails the last step of ``cfg_reset`` because the table write
-is lost. The status unit passes the request to the table unit on the edge at
-which the reset reaches the registers, and the table unit samples the
-address, data and write flag one edge later, after the reset has cleared
-them, so it reads entry 0 instead. With the reset pin falling one
-``cfg_clk`` cycle later the write completes.
+The RTL of commit 7d759f2 failed the last step of ``cfg_reset``: the table
+write was lost. The status unit passed the request to the table unit on the
+edge at which the reset reached the registers, and the table unit sampled
+the address, data and write flag one edge later, after the reset had cleared
+them, so it read entry 0 instead. The status unit now holds the write flag,
+address and data from the edge that takes the request (see "RTL freeze").
 
 Own checks and sign-off
 -----------------------
@@ -511,10 +511,14 @@ Own checks and sign-off
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7d759f2: the first full pass to GDS and the whole
-sign-off on it called for changes to the testbench, the sign-off
-configuration and the flow, and none to the RTL. From here on an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 7d759f2: the first full pass to GDS and the
+whole sign-off on it called for changes to the testbench, the sign-off
+configuration and the flow, and none to the RTL. From there on an RTL change
+needs a reason from a report, a review or a failing test. There has been one
+since. The bench's ``cfg_reset`` run showed that a table write on its way
+when ``cfg_rst_n`` falls was lost, so ``core_status`` now holds each access's
+write flag, address and data (74 registers) from the edge that takes the
+request, and drives the units from them.
 
 The frozen netlist has 45,967 cells after synthesis (8,825 registers). Its
 standard-cell area after scan replacement is 898,983 um2, and the eight SRAMs

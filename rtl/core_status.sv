@@ -4,7 +4,9 @@
 // acts on exactly one edge and drops the events of that cycle. Requests from
 // cfg_regs arrive as a held level: a command acts once, a table access becomes
 // a one-cycle tbl_req to the selected unit, and the answer is held until the
-// request falls.
+// request falls. The access's write flag, address and data are held here from
+// the edge that takes it, because a configuration reset may clear them in
+// cfg_regs before the unit has sampled them.
 module core_status (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,10 +47,16 @@ module core_status (
   input  logic        req_clear_counters,
   input  logic        req_clear_sticky,
   input  logic [2:0]  req_table,
+  input  logic        req_write,
+  input  logic [8:0]  req_addr,
+  input  logic [63:0] req_wdata,
   output logic        ack,
   output logic        ack_error,
   output logic [63:0] ack_rdata,
 
+  output logic        tbl_write,
+  output logic [8:0]  tbl_addr,
+  output logic [63:0] tbl_wdata,
   output logic [3:0]  channel_tbl_req,
   input  logic [3:0]  channel_tbl_ack,
   input  logic [63:0] channel_tbl_rdata,
@@ -103,6 +111,9 @@ module core_status (
   logic                ack_error_q;
   logic [63:0]         ack_rdata_q;
   logic [6:0]          table_req_q;
+  logic                table_write_q;
+  logic [8:0]          table_addr_q;
+  logic [63:0]         table_wdata_q;
   logic                unit_ack;
   logic [63:0]         unit_rdata;
 
@@ -297,6 +308,19 @@ module core_status (
     end
   end
 
+  // Access held for the unit
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_write_q <= 1'b0;
+      table_addr_q <= '0;
+      table_wdata_q <= '0;
+    end else if (table_now & ~table_refused) begin
+      table_write_q <= req_write;
+      table_addr_q <= req_addr;
+      table_wdata_q <= req_wdata;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (active_q & unit_ack) begin
       ack_rdata_q <= unit_rdata;
@@ -309,6 +333,9 @@ module core_status (
   assign ack_error = ack_error_q;
   assign ack_rdata = ack_rdata_q;
 
+  assign tbl_write = table_write_q;
+  assign tbl_addr = table_addr_q;
+  assign tbl_wdata = table_wdata_q;
   assign channel_tbl_req = table_req_q[3:0];
   assign loader_tbl_req = table_req_q[4];
   assign coord_tbl_req = table_req_q[5];

@@ -160,6 +160,9 @@ module koyukuk_tfp #(
   logic        table_write;
   logic [8:0]  table_addr;
   logic [63:0] table_wdata;
+  logic        req_write;
+  logic [8:0]  req_addr;
+  logic [63:0] req_wdata;
   logic        ack;
   logic        ack_error;
   logic [63:0] ack_rdata;
@@ -526,9 +529,9 @@ module koyukuk_tfp #(
     .req_clear_counters (req_clear_counters),
     .req_clear_sticky   (req_clear_sticky),
     .req_table          (req_table),
-    .req_write          (table_write),
-    .req_addr           (table_addr),
-    .req_wdata          (table_wdata),
+    .req_write          (req_write),
+    .req_addr           (req_addr),
+    .req_wdata          (req_wdata),
     .ack                (ack),
     .ack_error          (ack_error),
     .ack_rdata          (ack_rdata),
@@ -576,9 +579,15 @@ module koyukuk_tfp #(
     .req_clear_counters   (req_clear_counters),
     .req_clear_sticky     (req_clear_sticky),
     .req_table            (req_table),
+    .req_write            (req_write),
+    .req_addr             (req_addr),
+    .req_wdata            (req_wdata),
     .ack                  (ack),
     .ack_error            (ack_error),
     .ack_rdata            (ack_rdata),
+    .tbl_write            (table_write),
+    .tbl_addr             (table_addr),
+    .tbl_wdata            (table_wdata),
     .channel_tbl_req      (channel_tbl_req),
     .channel_tbl_ack      (channel_tbl_ack),
     .channel_tbl_rdata    (channel_tbl_rdata),

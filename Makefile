@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIGNOFF_CONFIG := signoff/koyukuk_tfp.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: help bench mutants coverage ci signoff
+.PHONY: help bench mutants coverage ci signoff views
 
 help:
 	@echo "make model-test   model unit tests"
@@ -19,6 +19,7 @@ help:
 	@echo "make flow-early   sign-off early checks on the placed DEF"
 	@echo "make ci           everything that CI runs"
 	@echo "make flow-gds     the layout through routing to GDS"
+	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 
 bench:
@@ -33,9 +34,12 @@ coverage:
 ci:
 	bash scripts/ci.sh
 
+views: flow-views
+
 # The whole sign-off on a layout built from this checkout, then the
 # project's own checks: scan shift and utilization on the placed design,
-# the rest on the final netlist and its parasitics
+# the rest on the final netlist and its parasitics, and last the hand-off
+# views with their check
 signoff: flow-gds flow-checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
@@ -43,6 +47,8 @@ signoff: flow-gds flow-checks
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(ORFS_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(ORFS_RESULTS)/6_final.v \
 		OWN_DEF=$(ORFS_RESULTS)/6_final.def OWN_SPEF=$(ORFS_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory flow-views-check || status=1; \
 	exit $$status
 
 include tools/sim.mk

@@ -146,3 +146,4 @@ flow-ci: flow-checks floorplan-check floorplan-check-test
 
 # Synthesis and equivalence rules
 include $(FLOW_ROOT)/tools/tools.mk
+include $(FLOW_ROOT)/flow/views.mk

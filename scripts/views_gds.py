@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Final GDS for hand-off, with the SRAM layouts in it.
+
+The flow's merge normally holds them already, and the file is then copied.
+A macro cell that is missing or empty is filled from the macro's own GDS.
+"""
+import argparse
+import shutil
+import sys
+
+import klayout.db as db
+
+
+def empty(layout, name):
+    cell = layout.cell(name)
+    if cell is None:
+        return True
+    return cell.is_empty() or cell.bbox().empty()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--gds", required=True, help="final GDS of the flow")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--macro-gds", nargs="+", required=True, help="GDS of each macro, named after its cell")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [args.top]:
+        sys.exit(f"FAIL {args.gds}: top cells {tops}, expected {args.top}")
+
+    macros = {path.rsplit("/", 1)[-1].removesuffix(".gds"): path for path in args.macro_gds}
+    missing = [name for name in macros if empty(layout, name)]
+    if not missing:
+        shutil.copyfile(args.gds, args.out)
+        print(f"copied {args.gds}: {len(macros)} macro layouts present")
+        return
+
+    # Cells of a macro's GDS replace the empty ones of the same name
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for name in missing:
+        layout.read(macros[name], options)
+        if empty(layout, name):
+            sys.exit(f"FAIL {macros[name]} holds no layout for {name}")
+    layout.write(args.out)
+    print(f"merged {', '.join(missing)} into {args.out}")
+
+
+if __name__ == "__main__":
+    main()

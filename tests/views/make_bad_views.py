@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Writes a faulty copy of one view for the views check's test.
+
+    make_bad_views.py KIND VIEWS_DIR OUT_DIR
+
+OUT_DIR gets links to every view and a changed copy of the one that KIND
+names: lef_pin, lef_size, liberty_port or fast_slower.
+"""
+import re
+import sys
+from pathlib import Path
+
+DESIGN = "koyukuk_tfp"
+PORT = "road_valid"
+
+
+def group_end(text, start):
+    """Index just past the brace that closes the group opened after start."""
+    depth = 0
+    for at in range(text.index("{", start), len(text)):
+        if text[at] == "{":
+            depth += 1
+        elif text[at] == "}":
+            depth -= 1
+            if depth == 0:
+                return at + 1
+    raise ValueError("unbalanced braces")
+
+
+def drop_lef_pin(text):
+    changed, count = re.subn(rf"^  PIN {re.escape(PORT)}\n.*?^  END {re.escape(PORT)}\n", "", text, flags=re.S | re.M)
+    if count != 1:
+        raise ValueError(f"LEF pin {PORT} not found")
+    return changed
+
+
+def widen_lef(text):
+    changed, count = re.subn(r"SIZE ([\d.]+) BY", lambda m: f"SIZE {float(m.group(1)) + 10.0:.2f} BY", text, count=1)
+    if count != 1:
+        raise ValueError("LEF SIZE not found")
+    return changed
+
+
+def drop_liberty_pin(text):
+    start = text.find(f'pin("{PORT}")')
+    if start < 0:
+        raise ValueError(f"Liberty pin {PORT} not found")
+    return text[:start] + text[group_end(text, start):]
+
+
+def slow_down(text):
+    """Clock-to-output tables of every output, three times as long.
+
+    The slow view's arcs are about two and a half times the fast view's, so
+    the fast view then lies above the slow one.
+    """
+    pieces = []
+    at = 0
+    count = 0
+    for match in re.finditer(r"timing\s*\(\s*\)\s*\{", text):
+        if match.start() < at:
+            continue
+        end = group_end(text, match.start())
+        body = text[match.start():end]
+        if re.search(r"timing_type\s*:\s*(rising|falling)_edge\s*;", body):
+            body = re.sub(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()(.*?)(\)\s*;)",
+                          lambda m: m.group(1) + re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?",
+                                                        lambda n: f"{float(n.group(0)) * 3:.5f}", m.group(2))
+                          + m.group(3), body, flags=re.S)
+            count += 1
+        pieces.append(text[at:match.start()])
+        pieces.append(body)
+        at = end
+    pieces.append(text[at:])
+    if not count:
+        raise ValueError("no clock-to-output arcs found")
+    return "".join(pieces)
+
+
+KINDS = {
+    "lef_pin": (f"{DESIGN}.lef", drop_lef_pin),
+    "lef_size": (f"{DESIGN}.lef", widen_lef),
+    "liberty_port": (f"{DESIGN}_slow.lib", drop_liberty_pin),
+    "fast_slower": (f"{DESIGN}_fast.lib", slow_down),
+}
+
+
+def main():
+    kind, views, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    name, damage = KINDS[kind]
+    out.mkdir(parents=True, exist_ok=True)
+    for path in views.iterdir():
+        if path.is_file():
+            link = out / path.name
+            link.unlink(missing_ok=True)
+            link.symlink_to(path.resolve())
+    target = out / name
+    text = target.read_text()
+    target.unlink()
+    target.write_text(damage(text))
+    print(f"{kind}: {target} changed")
+
+
+if __name__ == "__main__":
+    main()

@@ -7,6 +7,9 @@ export PDK_ROOT FLOW_HOME
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/koyukuk_tfp.toml
 SIGNOFF_CORES ?= 4
+# A whole run records its figures in runs/signoff.csv; a release run adds
+# --release, which fails on any open item
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: help bench mutants coverage ci signoff views
 
@@ -42,7 +45,7 @@ views: flow-views
 # views with their check
 signoff: flow-gds flow-checks
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-scan own-utilization || status=1; \
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(ORFS_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(ORFS_RESULTS)/6_final.v \

@@ -26,4 +26,6 @@ export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_post.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.13 ns, since routing and extraction take some
+# 0.02 to 0.06 ns off the estimate at the SRAM data and address pins
+export HOLD_SLACK_MARGIN = 0.13

@@ -1,4 +1,6 @@
 # Before global routing
+
+source_env_var_if_exists ROUTER_SETTINGS_TCL
 # Layers as at the floorplan. The capacity reserve is smaller than the one
 # that placement plans with (fastroute.tcl): with 0.65 on Metal2 the logic
 # band overflowed the reserve by 35,000 tracks while every edge still had

@@ -21,6 +21,9 @@ control logic. The first draw, at commit 377cd68 with ``SLOTS`` = 8, caught
    * - 7353fd1, SLOTS = 6
      - 26 of 30
      - 17 of 20
+   * - 89f12f4, closing run
+     - 26 of 30
+     - 18 of 20
 
 The survivors of the first draw got these tests: a table write with
 ``scan_mode`` high that must not reach the table (run ``registers``),
@@ -48,3 +51,20 @@ The survivors of the last draw, and why no port-level test shows them:
   has an event open, and a table access is refused unless the core is idle.
 * A slot window not cleared at a close. The next take reloads it, so only
   the slot's clock stays on.
+
+The draw of the closing run (commit 89f12f4) left six survivors. The D2
+compare of the settings test is caught now: the workload run fails below
+the specification's 3.99 strips per cycle, and the mutant gives 3.8985. Four
+survivors are the ones above (the ``scan_out`` gate's input, the result
+buffer's read enable in ``scan_mode``, a slot's clock-gate test pin, the
+fit lane's redundant activity term), and the channel's table-access stall is
+the one above as well. One is new:
+
+* The fit lane's output bypass (``load_bypass``) stuck at 0. A result of the
+  oldest event then waits one cycle in the store before it leaves, so the
+  workload's fit latency is 29 cycles instead of 28, within the bound of 30.
+  The workload run now also checks the figure against the interface's fixed
+  latencies: the lane takes 27 cycles and the channel 7 to 9 where the
+  figure counts 8, so the figure must lie between 26 and 28. With the mutant
+  put in by hand the run fails at 29 (commit after 89f12f4); the release
+  run's draw is the first to include this check.

@@ -1202,6 +1202,11 @@ module koyukuk_tfp_tb;
     if (rate < 3.99) fail($sformatf("%0.4f strips per cycle in the sustained window, below 3.99", rate));
     if (interval > 16) fail($sformatf("%0d cycles between roads in the sustained window, above 16", interval));
     if (fit_latency > 30) fail($sformatf("fit latency of %0d cycles, above 30", fit_latency));
+
+    // The lane itself takes 27 cycles, and the channel 7 to 9 where the
+    // figure counts 8, so the figure lies between 26 and 28
+    if (fit_latency < 26 || fit_latency > 28)
+      fail($sformatf("fit latency of %0d cycles, against 27 in the lane and 7 to 9 in the channel", fit_latency));
     $display("FIGURE load_start_ns %0.1f", first_time);
     $display("FIGURE load_end_ns %0.1f", last_time);
     $display("NOTE sustained window: %0d strips in %0d cycles; latency event: last strip at cycle %0d, result_valid at %0d",

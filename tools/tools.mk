@@ -25,7 +25,7 @@ EQUIVALENCE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 
 flow-equivalence: $(PLACED_DEF) $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS_EXE) ref --top koyukuk_tfp $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	$(SYNTHESIS_EXE) ref --top koyukuk_tfp --names slang $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(EQUIVALENCE_DIR)/in/ref.v $$(cat $(RTL_FILE_LIST)) \
 		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
 	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/

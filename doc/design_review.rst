@@ -14,6 +14,20 @@ macro and grid checks and the hold slack at the SRAM pins pass on the routed
 layout; and the scan shift simulation reads the tables back unchanged. No
 finding is listed as a miss.
 
+At the closing run (commit eebee30, run record "Closing the block") every
+bench run named here passes again in sign-off's bench check, on the final
+netlist in its gate-level simulation, and in the four-state known-output
+runs of ``workload``, ``core_reset`` and ``cfg_reset``. The runs
+``core_reset`` and ``cfg_reset`` now also assert each reset in mid-traffic
+and make an access at the first edge after it (R3, S3). ``cfg_reset`` found
+that a table write on its way when the configuration reset falls was lost,
+against R4's fix; the RTL change of commit 2480e5d mended it. The
+floorplan, macro, grid, clock and timing checks that cover R9 to R11
+pass on the routed layout, with hold at the SRAM pins at +0.103 ns at the
+fast corner. The fit-latency goal (R6) reads 28 cycles, the size check
+(R8, R11) 46,207 synthesized cells, and the own scan check (R12) shifts
+all eight chains and reads the tables back unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 31 22

@@ -82,3 +82,53 @@ after scan replacement plus macros over the core.
      - 53
      - 0 (router)
      - 56,828 routed
+   * - :doc:`rtl-comparison`
+     - 7d759f2
+     - 6
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - sign-off ``rtl`` passes
+   * - :doc:`scan-stitch`
+     - 7d759f2
+     - 6
+     - GDS (flow)
+     - +1.061 (flow)
+     - 0.00
+     - +0.156 / +0.062
+     - 0
+     - 0 (router)
+     - 53,059 placed
+   * - :doc:`closing`, first run (89f12f4)
+     - 2480e5d
+     - 6
+     - sign-off
+     - +1.047
+     - 0.00
+     - +0.097 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF FAIL: ``electrical``
+   * - :doc:`closing`, second run (eebee30)
+     - 2480e5d
+     - 6
+     - sign-off
+     - +0.991
+     - 0.00
+     - +0.288 / +0.103
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS; 55,634 placed, 46.2%
+   * - :doc:`release-1.0` (6505b68)
+     - 2480e5d
+     - 6
+     - sign-off, ``--release``
+     - +0.991
+     - 0.00
+     - +0.288 / +0.103
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS, 30 checks with the record

@@ -2,61 +2,241 @@
 Integration notes
 =================
 
-Koyukuk-TFP is delivered as a hard macro: GDS, LEF, Liberty at the slow and
-fast corners, the final netlist, SPEF and the SDC of both modes. This page
-lists what the chip must provide around it.
+Koyukuk-TFP is a hard macro of 2,197.92 x 1,577.52 um with its own power
+straps on TopMetal1. This page gives what the chip must provide around it
+and what it may rely on. Every figure here comes from the views that
+``make views`` wrote in the release run (see the README), and from that
+run's sign-off.
+
+Views
+=====
+
+``make views`` writes the views into ``build/views/`` from the final
+database. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``koyukuk_tfp.gds``
+     - the layout with the eight SRAM layouts merged
+   * - ``koyukuk_tfp.lef``
+     - abstract: 300 signal pins, VDD and VSS as the TopMetal1 straps,
+       obstructions over the whole block on Metal1 to Metal5 and TopMetal1
+   * - ``koyukuk_tfp_slow.lib``
+     - timing model at 1.08 V, 125 C: cells ``slow_1p08V_125C``, SRAMs
+       ``slow_1p08V_125C``, parasitics at maximum RC
+   * - ``koyukuk_tfp_fast.lib``
+     - timing model at 1.32 V, -40 C: cells ``fast_1p32V_m40C``, SRAMs
+       ``fast_1p32V_m55C`` (the kit has no SRAM view at -40 C), parasitics at
+       minimum RC
+   * - ``koyukuk_tfp.v``, ``koyukuk_tfp_power.v``
+     - final netlist without and with supply pins (the second keeps fill,
+       tap and decap cells)
+   * - ``koyukuk_tfp_slow.spef``, ``koyukuk_tfp_fast.spef``
+     - parasitics for flat timing of the block at the two corners
+   * - ``koyukuk_tfp_func.sdc``, ``koyukuk_tfp_shift.sdc``
+     - the block's constraints of each mode, as the sign-off used them
+
+Each Liberty view is written in a session of its own with one corner's
+libraries loaded, and from the ``func`` constraints without the input
+driving cells, so that the chip's own drivers are not counted twice. The
+block's 5% early and late derates are inside the arcs, so the chip should
+time the macro's arcs with a derate of 1.0 (``set_timing_derate -cell_delay
+-early 1.0 -late 1.0`` on the instance) and keep its own derates for its
+own logic.
+
+The flow's extraction rules hold one nominal model. The SPEF of each corner
+is that model scaled to the spread of the kit's maximum and minimum
+extraction decks (resistance and capacitance times 1.13 and 1.11 at the
+slow corner, 0.87 and 0.89 at the fast one).
+
+``make flow-views-check`` compares the views with the layout and with flat
+timing. It passed in the release run: the LEF has the die's size and the
+DEF's ports on the same edges and layers, both Liberty views hold every
+port with its arcs, the fast view's clock-to-output is below the slow
+view's at every output, and the block timed from its Liberty in a small
+wrapper gives every port's slack within 2% of the period (170 ps) of flat
+timing at both corners. In the release run the largest difference was
+66 ps, at the road stream's hold check at the slow corner.
 
 Clocks
 ======
 
-``cfg_clk`` must be ``clk`` divided by two, made outside the block, with its
-rising edges at the block's pins within the clock uncertainty (50 ps for hold,
-250 ps for setup) of every other rising edge of ``clk``. Paths between the two
-domains are timed as ordinary single-cycle paths of 8.51 ns, so the phase of
-the two clock pins is part of the block's timing: a skew beyond the
-uncertainty, in either direction, must be closed at the chip. In scan shift
-both pins are driven by the tester at 25 MHz.
+``clk`` has a period of 8.51 ns (117.5 MHz). ``cfg_clk`` must be ``clk``
+divided by two outside the block, with its rising edges at the block's pins
+within the clock uncertainty (50 ps for hold, 250 ps for setup) of a rising
+edge of ``clk``. Paths between the two domains are timed as ordinary
+single-cycle paths of 8.51 ns, so the phase of the two clock pins is part
+of the block's timing: a skew between them beyond the uncertainty, in either
+direction, must be closed at the chip. In scan shift the tester drives both
+pins at 25 MHz.
 
-The SDC of the block counts port budgets from the mean arrival of each clock
-at the block's registers. The Liberty views carry the block's own insertion
-delay, so the chip balances its tree to the macro's clock pins as to any other
-sink.
+The block's clock trees start at its pins. The insertion delay, from each
+clock pin to the block's registers, as the Liberty views give it for a
+sharp edge at the pin (the first entry of each clock-tree table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max
+     - Fast, min to max
+   * - ``clk``
+     - 1.15 to 1.72 ns
+     - 0.48 to 0.73 ns
+   * - ``cfg_clk``
+     - 0.85 to 0.91 ns
+     - 0.36 to 0.39 ns
+
+The chip balances its tree to the macro's clock pins as to any other sink;
+the arcs of the Liberty views already hold the block's insertion delay.
+
+Port budgets and drivers
+========================
+
+The block's constraints give each interface a share of the period at the
+pins, counted from the mean arrival of the clock at the block's registers.
+The chip must deliver inputs and take outputs within the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 48
+
+   * - Interface
+     - Clock
+     - External delay, max
+     - Ports
+   * - strip streams, west edge
+     - ``clk``
+     - 3.8 ns
+     - ``strip<L>_valid``, ``strip<L>_data``, ``strip<L>_ready``
+   * - road stream, north edge
+     - ``clk``
+     - 4.3 ns
+     - ``road_valid``, ``road_data``, ``road_ready``
+   * - result stream, east edge
+     - ``clk``
+     - 3.4 ns
+     - ``result_valid``, ``result_data``, ``result_ready``
+   * - AXI4-Lite, south edge
+     - ``cfg_clk``
+     - 8.5 ns
+     - ``axi_*``
+   * - scan, south edge
+     - ``clk``, ``cfg_clk`` (chain 7)
+     - 40% of the period
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+The minimum external delay is 0 at every port. Every input was timed with a
+driver of the strength of ``sg13g2_buf_4`` and every output with a load of
+20 fF; a stronger load or a weaker driver must be timed at the chip with the
+Liberty views. Each stream's first register sits next to its pin and each
+ready output comes from a register. The eleven inputs that the block does
+not read (the byte offsets ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` and
+the reserved road bits ``road_data[26:20]``) have no timing arc.
 
 Resets
 ======
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and active low. Each
-is synchronized inside the block in assertion and release, so a reset takes
-effect on the second edge of its clock after the pin falls and ends on the
-second edge after it rises. The chip may assert them independently; the
-interface specification gives the effect of each.
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and active low.
+Each is synchronized inside the block in assertion and release, so a reset
+takes effect on the second edge of its clock after the pin falls and ends
+on the second edge after it rises. A reset therefore asserts only while its
+clock runs: the chip must keep ``clk`` (for ``rst_n``) or ``cfg_clk`` (for
+``cfg_rst_n``) running for at least two edges after the pin falls, and for
+two edges after it rises before it may send a transfer. The chip may assert
+the two resets independently; the interface specification gives the effect
+of each. From the pin to the synchronizers each reset is bounded by a
+maximum delay instead of a clock; the bound stands in the block's SDC.
 
 Power
 =====
 
-The block's supply pins are its vertical TopMetal1 straps, VDD every 90 um
-from x = 24.48 um and VSS every 90 um from x = 20.08 um, 2.2 um wide.
-TopMetal2 belongs to the chip. The static IR drop of the block was judged
-with the supply fed where horizontal TopMetal2 straps of the chip, one pair
-every 180 um (first at y = 90 um), cross the block's straps; the chip's grid
-must be at least that dense over the macro. The block's drop adds to the
-chip's own.
+The block runs from one supply, 1.2 V nominal (1.08 V at the slow corner).
+Its supply pins are its vertical TopMetal1 straps, 2.2 um wide and running
+the height of the core: VDD every 90 um from x = 24.48 um to 2,184.48 um
+and VSS every 90 um from x = 20.08 um to 2,180.08 um (centre lines, from
+the block's lower left corner). The three easternmost pairs leave a gap
+from y = 461.83 to 1,329.59 um over the coordinate table, which has a grid
+of its own. TopMetal2 belongs to the chip. The static
+IR drop of the block was judged with the supply fed where horizontal
+TopMetal2 straps of the chip, one pair every 180 um (first at y = 90 um),
+cross the block's straps; the chip's grid must be at least that dense over
+the macro. With the workload's sustained activity the block's own drop was
+0.18% of the supply, and the chip's drop to the TopMetal2 straps comes on
+top.
 
-Pins
-====
+Power at the typical corner (1.2 V, 25 C), from the bench's workload run
+simulated on the final netlist without cell delays, with the flow's
+extracted parasitics:
 
-Strip streams are on the west edge beside each channel's SRAM, the road
-stream on the north edge west of the road table, the result stream on the
-east edge between the result buffer and the coordinate table, and AXI4-Lite,
-scan, clocks and resets on the south edge west of the matrix table. Every
-input expects a driver no stronger than sg13g2_buf_4 and every output drives
-up to 20 fF within the budgets of the specification.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Value
+     - How it is measured
+   * - full load (sustained window)
+     - 42.6 mW
+     - the workload run's window of roads and strips at full rate (the
+       bench's load window), standard cells; macros 9.4 mW
+   * - idle over full-load standard-cell power
+     - 6.3% (2.67 mW)
+     - the window before the first event of the workload run (the bench's
+       idle window) over the load window, standard cells only; limit 15%
+   * - flops behind a clock gate
+     - 95.5%
+     - flops of the final netlist whose clock passes a clock gate, over all
+       flops; limit 90%
+   * - sign-off power
+     - 66.8 mW
+     - sign-off's figure for the whole block, SRAMs included, at the
+       typical corner with its own extraction, over the load window; its
+       activity comes from a run without cell delays, so glitch power is
+       left out
+
+The power figures come from the project's own checks (``make signoff``
+runs them) and the sign-off's power check, in the release run.
+
+Keep-outs and routing layers
+============================
+
+The block's signals are routed on Metal1 to Metal5, its straps on Metal5
+and TopMetal1, and the LEF blocks all of these over the whole outline. The
+chip may route over the block on TopMetal2 only. Signal pins are on Metal3
+on the west and east edges and on Metal2 on the north and south edges,
+placed as listed in the specification's floorplan. Every SRAM inside the
+block keeps a halo of 40 um, and no standard cell lies within 10.08 um of
+the block's edge.
 
 Scan
 ====
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk`` and chain 7 is on ``cfg_clk``. The flow writes the order of every
-chain with the layout. ``scan_mode`` must be high and ``scan_en`` high while
-shifting; ``scan_mode`` bypasses the reset synchronizers and holds every
-SRAM enable low, so the tables keep their contents through a scan test.
+chain with the layout (``scan_chains.tsv`` beside the final database).
+``scan_mode`` must be high and ``scan_en`` high while shifting, with both
+clocks at 25 MHz; ``scan_mode`` bypasses the reset synchronizers and holds
+every SRAM enable low, so the tables keep their contents through a scan
+test. ``scan_out`` is low while ``scan_mode`` is low. The project's own
+scan check shifted a pattern through all eight chains of the final netlist
+and read the tables back unchanged. No test patterns are delivered, and
+the SRAMs' own test (BIST) pins are tied off inside the block.
+
+Not checked at this level
+=========================
+
+* Metal and active fill density: the flow places filler cells but no metal
+  fill, and the sign-off's DRC leaves density out, so density is the chip's
+  to check after its own fill.
+* The inside of the SRAMs: DRC and LVS take them as the kit's black boxes.
+* Antenna ratios of the chip's wires to the block's pins: the LEF gives
+  each pin's antenna areas for the chip's router, and the chip's GDS is
+  checked with the kit's antenna deck at the chip.
+* Crosstalk and glitch power: sign-off's timing has no noise analysis, and
+  its power is taken from a simulation without cell delays.
+* Power-up: the block is checked from reset only.

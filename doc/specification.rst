@@ -469,6 +469,11 @@ the address, data and write flag one edge later, after the reset had cleared
 them, so it read entry 0 instead. The status unit now holds the write flag,
 address and data from the edge that takes the request (see "RTL freeze").
 
+Not tested: a configuration reset whose pin falls in the cycle before an
+AXI4-Lite transfer is accepted. The interface gives no outcome for a
+transfer that the reset meets before acceptance, so the bench has nothing
+to check it against.
+
 Own checks and sign-off
 -----------------------
 
@@ -500,9 +505,11 @@ Own checks and sign-off
      - every run passes on the synthesized and final netlists, from three
        random starts and from all ones
    * - ``mutants``
-     - the runs catch 26 of 30 drawn mutants and 14 of 20 in control logic
+     - the runs catch at least 85% of 30 drawn mutants (26) and 70% of 20 more
+       in control logic (14)
    * - ``coverage``
-     - the runs reach 90% of the RTL's lines and branches
+     - the runs reach 90% of the RTL's lines and branches and 85% of its
+       toggles
    * - ``equiv``
      - the final netlist is proved equal to the synthesized one
    * - ``rtl``
@@ -530,3 +537,6 @@ and a core width-to-height ratio of 1.4 gives ``sqrt(3,387,100 x 1.4) = 2,177.6`
 um by 1,555.4 um. On the 0.48 um site grid and whole 3.78 um rows the core is
 2,177.76 x 1,557.36 um (412 rows), and with the 10.08 um margin the die is
 2,197.92 x 1,577.52 um. The flow takes these figures as fixed from now on.
+The floorplan fits 411 rows into that height, so the core that the
+sign-off and the utilization check read from the DEF is 2,177.76 x
+1,553.58 um, inside the same die.

@@ -14,6 +14,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_report import Checks
+
 UTILIZATION_TOLERANCE = 3.0
 ASPECT_TOLERANCE = 0.02
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -116,20 +118,6 @@ def read_def(path):
             connections[unescape(instance)][unescape(pin)] = match.group(1)
     design["connections"] = connections
     return design
-
-
-class Checks:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def expect(self, condition, name, detail=""):
-        if condition:
-            self.passed += 1
-            print(f"PASS {name}")
-        else:
-            self.failed += 1
-            print(f"FAIL {name}" + (f": {detail}" if detail else ""))
 
 
 def box_of(component, sizes, units):

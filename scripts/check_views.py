@@ -26,6 +26,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from check_report import Checks
+
 DESIGN = "koyukuk_tfp"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -47,24 +49,6 @@ CLOCK_SLEW_NS = 0.1
 SETUP_TYPES = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
 HOLD_TYPES = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
 OUTPUT_TYPES = {"rising_edge", "falling_edge"}
-
-
-class Checks:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def expect(self, condition, name, detail=""):
-        if condition:
-            self.passed += 1
-            print(f"PASS {name}")
-        else:
-            self.failed += 1
-            print(f"FAIL {name}" + (f": {detail}" if detail else ""))
-        return condition
-
-    def fail(self, name, detail=""):
-        return self.expect(False, name, detail)
 
 
 def digest(paths):

@@ -24,30 +24,13 @@ def read_report(path):
     return entries
 
 
-def cell_places(path):
-    """Places of the placed standard cells in um, from a DEF's COMPONENTS."""
-    places = []
-    units = 1000
-    inside = False
-    with open(path) as layout:
-        for line in layout:
-            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-            if found:
-                units = int(found.group(1))
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                found = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", line)
-                if found:
-                    places.append((int(found.group(1)) / units, int(found.group(2)) / units))
-    return places
-
-
-def die_size(path):
-    """Width and height of the die in um, from a DEF's UNITS and DIEAREA."""
+def read_layout(path):
+    """Die width and height and the places of the placed cells, all in um,
+    from a DEF's UNITS, DIEAREA and COMPONENTS."""
     units = None
+    die = None
+    places = []
+    inside = False
     with open(path) as layout:
         for line in layout:
             found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
@@ -56,8 +39,18 @@ def die_size(path):
             found = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if found and units:
                 x0, y0, x1, y1 = (int(value) for value in found.groups())
-                return (x1 - x0) / units, (y1 - y0) / units
-    raise SystemExit(f"{path}: no UNITS and DIEAREA")
+                die = ((x1 - x0) / units, (y1 - y0) / units)
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", line)
+                if found:
+                    places.append((int(found.group(1)) / units, int(found.group(2)) / units))
+    if die is None:
+        raise SystemExit(f"{path}: no UNITS and DIEAREA")
+    return die[0], die[1], places
 
 
 def write_png(path, pixels, width, height):
@@ -82,7 +75,7 @@ def main():
     parser.add_argument("--pixel", type=float, default=3.6, help="um per pixel")
     arguments = parser.parse_args()
 
-    die_width, die_height = die_size(arguments.def_file)
+    die_width, die_height, places = read_layout(arguments.def_file)
     width = int(die_width / arguments.pixel) + 1
     height = int(die_height / arguments.pixel) + 1
     grid = [0] * (width * height)
@@ -100,7 +93,7 @@ def main():
 
     # Placed cells in grey, so that the macros show as white blocks
     occupied = [False] * (width * height)
-    for x, y in cell_places(arguments.def_file):
+    for x, y in places:
         column, row = int(x / arguments.pixel), int(y / arguments.pixel)
         if 0 <= column < width and 0 <= row < height:
             occupied[row * width + column] = True

@@ -112,6 +112,67 @@ Own checks::
     PASS gated-flop share 95.5% (at least 90%)
     VIEWS CHECK PASS
 
+Worst paths
+===========
+
+From the release run's path reports (``scripts/path_excerpts.py`` on its
+sign-off folder; five paths per group are reported, these are the worst
+over all groups). They equal the second closing run's, whose record
+"Closing the block" also shows the worst setup path in full::
+
+    func slow_1p08V_125C setup: worst 5 of 19 reported paths
+         slack   arrival  group         startpoint -> endpoint
+        0.9913    8.6402  clk           u_fit_lane.u_multiplier_c.multiplicand_q[5]$_DFF_P_ -> u_fit_lane.u_multiplier_c.low_partial[23]$_DFF_P_
+        0.9988    8.6337  clk           u_fit_lane.u_multiplier_a.high_partial[3]$_DFF_P_ -> u_fit_lane.residual_sum_q[22]$_DFF_P_
+        0.9988    8.6337  clk           u_fit_lane.u_multiplier_a.high_partial[3]$_DFF_P_ -> u_fit_lane.residual_sum_q[23]$_DFF_P_
+        1.0011    8.6673  clk           u_fit_lane.u_multiplier_a.high_partial[3]$_DFF_P_ -> u_fit_lane.residual_sum_q[21]$_DFF_P_
+        1.0432    8.4672  clk           u_fit_lane.u_multiplier_b.high_digit_q[0]$_DFF_P_ -> u_fit_lane.u_multiplier_b.high_partial[22]$_DFF_P_
+    
+    func slow_1p08V_125C hold: worst 5 of 15 reported paths
+         slack   arrival  group         startpoint -> endpoint
+        0.2875    2.6302  clk           u_road_loader.ram_wdata_q[22]$_DFFE_PP_ -> u_road_loader.u_table_ram.u_macro
+        0.2899    2.6348  clk           u_road_loader.ram_wdata_q[15]$_DFFE_PP_ -> u_road_loader.u_table_ram.u_macro
+        0.2944    2.6376  clk           u_road_loader.ram_wdata_q[13]$_DFFE_PP_ -> u_road_loader.u_table_ram.u_macro
+        0.3025    2.6460  clk           u_road_loader.ram_wdata_q[14]$_DFFE_PP_ -> u_road_loader.u_table_ram.u_macro
+        0.3424    2.6083  clk           u_fit_lane.table_wdata_q[15]$_DFFE_PP_ -> u_fit_lane.u_matrix_ram.u_macro
+    
+    func fast_1p32V_m40C hold: worst 5 of 15 reported paths
+         slack   arrival  group         startpoint -> endpoint
+        0.1028    1.0749  clk           u_road_loader.ram_wdata_q[17]$_DFFE_PP_ -> u_road_loader.u_table_ram.u_macro
+        0.1060    1.0919  clk           u_fit_lane.w_data[28]$_DFFE_PN0P_ -> u_result_out.u_buffer_ram.u_macro
+        0.1085    1.1469  clk           u_fit_lane.w_data[1]$_DFFE_PN0P_ -> u_result_out.u_buffer_ram.u_macro
+        0.1087    0.8062  clk           u_road_array.g_slot[2].g_road.u_road_slot.candidate_distance_q[3][1]$_DFF_P_ -> u_road_array.held_pos_q[0][47]$_DF
+        0.1088    1.0462  clk           u_fit_lane.table_wdata_q[28]$_DFFE_PP_ -> u_fit_lane.u_matrix_ram.u_macro
+    
+    shift slow_1p08V_125C setup: worst 5 of 15 reported paths
+         slack   arrival  group         startpoint -> endpoint
+        9.2238    2.9762  path          rst_n -> strip1_ready
+        9.2351    2.9649  path          rst_n -> strip0_ready
+        9.2704    2.9296  path          rst_n -> strip2_ready
+        9.4967    2.2033  path          rst_n -> road_ready
+       10.0221    2.5779  path          rst_n -> result_valid
+    
+    shift slow_1p08V_125C hold: worst 5 of 10 reported paths
+         slack   arrival  group         startpoint -> endpoint
+        0.3647    1.9012  clk           u_core_status.unit_busy_q[10]$_DFF_PN1_ -> u_road_loader.queue_count_q[0]$_DFF_PN0_
+        0.3762    1.8917  clk           u_road_array.g_slot[1].g_road.u_road_slot.best_pos_q[3][5]$_DFFE_PP_ -> u_road_array.g_slot[0].g_road.u_road_slot.
+        0.3764    1.8634  clk           u_road_array.g_slot[3].g_road.u_road_slot.set_pos_q[1][31]$_DFFE_PP_ -> u_road_array.g_slot[0].g_road.u_road_slot.
+        0.3772    1.8919  clk           u_core_status.trailer_flags_q[0]$_DFF_PN0_ -> u_core_status.sticky_q[1]$_DFF_PN0_
+        0.3776    1.8998  clk           u_core_status.pulse_q[15]$_DFF_PN0_ -> u_core_status.counter_q[68]$_DFF_PN0_
+    
+    shift fast_1p32V_m40C hold: worst 5 of 10 reported paths
+         slack   arrival  group         startpoint -> endpoint
+        0.1087    0.8062  clk           u_road_array.g_slot[2].g_road.u_road_slot.candidate_distance_q[3][1]$_DFF_P_ -> u_road_array.held_pos_q[0][47]$_DF
+        0.1103    0.8262  clk           u_road_loader.event_after_reset_q$_DFFE_PN0P_ -> u_road_array.spare_pos_q[2][1]$_DFFE_PP_
+        0.1106    0.8171  clk           u_fit_lane.table_wdata_q[56]$_DFFE_PP_ -> u_road_array.group_pos_q[0][44]$_DFF_P_
+        0.1128    0.8064  clk           u_road_array.g_slot[0].g_road.u_road_slot.staged_window_q[5]$_DFFE_PP_ -> u_road_array.main_pos_q[0][10]$_DFFE_PP_
+        0.1130    0.8126  clk           u_road_array.g_slot[2].g_road.u_road_slot.set_pos_q[1][27]$_DFFE_PP_ -> u_road_array.held_pos_q[0][8]$_DFF_P_
+
+.. figure:: ../doc/images/routed.png
+   :width: 480
+
+   Routed layout of the release run (commit 6505b68).
+
 Views
 =====
 

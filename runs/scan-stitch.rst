@@ -90,4 +90,9 @@ overflow and its causes") had made it worse.
 
 Detailed routing of the fixed layout ended with 0 violations, and the final
 report gave +1.061 ns of setup at the slow corner and +0.062 ns of hold at
-the fast corner.
+the fast corner. That layout got no sign-off of its own that counts: a whole
+run on it passed every layout and timing check, but its bench, mutant,
+coverage and gate-level results were spoilt by a bench that was being
+edited at the time, so they are not given here. The fix is part of every
+later layout; the sign-off summary lines, worst paths and pictures of those
+are in "Closing the block" and "Release 1.0".

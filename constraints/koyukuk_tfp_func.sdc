@@ -11,5 +11,6 @@ set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: clock gates follow their functional enables.
 set_case_analysis 0 [get_ports scan_en]
 
+source $constraints_dir/design_rules.sdc
 source $constraints_dir/ports.sdc
 source $constraints_dir/resets.sdc

@@ -12,5 +12,6 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+source $constraints_dir/design_rules.sdc
 source $constraints_dir/ports.sdc
 source $constraints_dir/resets.sdc

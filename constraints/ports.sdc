@@ -1,7 +1,5 @@
 # Port drivers, loads and budgets by interface
 
-set_max_fanout 8 [current_design]
-
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 

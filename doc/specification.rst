@@ -262,6 +262,29 @@ The figure left inside is the period less the budget, the setup uncertainty
 and the 5% derate. Each port's first register sits next to its pin, and a
 stream's ready output comes from a register.
 
+Design rules
+------------
+
+Every net, clock nets included, drives at most 8 inputs. The limit is the
+kit's: the standard-cell Liberty sets ``default_max_fanout`` to 8 and gives
+no output pin a limit of its own, and the sign-off's electrical check holds
+every net of an IHP block to it. It is not derived from slew and load: a
+limit taken from those would be looser and the library's 8 would still
+bind. A ``sg13g2_buf_2`` may drive 0.6 pF by the Liberty, which is over a
+hundred scan-enable inputs (4.4 fF each) on a net of 100 um, and at about
+3 ns/pF its edge would stay inside the 2.51 ns slew limit. The constraints state it once, apart from
+the port budgets (``constraints/design_rules.sdc``), so that the hand-off
+constraints carry it. The other limits are the Liberty's own slew and
+capacitance limits, which are tighter on some SRAM pins (0.38 ns on the
+memory enables).
+
+It costs cells that the flow has to add: a tree of fanout 8 needs at least
+1,264 buffers for the 8,931 scan enables, 270 for the 1,889 core reset pins,
+56 for the 389 ``cfg_clk`` reset pins, about 1,215 for the clock pins of
+8,500 registers and about 970 tie cells for the 7,749 tied inputs (6,955 of
+them reset pins of flops that have no reset in the RTL, since every flop of
+the kit has one).
+
 Floorplan
 =========
 

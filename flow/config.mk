@@ -37,6 +37,11 @@ export MAX_ROUTING_LAYER = Metal5
 # Scan replacement
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_replace.tcl
 
+# Synthesis's buffers go at the floorplan, before any repair: the trees of
+# scan_en and the resets are built after placement (fanout_trees.tcl), and
+# placement's repair buffers the other nets for their real places
+export REMOVE_ABC_BUFFERS = 1
+
 # Macros and pins
 export MACRO_HALO = 40
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
@@ -62,7 +67,25 @@ export SCAN_CHAIN_COUNT = 8
 export SCAN_CONFIG_CHAINS = 7
 export SCAN_BAND_HEIGHT = 60
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_post.tcl
+
+# Fanout trees of scan_en and the resets (fanout_trees.tcl), built once
+# after the chains are stitched. The fanout is the kit's Liberty limit
+# (default_max_fanout 8), which sign-off checks on every net.
+export TREE_NETS = port:scan_en driver:u_rst_sync_core.u_bypass driver:u_rst_sync_cfg.u_bypass
+export TREE_FANOUT = 8
+# Plain trees on the data path's nets over the fanout limit too (1), tried
+# and left off: placement's repair then added 1,611 buffers on top of the
+# 3,206 of these trees, and the block ended with 292 cells fewer than
+# without them only because ties were shared at global route in that run
+export TREE_DATA_NETS = 0
+
+# Placement's design-rule repair with scan_mode free (drc_view.tcl), then
+# shared tie cells (ties.tcl)
+export PRE_RESIZE_TCL = $(FLOW_SETTINGS)/resize_pre.tcl
+export POST_RESIZE_TCL = $(FLOW_SETTINGS)/ties.tcl
+export TIE_FANOUT = 8
+export TIE_SPAN = 120
 
 # Clock tree, routing and the router's own options
 # They stand in files of their own, so that a change there restarts the

@@ -19,6 +19,13 @@ export SRAM_CLOCK_WINDOW = 0.15
 export SRAM_CLOCK_DELAY = 0.25
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 
+# cfg_clk tree delay (cts_post.tcl)
+# Delay cells at the cfg_clk root, so that its registers are clocked with
+# clk's and the crossings between the two need no hold padding
+export CFG_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CFG_CLOCK_DELAY_MIN_GAP = 0.3
+export CFG_CLOCK_DELAY_MAX = 4
+
 # Repair
 # Timing is repaired in POST_CTS_TCL, once the constraints have been read
 # again against the tree. SDC_FILE is unset by then, so its path goes
@@ -26,6 +33,17 @@ export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_post.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
-# Hold is repaired to 0.13 ns, since routing and extraction take some
-# 0.02 to 0.06 ns off the estimate at the SRAM data and address pins
-export HOLD_SLACK_MARGIN = 0.13
+# Hold margin, from the flow's estimate against extraction on the hold
+# endpoints (scripts/hold_endpoints.tcl, scripts/hold_correlation.py; run
+# record "Area and power recovery"). On release 1.0's layout, at the fast
+# corner, the global-route estimate read hold slack higher than sign-off's
+# extraction by up to 0.112 ns at SRAM data inputs, 0.067 at output ports,
+# 0.060 at scan inputs and 0.102 at one data input (median 0.005). The
+# margin covers the largest of these.
+export HOLD_SLACK_MARGIN = 0.12
+# Hold margin of the repair after the tree, which works on placement
+# estimates. With the margin above at both repairs, 117 of 579 hold cells
+# served endpoints that met it at global route without any hold cell; with
+# 0 here the tree's repair added fewer and global route more, 603 in all,
+# so both repairs keep the same margin.
+export CTS_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)

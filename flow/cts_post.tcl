@@ -139,6 +139,68 @@ if {[llength $::sram_clock_pins]} {
     }
 }
 
+# cfg_clk tree as late as clk's
+# cfg_clk is clk divided by two outside the block, with coinciding rising
+# edges, and the two trees are built apart: the cfg_clk tree (389 sinks)
+# ends 0.6 to 0.8 ns before the clk tree (about 8,500 sinks behind 26 clock
+# gates) at the slow corner. Every crossing from cfg_clk to clk then starts
+# with that hold deficit, which hold repair padded with about 500 cells in
+# release 1.0. Delay cells at the cfg_clk root move the whole tree, so its
+# registers' spread stays as built. The first goes in where the gap exceeds
+# half of CFG_CLOCK_DELAY_MIN_GAP, and each next one while the gap left
+# exceeds half the delay that the last one added.
+proc mean_register_arrival {clock} {
+    set times {}
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    set step [expr {max(1, [llength $pins] / 400)}]
+    for {set i 0} {$i < [llength $pins]} {incr i $step} {
+        set time [clock_arrival [lindex $pins $i]]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} { utl::error FLW 23 "no register arrival found on $clock" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc clock_root_net {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    # behind the port's input buffer, if it has one
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+            return [[$inst getFirstOutput] getNet]
+        }
+    }
+    return $net
+}
+
+if {[info exists ::env(CFG_CLOCK_DELAY_CELL)] && $::env(CFG_CLOCK_DELAY_CELL) ne ""} {
+    set ::clock_tree_built 1
+    source $::env(LAYOUT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set core_mean [mean_register_arrival clk]
+    set config_mean [mean_register_arrival cfg_clk]
+    puts [format "clock trees: clk registers at %.3f ns, cfg_clk registers at %.3f ns (slow corner)" \
+        $core_mean $config_mean]
+    set added 0
+    set step $::env(CFG_CLOCK_DELAY_MIN_GAP)
+    while {$added < $::env(CFG_CLOCK_DELAY_MAX) && $core_mean - $config_mean > $step / 2.0} {
+        set net [clock_root_net cfg_clk]
+        insert_buffer -net [$net getName] -buffer_cell $::env(CFG_CLOCK_DELAY_CELL) \
+            -buffer_name cfg_clock_delay -net_name cfg_clock_delay
+        detailed_placement
+        estimate_parasitics -placement
+        set later [mean_register_arrival cfg_clk]
+        set step [expr {$later - $config_mean}]
+        set config_mean $later
+        incr added
+        puts [format "clock trees: delay cell %d, cfg_clk registers at %.3f ns (+%.3f)" $added $config_mean $step]
+        if {$step < 0.01} { utl::error FLW 24 "a delay cell at the cfg_clk root moved its registers by $step ns" }
+    }
+    puts "clock trees: $added delay cells at the cfg_clk root"
+}
+
 # Port budgets against the tree
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)
@@ -146,8 +208,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_slack 4_cts_before_repair
 
-# Setup and hold at every corner
+# Setup and hold at every corner, hold to the tree's own margin
+set route_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,11 +10,12 @@ RTL_FILES ?=
 FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp_flow.sdc
 FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
-	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl)
-CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl) \
+	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
+	global_place_post.tcl fanout_trees.tcl ties.tcl resize_pre.tcl drc_view.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
 ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \
-	detail_route_post.tcl fill_post.tcl stage_report.tcl)
+	detail_route_post.tcl fill_post.tcl stage_report.tcl drc_view.tcl ties.tcl)
 FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk final_post.tcl stage_report.tcl)
 RTL_FILE_LIST = $(FLOW_BUILD)/rtl_files.f
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -106,6 +107,39 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
 flow-gds: $(FINAL_GDS)
+
+# Cells that the flow adds over synthesis, by the step that made them
+# (scripts/added_cells.py)
+.PHONY: flow-added-cells flow-hold-cells flow-hold-correlation
+flow-added-cells: $(FINAL_DEF)
+	python3 $(FLOW_ROOT)/scripts/added_cells.py --synth $(SYNTH_NETLIST) --def $(FINAL_DEF) \
+		| tee $(FLOW_BUILD)/added_cells.txt
+
+# Which crossings and corners the hold cells serve, on the global-routed
+# stage (scripts/hold_cells.tcl)
+flow-hold-cells: $(ORFS_RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells \
+		HOLD_CELLS_OUT=$(FLOW_BUILD)/hold_cells.tsv > $(FLOW_BUILD)/hold_cells.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/hold_cells.log; exit 1)
+	cat $(FLOW_BUILD)/hold_cells.tsv
+
+# Hold slack of the global-route estimate against sign-off's extraction
+# (scripts/hold_endpoints.tcl, scripts/hold_correlation.py), after a
+# sign-off run has left its parasitics in build/signoff/koyukuk_tfp
+HOLD_CORRELATION_DIR = $(FLOW_BUILD)/hold_correlation
+SIGNOFF_PARASITICS = $(abspath $(BUILD))/signoff/koyukuk_tfp/parasitics
+flow-hold-correlation: $(ORFS_RESULTS)/5_1_grt.odb $(FINAL_DEF)
+	@test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef || (echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1)
+	rm -rf $(HOLD_CORRELATION_DIR) && mkdir -p $(HOLD_CORRELATION_DIR)
+	for stage in grt final; do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/hold_endpoints.tcl RUN_LOG_NAME_STEM=hold_$$stage \
+			HOLD_STAGE=$$stage HOLD_OUT_DIR=$(HOLD_CORRELATION_DIR)/$$stage HOLD_REPORT_SLACK=0.6 \
+			HOLD_SPEF_slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+			HOLD_SPEF_fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+			> $(HOLD_CORRELATION_DIR)/$$stage.log 2>&1 || (tail -20 $(HOLD_CORRELATION_DIR)/$$stage.log; exit 1); \
+	done
+	python3 $(FLOW_ROOT)/scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --corners fast --near 0.3 \
+		| tee $(HOLD_CORRELATION_DIR)/summary.txt
 
 # Picture of the routed design
 flow-route-picture: $(FINAL_DEF)

@@ -1,18 +1,24 @@
 # After global routing and its repairs
 
-# Nets behind scan_mode
-# The flow holds scan_mode at 0, and repairs and checks pass over the nets
-# that this holds constant. One of them is the inverted scan_mode that
-# enables every SRAM: an inverter drove it over 2.5 mm of wire to an SRAM
-# enable and two gates, with a slew of 1.64 ns at sign-off against the
-# SRAM's 0.60. With the case analysis lifted, the repair sees these nets
-# too; it keeps a fifth of each limit in hand, since the routed wires come
-# out longer than the global route's.
+# Tie cells shared again
+# Design-rule repair at the clock tree and at global route gives each tied
+# SRAM pin a tie cell of its own again (RSZ-9912, "tie cells held too many
+# pins or too much wire": 982 cells on release 1.0's layout), whatever the
+# fanout and span of the shared ones (8 pins in 120 um down to 2 pins in
+# 10 um were tried). Nothing repairs design rules after this point, so the
+# ties are shared here once more (ties.tcl) and routed incrementally.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_mode]
+source $::env(FLOW_SETTINGS)/ties.tcl
+
+# Area and power recovery
+# Setup slack beyond the target goes to smaller cells and fewer buffers;
+# hold is then repaired to the margin again, should the recovery have
+# taken any of it.
+if {$::env(AREA_RECOVERY_PERCENT) > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -recover_power $::env(AREA_RECOVERY_PERCENT) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 global_route -end_incremental
 

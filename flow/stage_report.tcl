@@ -1,5 +1,9 @@
 # Slack by corner, skew and broken limits at the end of a stage
-# Written to REPORTS_DIR/STAGE_slack.txt and STAGE_limits.txt.
+# Written to REPORTS_DIR/STAGE_slack.txt and STAGE_limits.txt. The limits
+# are read with scan_mode free (drc_view.tcl), so that the nets that the
+# flow's case analysis holds constant are reported too.
+
+source $::env(FLOW_SETTINGS)/drc_view.tcl
 
 proc report_stage_slack {stage} {
     set lines {}
@@ -11,7 +15,7 @@ proc report_stage_slack {stage} {
         }
     }
     with_output_to_variable skew { report_clock_skew -setup -digits 3 }
-    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set limits [drc_view_limits]
 
     set channel [open $::env(REPORTS_DIR)/${stage}_slack.txt w]
     puts $channel [join $lines \n]

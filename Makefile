@@ -40,11 +40,14 @@ ci:
 views: flow-views
 
 # The whole sign-off on a layout built from this checkout, then the
-# project's own checks: scan shift and utilization on the placed design,
+# project's own checks: first that the IR-drop feed points of the
+# configuration are those of this layout, then scan shift and utilization
+# on the placed design,
 # the rest on the final netlist and its parasitics, and last the hand-off
 # views with their check
 signoff: flow-gds flow-checks
 	@status=0; \
+	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-scan own-utilization || status=1; \
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(ORFS_RESULTS)/6_final.v || status=1; \

@@ -108,6 +108,23 @@ $(FINAL_GDS): $(FINAL_DEF)
 
 flow-gds: $(FINAL_GDS)
 
+# IR-drop feed points of the sign-off configuration, one on each supply
+# pin of the routed block under each TopMetal2 pair of the chip
+# (scripts/power_sources.py); power-sources writes them, the check compares
+POWER_SOURCES = python3 $(FLOW_ROOT)/scripts/power_sources.py --def $(FINAL_DEF) \
+	--config $(FLOW_ROOT)/signoff/koyukuk_tfp.toml --first 90 --pitch 180
+
+.PHONY: power-sources power-sources-check power-sources-check-test
+power-sources: $(FINAL_DEF)
+	$(POWER_SOURCES)
+
+power-sources-check: $(FINAL_DEF)
+	$(POWER_SOURCES) --check
+
+power-sources-check-test: $(FINAL_DEF)
+	bash $(FLOW_ROOT)/tests/flow/test_power_sources.sh $(FINAL_DEF) $(FLOW_ROOT)/signoff/koyukuk_tfp.toml \
+		$(FLOW_BUILD)/power_sources_test
+
 # Cells that the flow adds over synthesis, by the step that made them
 # (scripts/added_cells.py)
 .PHONY: flow-added-cells flow-hold-cells flow-hold-correlation

@@ -75,8 +75,9 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-# Detailed routing starts only from a global route without overflow and
-# with setup slack at both corners above ROUTE_SETUP_LIMIT (ns).
+# Detailed routing starts only from a global route without overflow, with
+# setup slack at both corners above ROUTE_SETUP_LIMIT (ns), hold met and no
+# pin over a slew, capacitance or fanout limit (read with scan_mode free).
 ROUTE_SETUP_LIMIT ?= -0.1
 ROUTE_OVERFLOW_LIMIT ?= 0
 GRT_CHECK = $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_check.txt
@@ -86,7 +87,8 @@ $(GRT_CHECK): $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/scripts/check_global_rout
 	python3 $(FLOW_ROOT)/scripts/check_global_route.py --setup-limit $(ROUTE_SETUP_LIMIT) \
 		--overflow-limit $(ROUTE_OVERFLOW_LIMIT) \
 		--log $(ORFS_WORK)/logs/ihp-sg13g2/koyukuk_tfp/base/5_1_grt.log \
-		--slack $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_slack.txt > $@.new
+		--slack $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_slack.txt \
+		--limits $(ORFS_WORK)/reports/ihp-sg13g2/koyukuk_tfp/base/5_1_grt_limits.txt > $@.new
 	mv $@.new $@
 
 flow-global-route: $(GRT_CHECK)

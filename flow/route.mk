@@ -15,14 +15,6 @@ export ROUTE_ADJUST_METAL3 = 0.25
 # core's mid-height in the west half, where the north and south channels'
 # wires cross, so Metal4 keeps a smaller reserve too.
 export ROUTE_ADJUST_UPPER = 0.05
-# Area and power recovery after global route's repairs (global_route_post.tcl):
-# setup slack beyond the target goes to smaller cells and fewer buffers
-# (percent of the paths with slack that it may slow down). The ORFS step
-# for it (RECOVER_POWER) stops on a design with two corners (STA-0103).
-# Tried at 100 and left off: it removed 408 buffers and inserted 458,
-# resized 550 cells down, and took setup at the slow corner from +1.040 to
-# +0.023 ns at global route for 0.1% of the cell area.
-export AREA_RECOVERY_PERCENT = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

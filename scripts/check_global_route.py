@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Gate between global and detailed routing: no overflow, setup nearly met, hold met.
+"""Gate between global and detailed routing: no overflow, setup nearly met, hold met, no broken limit.
 
-Reads the global-route log (the final congestion table) and the slack
-report that flow/global_route_post.tcl writes. Exits 1 when a figure is
-missing or misses its limit.
+Reads the global-route log (the final congestion table), and the slack and
+limits reports that flow/global_route_post.tcl writes (the limits with
+scan_mode free). Exits 1 when a figure is missing or misses its limit.
 """
 import argparse
 import re
@@ -36,10 +36,17 @@ def slacks(slack_path):
     return found
 
 
+def limit_violations(limits_path):
+    """Pins over a slew, capacitance or fanout limit in the stage limits report."""
+    text = open(limits_path).read()
+    return [line.split()[0] for line in text.splitlines() if "VIOLATED" in line]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True)
     parser.add_argument("--slack", required=True)
+    parser.add_argument("--limits", required=True, help="slew, capacitance and fanout report of the stage")
     parser.add_argument("--setup-limit", type=float, required=True, help="least setup WNS in ns")
     parser.add_argument("--overflow-limit", type=int, default=0,
                         help="most overflow in tracks; above 0 only for a first pass that must reach GDS")
@@ -62,6 +69,11 @@ def main():
         print(f"{corner} {check} wns {wns:.3f} ns (limit {limit:.3f})")
         if wns < limit:
             failures.append(f"{corner} {check} WNS {wns:.3f} ns under {limit:.3f} ns")
+
+    violations = limit_violations(arguments.limits)
+    print(f"pins over a slew, capacitance or fanout limit: {len(violations)}")
+    if violations:
+        failures.append(f"{len(violations)} pins over a limit, first {violations[0]}")
 
     for failure in failures:
         print(f"FAIL {failure}", file=sys.stderr)

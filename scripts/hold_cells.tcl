@@ -1,8 +1,8 @@
 # Which crossings and corners the hold cells serve
 #
 # On the global-routed stage (5_1_grt.odb, the flow's estimate from the
-# global routes), each hold cell (hold*) is followed through any further
-# hold cells to the endpoints it delays. Each endpoint is sorted by its
+# global routes), each hold cell (hold*) is traced to the endpoints of the
+# worst hold paths through it at each corner. Each endpoint is sorted by its
 # worst hold path: into an SRAM, to an output port, or between registers by
 # launching and capturing clock (an input port counts as its clock's). Then
 # every hold cell is taken out in a trial, the changed nets are routed
@@ -20,22 +20,16 @@ estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
 
+# Endpoints of the worst hold paths through a cell's output, at each corner
 proc endpoints_of {inst} {
     set pins {}
-    set queue [list $inst]
-    for {set i 0} {$i < [llength $queue]} {incr i} {
-        set net [[[lindex $queue $i] getFirstOutput] getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set load [$iterm getInst]
-            if {[regexp {^hold\d+$} [$load getName]]} {
-                lappend queue $load
-            } else {
-                lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
-            }
+    set out [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -through $out -corner $corner -group_path_count 4 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[lsearch -exact $pins $name] < 0} { lappend pins $name }
         }
-        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     }
     return $pins
 }

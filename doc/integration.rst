@@ -164,8 +164,12 @@ from y = 461.83 to 1,329.59 um over the coordinate table, which has a grid
 of its own. TopMetal2 belongs to the chip. The static
 IR drop of the block was judged with the supply fed where horizontal
 TopMetal2 straps of the chip, one pair every 180 um (first at y = 90 um),
-cross the block's straps; the chip's grid must be at least that dense over
-the macro. With the workload's sustained activity the block's own drop was
+cross the block's straps: at every such crossing of every supply pin,
+213 points on each net, the three easternmost pairs included
+(``scripts/power_sources.py`` writes them from the routed DEF into the
+sign-off configuration, and ``make signoff`` checks them against the layout
+first). The chip's grid must be at least that dense over the macro and
+reach every strap. With the workload's sustained activity the block's own drop was
 0.18% of the supply, and the chip's drop to the TopMetal2 straps comes on
 top.
 

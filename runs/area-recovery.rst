@@ -107,8 +107,8 @@ Causes
 ------------
 
 The floorplan gives each tied pin a tie cell (7,773), placement's repair
-merges those of neighbouring loads (RSZ-9910, 5,602 go) but leaves every
-tied SRAM pin its own. ``flow/ties.tcl`` shares them: the loads of each kind
+merges those of neighbouring loads (5,602 go) but leaves every tied SRAM
+pin its own. ``flow/ties.tcl`` shares them: the loads of each kind
 are sorted along a Hilbert curve over the core and cut into runs of at most
 8 loads within a box of 120 um (half-perimeter), and each run gets one tie
 cell at its centre. The kit's tie cells have no limits of their own in the
@@ -137,11 +137,11 @@ eight pins and a 120 um star use about a quarter of that.
      - 2,386
 
 The repair at the clock tree and at global route gives every tied SRAM pin
-a tie cell of its own again (RSZ-9912, "tie cells held too many pins or too
-much wire", 979 cells), whatever the runs are: on the same layout, runs of
-8 pins in 120 um, 8 in 40, 8 in 15, 4 in 15, 2 in 10 and 8 in 400 all lost
-363 to 999 cells again, and ``set_opt_config -keep_tie_cells 1`` changed
-nothing. So the ties are shared once more after global route's last repair
+a tie cell of its own again (979 cells; the router's message and the
+setting tried are in ``tools/README.rst``), whatever the runs are: on the
+same layout, runs of 8 pins in 120 um, 8 in 40, 8 in 15, 4 in 15, 2 in 10
+and 8 in 400 all lost 363 to 999 cells again, and the router's setting that
+keeps tie cells apart changed nothing. So the ties are shared once more after global route's last repair
 (``flow/global_route_post.tcl``), after which nothing repairs: 2,151 tie
 cells in release 1.0, 1,033 in this flow. A tree of fanout 8 needs 970 for
 the 7,749 tied loads. The sign-off's electrical check passed on the shared
@@ -160,9 +160,9 @@ the Liberty's slew and capacitance limits would be looser, so the library's
 
 The single buffers that release 1.0 put on nets of 7 or 8 loads came from
 design-rule repair at global route (cause 4), not from the limit: with the
-limit lifted to 9 or to 1,000 (``set_max_fanout``, ``set_opt_config
--default_max_fanout``) global route's repair inserted 1,169 buffers in either
-case, against 1,186 with it. Placement's repair builds trees on the 854 nets
+limit lifted to 9 or to 1,000 (in the constraints or in the router's own
+setting) global route's repair inserted 1,169 buffers in either case,
+against 1,186 with it. Placement's repair builds trees on the 854 nets
 of more than 8 loads; a tree of fanout 8 on these needs about 3,160 buffers
 where synthesis had put 3,110.
 
@@ -236,20 +236,21 @@ each idea was tried on the same global route and taken back:
      - Buffers inserted
    * - as in release 1.0
      - 1,186
-   * - fanout limit 9, 1,000, or through ``set_opt_config``
+   * - fanout limit 9 or 1,000, in the constraints or the router's setting
      - 1,169
-   * - ``set_opt_config -disable_buffer_pruning 1`` or ``-keep_port_buffers 1``
+   * - two other router settings (buffer choice, port buffers; see
+       ``tools/README.rst``)
      - 1,169
    * - a false path from the resets
      - 1,169
    * - ``scan_en`` held at 0
      - 753
-   * - ``set_signoff_parts -reset`` (crosstalk cures as laypnr sets them)
+   * - the router's crosstalk cures as it sets them by default
      - 310
 
-The cause is the router setting ``set_signoff_parts -noise_cures 0``, which
-release 1.0 set from the clock tree on to keep the crosstalk cures from
-buffering resets and SRAM inputs. It is gone (``tools/``), and in this flow
+The cause is the router setting that turned the crosstalk cures off, which
+release 1.0 made from the clock tree on to keep the cures from buffering
+resets and SRAM inputs (``tools/README.rst``). It is gone, and in this flow
 global route's repair inserts 151 buffers in 149 nets, with the slew and
 capacitance limits read with ``scan_mode`` free (cause 6).
 

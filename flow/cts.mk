@@ -6,6 +6,14 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_MAX_SKEW = 0.2
+# Slew (ns, slow corner) that the tree aims at on the register clock pins.
+# The sign-off's limit is 150 ps at the typical corner, where this tree's
+# edges are about two thirds of the slow corner's. Left to the library's
+# pace the tree aimed at 94 ps at the slow corner and reached 74 ps at the
+# typical one, with large buffers: clock power at full load 18.8 mW of the
+# standard cells' 43.7. Aimed at 160 ps it takes mostly sg13g2_buf_2 and
+# costs 14.8 mW.
+export CTS_MAX_SLEW = 0.16
 
 # SRAM clocks
 # The SRAM clock pins come off the tree before it is built and go back on

@@ -74,9 +74,12 @@ of the block's timing: a skew between them beyond the uncertainty, in either
 direction, must be closed at the chip. In scan shift the tester drives both
 pins at 25 MHz.
 
-The block's clock trees start at its pins. The insertion delay, from each
-clock pin to the block's registers, as the Liberty views give it for a
-sharp edge at the pin (the first entry of each clock-tree table):
+The block's clock trees start at its pins. The ``cfg_clk`` tree begins
+with a delay cell, so that its registers are clocked with those of
+``clk`` and the crossings between the two need no hold padding. The
+insertion delay, from each clock pin to the block's registers, as the
+Liberty views give it for a sharp edge at the pin (the first entry of each
+clock-tree table):
 
 .. list-table::
    :header-rows: 1

@@ -19,8 +19,11 @@ run. "This flow" is the flow of release 1.1, whose layout its recording and
 release runs rebuild; the figures of this record were read on a scratch
 build of the same flow and settings (run F below), and the release record
 gives the sign-off's. The scratch runs A to G were made from working copies
-and are described by what they changed; only run C's and run F's layouts
-had parts of the sign-off (slack, electrical, clocks, and power for F).
+and are described by what they changed. Run C's layout had a whole
+sign-off, from a working copy equal to commit a35b5a4 (``SIGNOFF PASS``, 29
+checks, but full-load power 67.9 mW, over release 1.0's); run F's had the
+sign-off's slack, electrical, clocks and power checks; the others, the
+flow's own reports only.
 
 Result
 ======
@@ -613,9 +616,9 @@ Weaknesses
 Not checked
 ===========
 
-* Sign-off was run in full only on this flow's layout (the recording and
-  release runs of 1.1); the scratch layouts had at most the sign-off's
-  slack, electrical, clocks and power checks (runs C and F) or the flow's
-  own reports.
+* Sign-off was run in full on run C's layout and on this flow's (the
+  recording and release runs of 1.1); the other scratch layouts had at
+  most the sign-off's slack, electrical, clocks and power checks (run F)
+  or the flow's own reports.
 * The ``cfg_clk`` delay cell moves the block's ``cfg_clk`` insertion delay;
   the integration notes give the new figures from the release run's views.

@@ -6,16 +6,16 @@ koyukuk_tfp,bench_load_end_ns,96269.4
 koyukuk_tfp,bench_load_start_ns,88108.3
 koyukuk_tfp,bench_road_interval_cycles,16
 koyukuk_tfp,bench_strips_per_cycle,4
-koyukuk_tfp,cell_area_um2,988494
+koyukuk_tfp,cell_area_um2,955746
 koyukuk_tfp,core_area_um2,3.38332e+06
 koyukuk_tfp,die_area_um2,3.46726e+06
 koyukuk_tfp,excepted_endpoints,4576
 koyukuk_tfp,exceptions,6
-koyukuk_tfp,hold_slack_ns,0.102752
+koyukuk_tfp,hold_slack_ns,0.062968
 koyukuk_tfp,max_delays_ns,20
 koyukuk_tfp,period_ns,8.51
-koyukuk_tfp,power_mw,66.8431
-koyukuk_tfp,setup_slack_ns,0.991269
+koyukuk_tfp,power_mw,63.5488
+koyukuk_tfp,setup_slack_ns,0.960949
 koyukuk_tfp,synth_cells,46207
 koyukuk_tfp,timed_endpoints,40760
-koyukuk_tfp,wire_length_um,3.38187e+06
+koyukuk_tfp,wire_length_um,3.29228e+06

@@ -4,9 +4,9 @@
     path_excerpts.py SIGNOFF_OUT [--count 5]
 
 Reads timing/MODE/CORNER/setup.rpt and hold.rpt in the sign-off run's folder
-and prints, for setup at the slow corner and hold at the slow and fast
-corners of each mode, the worst paths over all path groups: slack, start
-and end point, and the data arrival time.
+and prints, for setup and hold at every corner of each mode (slow, typical,
+fast), the worst paths over all path groups: slack, start and end point,
+and the data arrival time.
 """
 import argparse
 import re
@@ -42,11 +42,10 @@ def main():
         sys.exit(f"{timing}: no modes")
     for mode in modes:
         corners = {path.name: path for path in (timing / mode).iterdir() if path.is_dir()}
-        slow = [name for name in corners if name.startswith("slow")]
-        fast = [name for name in corners if name.startswith("fast")]
-        if len(slow) != 1 or len(fast) != 1:
-            sys.exit(f"{timing / mode}: expected one slow and one fast corner, found {sorted(corners)}")
-        for check, corner in (("setup", slow[0]), ("hold", slow[0]), ("hold", fast[0])):
+        order = [name for prefix in ("slow", "typ", "fast") for name in sorted(corners) if name.startswith(prefix)]
+        if not any(name.startswith("slow") for name in order) or not any(name.startswith("fast") for name in order):
+            sys.exit(f"{timing / mode}: expected a slow and a fast corner, found {sorted(corners)}")
+        for check, corner in [(check, corner) for corner in order for check in ("setup", "hold")]:
             paths = read_paths(corners[corner] / f"{check}.rpt")
             print(f"{mode} {corner} {check}: worst {min(arguments.count, len(paths))} of {len(paths)} reported paths")
             print(f"  {'slack':>8}  {'arrival':>8}  group         startpoint -> endpoint")

@@ -93,6 +93,11 @@ $(GRT_CHECK): $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/scripts/check_global_rout
 
 flow-global-route: $(GRT_CHECK)
 
+# The gate on made-up reports: a good set and five faulty ones
+.PHONY: flow-global-route-check-test
+flow-global-route-check-test:
+	bash $(FLOW_ROOT)/tests/flow/test_check_global_route.sh $(FLOW_BUILD)/global_route_check_test
+
 $(ORFS_RESULTS)/5_route.odb: $(GRT_CHECK)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

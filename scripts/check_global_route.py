@@ -70,10 +70,14 @@ def main():
         if wns < limit:
             failures.append(f"{corner} {check} WNS {wns:.3f} ns under {limit:.3f} ns")
 
-    violations = limit_violations(arguments.limits)
-    print(f"pins over a slew, capacitance or fanout limit: {len(violations)}")
-    if violations:
-        failures.append(f"{len(violations)} pins over a limit, first {violations[0]}")
+    try:
+        violations = limit_violations(arguments.limits)
+    except OSError as error:
+        failures.append(f"no limits report: {error}")
+    else:
+        print(f"pins over a slew, capacitance or fanout limit: {len(violations)}")
+        if violations:
+            failures.append(f"{len(violations)} pins over a limit, first {violations[0]}")
 
     for failure in failures:
         print(f"FAIL {failure}", file=sys.stderr)

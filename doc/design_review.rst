@@ -26,7 +26,10 @@ floorplan, macro, grid, clock and timing checks that cover R9 to R11
 pass on the routed layout, with hold at the SRAM pins at +0.103 ns at the
 fast corner. The fit-latency goal (R6) reads 28 cycles, the size check
 (R8, R11) 46,207 synthesized cells, and the own scan check (R12) shifts
-all eight chains and reads the tables back unchanged.
+all eight chains and reads the tables back unchanged. The release run of
+release 1.1 (commit a38fffd, run record "Release 1.1"), on the same RTL
+with the flow's area and power recovery, passed the same checks, with hold
+at the SRAM pins at +0.063 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1

@@ -60,7 +60,7 @@ port with its arcs, the fast view's clock-to-output is below the slow
 view's at every output, and the block timed from its Liberty in a small
 wrapper gives every port's slack within 2% of the period (170 ps) of flat
 timing at both corners. In the release run the largest difference was
-66 ps, at the road stream's hold check at the slow corner.
+77 ps, at the result stream's setup check at the slow corner.
 
 Clocks
 ======
@@ -88,11 +88,11 @@ clock-tree table):
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 1.15 to 1.72 ns
-     - 0.48 to 0.73 ns
+     - 1.39 to 2.00 ns
+     - 0.57 to 0.85 ns
    * - ``cfg_clk``
-     - 0.85 to 0.91 ns
-     - 0.36 to 0.39 ns
+     - 1.82 to 1.86 ns
+     - 0.72 to 0.76 ns
 
 The chip balances its tree to the macro's clock pins as to any other sink;
 the arcs of the Liberty views already hold the block's insertion delay.
@@ -172,9 +172,9 @@ cross the block's straps: at every such crossing of every supply pin,
 (``scripts/power_sources.py`` writes them from the routed DEF into the
 sign-off configuration, and ``make signoff`` checks them against the layout
 first). The chip's grid must be at least that dense over the macro and
-reach every strap. With the workload's sustained activity the block's own drop was
-0.18% of the supply, and the chip's drop to the TopMetal2 straps comes on
-top.
+reach every strap. With the workload's sustained activity the block's own
+drop was 0.13% of the supply, and the chip's drop to the TopMetal2 straps
+comes on top.
 
 Power at the typical corner (1.2 V, 25 C), from the bench's workload run
 simulated on the final netlist without cell delays, with the flow's
@@ -188,11 +188,11 @@ extracted parasitics:
      - Value
      - How it is measured
    * - full load (sustained window)
-     - 42.6 mW
+     - 39.8 mW
      - the workload run's window of roads and strips at full rate (the
        bench's load window), standard cells; macros 9.4 mW
    * - idle over full-load standard-cell power
-     - 6.3% (2.67 mW)
+     - 5.8% (2.32 mW)
      - the window before the first event of the workload run (the bench's
        idle window) over the load window, standard cells only; limit 15%
    * - flops behind a clock gate
@@ -200,7 +200,7 @@ extracted parasitics:
      - flops of the final netlist whose clock passes a clock gate, over all
        flops; limit 90%
    * - sign-off power
-     - 66.8 mW
+     - 63.5 mW
      - sign-off's figure for the whole block, SRAMs included, at the
        typical corner with its own extraction, over the load window; its
        activity comes from a run without cell delays, so glitch power is

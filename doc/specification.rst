@@ -521,6 +521,11 @@ Own checks and sign-off
    * - utilization (own)
      - standard cells after scan plus macros over the core area is 46%, within
        one point
+   * - IR feed points (own)
+     - the sign-off's feed points are those of the routed layout: one on each
+       supply strap under each TopMetal2 pair of the chip (``make
+       power-sources-check``, seen to fail on a dropped, a moved and an
+       unmarked copy)
    * - ``bench``
      - every run passes on the RTL in Verilator with the clocks and resets of
        the design description

@@ -44,14 +44,14 @@ Result
      - 55,634
      - 52,246
      -
-   * - sign-off ``cell_area_um2``
+   * - sign-off ``cell_area_um2`` (release runs)
      - 988,494
-     - see the release record
-     - below release 1.0
-   * - sign-off ``power_mw`` (typical corner, full load)
+     - 955,746
+     - below release 1.0: met
+   * - sign-off ``power_mw`` (typical corner, full load; release runs)
      - 66.8
-     - see the release record
-     - below release 1.0
+     - 63.5
+     - below release 1.0: met
 
 The added-cell target is missed after the attempts below; the miss stands
 in ``signoff/pending`` under the key ``added-cells`` with the best figure

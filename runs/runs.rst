@@ -132,3 +132,43 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS, 30 checks with the record
+   * - :doc:`area-recovery`, run C (working copy = a35b5a4)
+     - 2480e5d
+     - 6
+     - sign-off
+     - +1.041
+     - 0.00
+     - +0.082 (fast)
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS, 29 checks; 52,175 placed, 5,968 added; power 67.9 mW
+   * - :doc:`area-recovery`, run F (scratch, this flow)
+     - 2480e5d
+     - 6
+     - sign-off: slack, electrical, clocks, power
+     - +0.961
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - not run
+     - 52,246 placed, 6,039 added; power 63.5 mW
+   * - :doc:`release-1.1`, second recording run (f22c478)
+     - 2480e5d
+     - 6
+     - sign-off, ``--record``
+     - +0.961
+     - 0.00
+     - +0.257 / +0.063
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS, 29 checks (the first run: LVS error, Magic without ``HOME``); 52,246 placed
+   * - :doc:`release-1.1` (a38fffd)
+     - 2480e5d
+     - 6
+     - sign-off, ``--release``
+     - +0.961
+     - 0.00
+     - +0.257 / +0.063
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS, 30 checks with the record; 52,246 placed, 6,039 added; 63.5 mW

@@ -76,8 +76,8 @@ export TREE_NETS = port:scan_en driver:u_rst_sync_core.u_bypass driver:u_rst_syn
 export TREE_FANOUT = 8
 # Plain trees on the data path's nets over the fanout limit too (1), tried
 # and left off: placement's repair then added 1,611 buffers on top of the
-# 3,206 of these trees, and the block ended with 292 cells fewer than
-# without them only because ties were shared at global route in that run
+# 3,206 of these trees, about 694 added cells more than without them (run
+# record "Area and power recovery", run B)
 export TREE_DATA_NETS = 0
 
 # Placement's design-rule repair with scan_mode free (drc_view.tcl), then

@@ -47,11 +47,10 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 # corner, the global-route estimate read hold slack higher than sign-off's
 # extraction by up to 0.112 ns at SRAM data inputs, 0.067 at output ports,
 # 0.060 at scan inputs and 0.102 at one data input (median 0.005). The
-# margin covers the largest of these.
+# margin covers the largest of these. On release 1.1's layout the gap
+# reached 0.147 ns at the coordinate table's data inputs, none of them near
+# the margin (sign-off +0.063 ns there); a margin of 0.15 would cost 920
+# hold cells, so sign-off's hold check guards those inputs. The repair
+# after the tree keeps the same margin: with 0 there and this margin at
+# global route only, a layout took 603 hold cells instead of 579.
 export HOLD_SLACK_MARGIN = 0.12
-# Hold margin of the repair after the tree, which works on placement
-# estimates. With the margin above at both repairs, 117 of 579 hold cells
-# served endpoints that met it at global route without any hold cell; with
-# 0 here the tree's repair added fewer and global route more, 603 in all,
-# so both repairs keep the same margin.
-export CTS_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -142,10 +142,10 @@ if {[llength $::sram_clock_pins]} {
 # cfg_clk tree as late as clk's
 # cfg_clk is clk divided by two outside the block, with coinciding rising
 # edges, and the two trees are built apart: the cfg_clk tree (389 sinks)
-# ends 0.6 to 0.8 ns before the clk tree (about 8,500 sinks behind 26 clock
-# gates) at the slow corner. Every crossing from cfg_clk to clk then starts
-# with that hold deficit, which hold repair padded with about 500 cells in
-# release 1.0. Delay cells at the cfg_clk root move the whole tree, so its
+# ended 0.66 to 0.89 ns before the clk tree (about 8,500 sinks behind 26
+# clock gates) at the slow corner on this flow's layouts. Every crossing
+# from cfg_clk to clk then starts with that hold deficit, which hold repair
+# padded with 353 cells in release 1.0. Delay cells at the cfg_clk root move the whole tree, so its
 # registers' spread stays as built. The first goes in where the gap exceeds
 # half of CFG_CLOCK_DELAY_MIN_GAP, and each next one while the gap left
 # exceeds half the delay that the last one added.
@@ -208,11 +208,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_slack 4_cts_before_repair
 
-# Setup and hold at every corner, hold to the tree's own margin
-set route_hold_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
+# Setup and hold at every corner
 repair_timing_helper
-set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

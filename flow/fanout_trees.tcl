@@ -17,8 +17,9 @@
 #   port:NAME      the net behind the port's input buffer
 #   driver:INST    the output net of instance INST
 
+source $::env(FLOW_SETTINGS)/hilbert.tcl
+
 namespace eval fanout_tree {
-    variable order 16
     # Rough capacitance of a wire (pF per um) and of an input pin (pF), from
     # the flow's estimates on this block (a net of 8 scan enables spanning
     # 84 um read 0.015 pF of wire and 0.035 pF of pins)
@@ -33,28 +34,6 @@ namespace eval fanout_tree {
         sg13g2_buf_8 0.56
         sg13g2_buf_16 1.1
     }
-}
-
-# Index of a point along a Hilbert curve of 2^order cells a side
-proc fanout_tree::hilbert {x y} {
-    variable order
-    set n [expr {1 << $order}]
-    set d 0
-    for {set s [expr {$n >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
-        set rx [expr {($x & $s) > 0}]
-        set ry [expr {($y & $s) > 0}]
-        set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
-        if {$ry == 0} {
-            if {$rx == 1} {
-                set x [expr {$n - 1 - $x}]
-                set y [expr {$n - 1 - $y}]
-            }
-            set t $x
-            set x $y
-            set y $t
-        }
-    }
-    return $d
 }
 
 proc fanout_tree::is_buffer {inst} {
@@ -149,14 +128,8 @@ proc fanout_tree::pick_buffer {load} {
 proc fanout_tree::build {root fanout prefix {keep 1} {follow 1}} {
     variable wire_cap
     variable pin_cap
-    variable order
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set x0 [$core xMin]
-    set y0 [$core yMin]
-    set span [expr {max([$core dx], [$core dy])}]
-    set scale [expr {double((1 << $order) - 1) / $span}]
 
     if {$follow} {
         lassign [loads_behind $root] loads old
@@ -198,9 +171,7 @@ proc fanout_tree::build {root fanout prefix {keep 1} {follow 1}} {
         set keyed {}
         foreach item $items {
             lassign $item iterm x y
-            set hx [expr {int(($x - $x0) * $scale)}]
-            set hy [expr {int(($y - $y0) * $scale)}]
-            lappend keyed [list [hilbert [expr {max(0, $hx)}] [expr {max(0, $hy)}]] $item]
+            lappend keyed [list [hilbert::key $x $y] $item]
         }
         set keyed [lsort -integer -index 0 $keyed]
         set total [llength $keyed]

@@ -11,11 +11,11 @@ FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp_flow.sdc
 FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
 	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
-	global_place_post.tcl fanout_trees.tcl ties.tcl resize_pre.tcl drc_view.tcl)
+	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
 ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \
-	detail_route_post.tcl fill_post.tcl stage_report.tcl drc_view.tcl ties.tcl)
+	detail_route_post.tcl fill_post.tcl stage_report.tcl drc_view.tcl ties.tcl hilbert.tcl)
 FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk final_post.tcl stage_report.tcl)
 RTL_FILE_LIST = $(FLOW_BUILD)/rtl_files.f
 SYNTH_DIR = $(FLOW_BUILD)/synth

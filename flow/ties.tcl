@@ -14,39 +14,13 @@
 # 40 um box left the 6,955 tied reset pins on 2,386 cells, more than
 # placement's own merging gave (1,350). Ties of output ports keep their cell.
 
-namespace eval tie_share {
-    variable order 16
-}
+source $::env(FLOW_SETTINGS)/hilbert.tcl
 
-proc tie_share::hilbert {x y} {
-    variable order
-    set n [expr {1 << $order}]
-    set d 0
-    for {set s [expr {$n >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
-        set rx [expr {($x & $s) > 0}]
-        set ry [expr {($y & $s) > 0}]
-        set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
-        if {$ry == 0} {
-            if {$rx == 1} {
-                set x [expr {$n - 1 - $x}]
-                set y [expr {$n - 1 - $y}]
-            }
-            set t $x
-            set x $y
-            set y $t
-        }
-    }
-    return $d
-}
+namespace eval tie_share {}
 
 proc tie_share::share {cell port fanout span_um} {
-    variable order
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set x0 [$core xMin]
-    set y0 [$core yMin]
-    set scale [expr {double((1 << $order) - 1) / max([$core dx], [$core dy])}]
     set span [expr {$span_um * $dbu}]
     set master [[ord::get_db] findMaster $cell]
 
@@ -65,9 +39,7 @@ proc tie_share::share {cell port fanout span_um} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             lassign [$iterm getAvgXY] found x y
-            set hx [expr {max(0, int(($x - $x0) * $scale))}]
-            set hy [expr {max(0, int(($y - $y0) * $scale))}]
-            lappend keyed [list [hilbert $hx $hy] $iterm $x $y]
+            lappend keyed [list [hilbert::key $x $y] $iterm $x $y]
             $iterm disconnect
         }
         odb::dbInst_destroy $inst

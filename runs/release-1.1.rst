@@ -6,8 +6,10 @@ Release 1.1 of Koyukuk-TFP is commit a38fffd: release 1.0's RTL with the
 flow's area and power recovery (run record "Area and power recovery").
 The release before it is release 1.0, commit 6505b68. Commits after
 a38fffd change documents and run records, the path-excerpt script (setup
-and hold at every corner) and the global-route gate's test; the layout
-flow, its settings and the constraints are those of the release.
+and hold at every corner), the global-route gate's test, and (c3659c5) the
+layout scripts' shared Hilbert ordering and an unused hold-margin switch;
+with that commit the flow to GDS gave a final DEF byte for byte equal to
+the release run's. The settings and constraints are those of the release.
 
 Runs
 ====

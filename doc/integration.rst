@@ -155,6 +155,16 @@ the two resets independently; the interface specification gives the effect
 of each. From the pin to the synchronizers each reset is bounded by a
 maximum delay instead of a clock; the bound stands in the block's SDC.
 
+``cfg_rst_n`` is the reset of the whole AXI4-Lite interface. Drive it from
+the same reset as the configuration master's port (the interconnect's
+ARESETn for this slave), so that the master drops its valids and abandons
+any outstanding transfer whenever the slave is reset, and hold it low for at
+least two ``cfg_clk`` edges. Resetting the block's configuration domain while
+its master keeps running loses the responses of accepted transfers and
+stalls that master. To reset the configuration registers alone, reset the
+master's port with them, or let software wait for every outstanding response
+before the reset is asserted.
+
 Power
 =====
 

@@ -520,13 +520,22 @@ AXI4-Lite ordering
 
 The slave serves one transaction at a time. A write needs both its address
 and its data, and is accepted on the edge where ``axi_awready`` and
-``axi_wready`` are high together. When a write and a read are both pending,
-the write is served first, so a read issued with a write to the same register
-returns the new value. ``axi_bresp`` and ``axi_rresp`` are ``OKAY`` (00) or
-``SLVERR`` (10).
+``axi_wready`` are high together. A read is not accepted while either half of
+a write is offered, so when a write and a read are both pending the write is
+served first, and a read issued with a write to the same register returns the
+new value. ``axi_bresp`` and ``axi_rresp`` are ``OKAY`` (00) or ``SLVERR``
+(10).
 
 Resets
 ======
+
+Both resets are asynchronous at the pins. Each is synchronized to its clock in
+assertion and in release, so all state changes on a clock edge. Below, E1 and
+E2 are the first and second edges of the domain's clock after its reset pin
+falls, and R1, R2 and R3 the first three edges after it rises. The reset acts
+at E2: every register of the domain takes its reset value just after E2,
+whatever that edge loaded, and holds it until R2. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -541,22 +550,199 @@ Resets
        take the register reset values). Keeps the configuration registers and
        all table contents. A table access in progress ends with ``SLVERR``.
        ``strip<L>_ready``, ``road_ready`` and ``result_valid`` are low from
-       the second ``clk`` edge after ``rst_n`` falls, when the synchronized
-       reset reaches the core, until the second ``clk`` edge after ``rst_n``
-       rises. A word transferred on the first edge is cleared with the rest of
-       the core. The first event accepted afterwards has the after-reset flag
-       in its trailer.
+       just after E2 until R3, so the last transfers before the reset can
+       happen at E1 and E2 and the first one after it at R3. The first event
+       accepted afterwards has the after-reset flag in its trailer.
    * - ``cfg_rst_n`` alone
-     - Returns every register to its reset value, so RUN falls. The loader
+     - Resets the AXI4-Lite interface, master included (see below), and
+       returns every register to its reset value, so RUN falls. The loader
        stops at its event boundary, and accepted events finish with their
-       shadowed settings. Every AXI ready and valid output is low from the
-       second ``cfg_clk`` edge after ``cfg_rst_n`` falls until the second
-       ``cfg_clk`` edge after it rises. A table access in progress completes in the
-       core, and its response is not sent.
+       shadowed settings. Every AXI ready and valid output of the slave is low
+       from just after E2 until R3, so the first transfer after the reset is
+       accepted at R4 at the earliest.
 
-Both resets are asynchronous at the pins. Each is synchronized to its clock in
-assertion and in release, so all state changes on a clock edge. No port
-accepts a transfer while the logic behind it is in reset.
+Configuration reset and the AXI4-Lite master
+--------------------------------------------
+
+``cfg_rst_n`` is the reset of the whole AXI4-Lite interface, not of the slave
+alone. The configuration master that drives the ``axi_*`` ports must be reset
+with it, and follows the protocol's reset rules:
+
+* while ``cfg_rst_n`` is low, the master drives ``axi_awvalid``,
+  ``axi_wvalid`` and ``axi_arvalid`` low, and ignores ``axi_bvalid`` and
+  ``axi_rvalid``;
+* the master raises a valid again at the earliest just after a rising edge of
+  ``cfg_clk`` at which ``cfg_rst_n`` is high (R1). The slave takes it once its
+  own reset has ended;
+* a transfer that is outstanding when ``cfg_rst_n`` falls is abandoned by both
+  sides. The master does not wait for its response.
+
+The protocol also asks the slave to hold ``axi_bvalid`` and ``axi_rvalid`` low
+during reset. Because the slave samples its reset, it drops them at E2 and
+not at the pin's fall, so a response that waits when the pin falls stays
+valid for up to two edges into the reset. A master in reset ignores it. The
+pin must be low for at least two ``cfg_clk`` edges, so that both sides see
+the same reset.
+
+A slave reset alone, with the master running, is not supported: the slave
+would drop the responses of the transfers that it has accepted, and their
+master would wait for them forever.
+
+Requests that meet
+==================
+
+This table lists every place where two requests, or a request and a reset,
+can meet on one register, table, buffer or port, with the outcome. "Order
+free" means that either outcome can occur and software must not depend on
+it. The last column names the bench run and the step that checks the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 40 30
+
+   * - Row
+     - Meeting
+     - Outcome
+     - Checked by
+   * - M1
+     - AXI write and read offered on the same edge, to any addresses
+     - The write is accepted first and the read after the write's response
+       has been taken. A read of the register written returns the new value.
+     - ``registers``: a write and a read of TBL_ADDR together;
+       ``cfg_reset``: the first accesses after the first reset
+   * - M2
+     - A read offered while only the address or only the data of a write is
+       offered
+     - The read waits. It is accepted only after the write, once both its
+       halves have come, has been answered.
+     - ``registers``: a read offered beside a write whose address or data
+       comes late
+   * - M3
+     - COMMAND[0] (clear counters) against counted events
+     - The clear acts on one ``clk`` edge between the write's acceptance and
+       its response. Each counter then counts exactly the events after that
+       edge. Events of the cycles around the edge are counted or not (order
+       free), so a counter read afterwards lies between the events after the
+       response and the events after the acceptance.
+     - ``counters``: a clear while all four strip streams run, STRIPS of each
+       layer held between those bounds
+   * - M4
+     - COMMAND[1] (clear sticky flags) against a trailer that sets flags
+     - As M3: flags of an event whose trailer was written before the write's
+       acceptance are cleared, and those of an event written after its
+       response are kept. For a trailer written between the two the order is
+       free.
+     - ``counters``: a clear while flagged events leave, no flag of an event
+       whose trailer left the port before the acceptance
+   * - M5
+     - COMMAND written while the core is in reset
+     - ``OKAY``. No request reaches the core, because the core reset clears
+       the counters and sticky flags itself.
+     - ``core_reset``: a COMMAND write during the second reset
+   * - M6
+     - TBL_ADDR written against its increment by a table access
+     - The two never fall on one edge, because the slave serves one
+       transaction at a time. The transaction accepted later decides the
+       value.
+     - ``registers``: table window steps; every table load writes TBL_ADDR
+       after a table write
+   * - M7
+     - A setting written while a unit copies it into its shadows at the start
+       of an event
+     - An event that the unit starts before the write is accepted uses the
+       old value, one started after the write's response the new value. For
+       an event started between the two the order is free.
+     - ``cfg_reset``: a threshold written inside an event counts from the
+       next event. The window itself is not checked, because the unit's start
+       edge is not visible at the ports and the model gives one result per
+       event.
+   * - M8
+     - RUN cleared against a road word
+     - The loader decides at an event's first road word. An event whose first
+       word was taken before RUN low reached the loader is taken whole and
+       completed, strips included. After that no road word is taken until RUN
+       is set again. An event is never split.
+     - ``stop``: CTRL cleared at eight offsets around the first road word of
+       an event; the event is taken whole or not at all
+   * - M9
+     - RUN set while the core is not idle
+     - The loader starts only once IDLE is high.
+     - ``stop``: restart after a stop with events in flight
+   * - M10
+     - A table access against a core reset
+     - As "Table access": ``SLVERR`` if the reset begins before the access
+       completes. A write may already have reached the SRAM.
+     - ``core_reset``: a table load with a reset on the way, and a table
+       read during a reset
+   * - M11
+     - A table access while RUNNING, IDLE low or in ``scan_mode``
+     - ``SLVERR`` unless IDLE is high and RUNNING low. In ``scan_mode`` a
+       table write ends with ``OKAY`` and is lost.
+     - ``registers``: refused table accesses, table writes in ``scan_mode``
+   * - M12
+     - A configuration reset against a request that is offered and not yet
+       accepted: register write, table write, register read or table read,
+       with the pin falling 0, 1, 2 or 3 ``cfg_clk`` edges before the edge
+       that would accept it
+     - The master, reset with the slave, withdraws the request at the fall.
+       It is not accepted, has no effect and gets no response, in all sixteen
+       cases. A ready that the slave raised before the fall passes no
+       transfer. After the reset the master issues the request again.
+     - ``cfg_reset``: the sixteen cases, the request held up behind a
+       response that waits on its ready
+   * - M13
+     - A configuration reset against a transfer accepted before the pin fell
+     - The transfer takes effect as without the reset: a table write reaches
+       the table if the core is idle and stopped. A register write is undone
+       by the register reset at E2. Its response reaches the master only if
+       taken before the pin fell.
+     - ``cfg_reset``: the pin falls right after the edge that accepts a
+       table read, a table write and a register write
+   * - M14
+     - A configuration reset against a response that waits on its ready
+     - The response stays valid until E2 and is then withdrawn. It is never
+       offered again.
+     - ``cfg_reset``: a write response and a read response held with their
+       ready low across a reset
+   * - M15
+     - A configuration reset against core traffic
+     - See "Resets": RUN falls, accepted events finish with their settings.
+     - ``cfg_reset``: the first reset, in mid-traffic
+   * - M16
+     - A write and a read offered at R1, right after a configuration reset
+     - Both wait until the slave's reset ends. The write is accepted at R4,
+       then the read, as in M1.
+     - ``cfg_reset``: the first accesses after the second reset
+   * - M17
+     - A core reset against stream words and result words at E1 and E2
+     - Strip and road words taken at E1 or E2 are cleared with the core, and
+       their events are cut. Result words taken at E1 or E2 are valid words
+       of their events. No word is taken on these ports from just after E2
+       until R3.
+     - ``core_reset``: the fourth reset, with every stream transferring at E1
+       and E2
+   * - M18
+     - Both resets at once, the configuration reset released first
+     - Until ``rst_n`` is released STATUS reads CORE_RESET 1, a table
+       access ends with ``SLVERR`` and a COMMAND with ``OKAY``. Afterwards
+       RUN is low, so the core waits for RUN.
+     - ``core_reset``: overlapping resets, each released first once
+   * - M19
+     - Both resets at once, the core reset released first
+     - The core leaves reset with RUN low and takes no road word. The
+       registers leave reset with their reset values. Events run once RUN is
+       set.
+     - ``core_reset``: overlapping resets, each released first once
+   * - M20
+     - Strip words offered before their event's roads are staged
+     - The words wait in the channel's input stage or at the port until the
+       roads are staged. None is lost.
+     - ``workload``, ``tags`` and ``random``: strips sent ahead of roads
+   * - M21
+     - The fit lane's results against a full result buffer
+     - The lane stops until the buffer has room, and the channels stop
+       behind it. No word is lost.
+     - ``stalls``: a long result stall
 
 Fixed latencies
 ===============

@@ -11,6 +11,11 @@ SIGNOFF_CORES ?= 4
 # --release, which fails on any open item
 SIGNOFF_FLAGS ?= --record
 
+# Magic, which the sign-off's LVS runs, crashes when HOME is unset or empty
+ifeq ($(strip $(HOME)),)
+export HOME := $(abspath $(BUILD))/home
+endif
+
 .PHONY: help bench mutants coverage ci signoff views
 
 help:
@@ -46,6 +51,7 @@ views: flow-views
 # the rest on the final netlist and its parasitics, and last the hand-off
 # views with their check
 signoff: flow-gds flow-checks
+	@mkdir -p $(HOME)
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

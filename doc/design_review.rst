@@ -176,3 +176,22 @@ at the SRAM pins at +0.063 ns at the fast corner.
        the first event accepted after a core reset has the after-reset flag
        in its trailer.
      - bench run ``test=core_reset``
+   * - S6
+     - A configuration reset meets an AXI4-Lite transfer on its way. The
+       slave clears a request that it has just accepted, or a response that
+       waits on its ready, and the master that issued it waits forever.
+     - serious
+     - ``cfg_rst_n`` is the reset of the whole AXI4-Lite interface, so the
+       master is reset with the slave and abandons its outstanding transfer.
+       The interface gives the protocol's reset rules that follow, and the
+       integration notes say how to wire the pin. Rows M12 to M16 of the
+       table "Requests that meet" give every case.
+     - bench run ``test=cfg_reset`` (rows M12 to M16)
+   * - S7
+     - Where two requests, or a request and a reset, meet on one register,
+       table or port, the interface gives no outcome, so neither software nor
+       the bench knows what to expect.
+     - minor
+     - The interface's table "Requests that meet" (M1 to M21) gives each
+       outcome, or that the order is free, and names the step that checks it.
+     - the bench runs named in that table

@@ -608,8 +608,9 @@ it. The last column names the bench run and the step that checks the row.
      - AXI write and read offered on the same edge, to any addresses
      - The write is accepted first and the read after the write's response
        has been taken. A read of the register written returns the new value.
-     - ``registers``: a write and a read of TBL_ADDR together;
-       ``cfg_reset``: the first accesses after the first reset
+     - ``registers``: a write and a read of CHI2_THR together;
+       ``cfg_reset``: a write and a read of TBL_ADDR together after the first
+       reset. Both check that the read returns the new value.
    * - M2
      - A read offered while only the address or only the data of a write is
        offered
@@ -638,7 +639,7 @@ it. The last column names the bench run and the step that checks the row.
      - COMMAND written while the core is in reset
      - ``OKAY``. No request reaches the core, because the core reset clears
        the counters and sticky flags itself.
-     - ``core_reset``: a COMMAND write during the second reset
+     - ``core_reset``: a COMMAND write during the third reset
    * - M6
      - TBL_ADDR written against its increment by a table access
      - The two never fall on one edge, because the slave serves one
@@ -695,7 +696,8 @@ it. The last column names the bench run and the step that checks the row.
      - The transfer takes effect as without the reset: a table write reaches
        the table if the core is idle and stopped. A register write is undone
        by the register reset at E2. Its response reaches the master only if
-       taken before the pin fell.
+       taken before the pin fell: the slave still answers at E1 and E2, but
+       a master in reset ignores what it takes there.
      - ``cfg_reset``: the pin falls right after the edge that accepts a
        table read, a table write and a register write
    * - M14
@@ -712,7 +714,8 @@ it. The last column names the bench run and the step that checks the row.
      - A write and a read offered at R1, right after a configuration reset
      - Both wait until the slave's reset ends. The write is accepted at R4,
        then the read, as in M1.
-     - ``cfg_reset``: the first accesses after the second reset
+     - ``cfg_reset``: a write and a read of TBL_ADDR offered at R1 of the
+       sixth reset; the write must be accepted exactly at R4
    * - M17
      - A core reset against stream words and result words at E1 and E2
      - Strip and road words taken at E1 or E2 are cleared with the core, and
@@ -737,12 +740,15 @@ it. The last column names the bench run and the step that checks the row.
      - Strip words offered before their event's roads are staged
      - The words wait in the channel's input stage or at the port until the
        roads are staged. None is lost.
-     - ``workload``, ``tags`` and ``random``: strips sent ahead of roads
+     - ``tags``, ``random`` and ``random2``: strips and roads offered
+       together
    * - M21
      - The fit lane's results against a full result buffer
      - The lane stops until the buffer has room, and the channels stop
        behind it. No word is lost.
-     - ``stalls``: a long result stall
+     - ``stalls``: a long result stall. With ``SLOTS`` = 6 the run makes
+       260 words, so the buffer fills and the lane waits for only one cycle,
+       and the channels hardly stop behind it.
 
 Fixed latencies
 ===============

@@ -341,7 +341,10 @@ valid may be unknown once the resets have acted. Every stream ready and
 ``result_valid`` must be low while a core reset holds the core, and every AXI
 ready and valid while a configuration reset holds the registers, from the
 second edge after the reset pin falls to the second edge after it rises. An
-AXI response must belong to an accepted request. The fit lane's latency
+AXI response must belong to an accepted request. The bench's AXI4-Lite master
+follows the reset rules of the interface: it drops its valids when
+``cfg_rst_n`` falls, ignores responses while the pin is low, and raises a
+valid again only after the first edge at which the pin is high. The fit lane's latency
 assertion holds in every run, and a watchdog ends a run that stops making
 progress.
 
@@ -378,19 +381,24 @@ case that a run covers.
      - layer and road flags, discarded words, trailers of every event
      - "Tags" and "Strips" (R2, S2)
    * - ``core_reset``
-     - four core resets, see below
+     - four core resets, then both resets together, released in either
+       order; see below
      - see below
-     - "Resets" (R2, R3, S3)
+     - "Resets", "Requests that meet" M5, M17 to M19 (R2, R3, S3)
    * - ``cfg_reset``
-     - a threshold write inside an event, three configuration resets,
-       five-strip clusters, a dE/dx change between events
+     - a threshold write inside an event, configuration resets meeting
+       requests and responses at every edge, five-strip clusters, a dE/dx
+       change between events
      - see below, and that a write while running counts from the next event
-     - "Resets", "Control and status" (R4)
+     - "Resets", "Control and status", "Requests that meet" M12 to M16 (R4,
+       S6)
    * - ``counters``
      - events of 12 and 16 roads started one at a time on alternate cycles,
-       a stale word, a cut road event, COMMAND clears
-     - every counter and STICKY before and after each clear
-     - "Registers" counters and commands (R5)
+       a stale word, a cut road event, COMMAND clears, also while all strip
+       streams run and while flagged events leave
+     - every counter and STICKY before and after each clear; STRIPS and
+       STICKY after a clear in traffic, within the bounds of M3 and M4
+     - "Registers" counters and commands, "Requests that meet" M3, M4 (R5)
    * - ``refit``
      - displaced hits, three-hit and failed fits, wide windows, saturating
        matrix sets, a low chi-square threshold, a beam spot
@@ -398,9 +406,11 @@ case that a run covers.
      - "Fit" and :doc:`algorithm` (R7)
    * - ``stop``
      - RUN cleared with events fitting, waiting, in the channels and staged,
-       new settings and tables while stopped, restart
-     - accepted events finish with their settings, tables written while idle
-     - "Control and status" (S1)
+       new settings and tables while stopped, restart; RUN cleared at eight
+       offsets around an event's first road word
+     - accepted events finish with their settings, tables written while idle,
+       every event taken whole or not at all
+     - "Control and status", "Requests that meet" M8 (S1)
    * - ``order``
      - event pairs in which a refitted road of the first event finishes late
      - no word of an event after the next event's first word
@@ -415,7 +425,8 @@ case that a run covers.
      - reset values, unlisted addresses, writable bits, byte strobes with
        address or data ahead and late response readies, the table window,
        table writes in ``scan_mode``, refused table accesses, a write and a
-       read together, a beam-angle sweep over 86 events
+       read together, a read beside half a write, a beam-angle sweep over 86
+       events
      - read values and responses, TBL_ADDR increments, results of each sweep
        step
      - "Registers", "Table access", "AXI4-Lite ordering", ``scan_mode``
@@ -426,8 +437,10 @@ Resets
 Each reset is tested alone, in mid-traffic and with an access at the first
 edge at which the block may take one. A port may take a transfer again from
 the third edge after its reset pin rises, so the bench offers a word on every
-stopped port there. ``cfg_rst_n`` stays high in ``core_reset``, and ``rst_n``
-stays high in ``cfg_reset``.
+stopped port there. ``rst_n`` stays high in ``cfg_reset``, and ``cfg_rst_n``
+stays high in ``core_reset`` but for its last two resets, which assert both
+pins together. The rows "Requests that meet" of the interface name the step
+that checks each meeting.
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +494,23 @@ stays high in ``cfg_reset``.
        write reaches the table and no other entry changes
    * - first access after the configuration reset
      - ``cfg_reset``, first reset: a write and a read of TBL_ADDR issued
-       together at the third ``cfg_clk`` edge after release
+       together at the third ``cfg_clk`` edge after release; sixth reset:
+       the same, offered right after R1
      - no response pending there, both OKAY, the read returns the written
-       value because a pending write goes first
+       value because a pending write goes first; after R1 the write is
+       accepted exactly at R4
+   * - configuration reset against AXI4-Lite requests
+     - ``cfg_reset``: a register write, a table write, a register read and
+       a table read, each held up behind a waiting write response, with the
+       pin falling 0 to 3 edges before the edge that accepts it in a pass
+       without reset; a write and a read response waiting across a reset
+     - interface rows M12 to M14: never accepted, no response, the table
+       entry and the register unchanged; a waiting response withdrawn by E2
+   * - both resets together
+     - ``core_reset``, last two resets: both pins fall together, released
+       once with the configuration reset first and once with the core reset
+       first
+     - interface rows M18 and M19
 
 The RTL of commit 7d759f2 failed the last step of ``cfg_reset``: the table
 write was lost. The status unit passed the request to the table unit on the
@@ -492,10 +519,14 @@ the address, data and write flag one edge later, after the reset had cleared
 them, so it read entry 0 instead. The status unit now holds the write flag,
 address and data from the edge that takes the request (see "RTL freeze").
 
-Not tested: a configuration reset whose pin falls in the cycle before an
-AXI4-Lite transfer is accepted. The interface gives no outcome for a
-transfer that the reset meets before acceptance, so the bench has nothing
-to check it against.
+The step of ``counters`` that clears the counters just as the strip streams
+start fails on the RTL of release 1.1: STRIPS of layer 0 reads 120 where at
+most 118 words were taken after the clear's acceptance. The channel counts a
+word when it leaves the two-word input stage, not when the port takes it,
+so the words that wait there for their event's roads count after a clear
+that came later. The road loader counts ROADS the same way, one register
+after the port. The mended RTL counts both at the port handshake (see
+"ECO of release 1.2").
 
 Own checks and sign-off
 -----------------------

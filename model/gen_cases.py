@@ -44,6 +44,13 @@ OP_RACE = 0x14
 OP_STROBE = 0x15
 OP_SCAN_MODE = 0x16
 OP_HELD = 0x17
+OP_HOLD = 0x18
+OP_MEET = 0x19
+OP_HALF_WRITE = 0x1A
+OP_COMMAND_MEET = 0x1B
+OP_MEET_CHECK = 0x1C
+OP_BOTH_RESETS = 0x1D
+OP_STOP_MEET = 0x1E
 
 # bench knobs
 KNOB_STRIP_GAP = 1
@@ -64,6 +71,22 @@ RESET_FIRST_WORDS = 16
 RESET_CUT = 32
 RESET_CUT_WRITE = 64
 RESET_CUT_SILENT = 128
+# core resets only
+RESET_COMMAND = 256
+RESET_EVERY_STREAM = 512
+# configuration resets only, since they keep [16:8] for a value
+RESET_CUT_OBEY = 1 << 17
+RESET_EARLY_WORDS = 1 << 18
+
+# requests that meet a configuration reset
+MEET_NONE = 0
+MEET_WRITE = 1
+MEET_READ = 2
+MEET_REFERENCE = 4
+
+CHECK_STRIPS = 1
+CHECK_STICKY_CLEARED = 2
+CHECK_STICKY_SET = 3
 
 STREAM_STRIPS = 0xF
 STREAM_ROADS = 0x10
@@ -814,7 +837,7 @@ def case_core_reset():
     case.op(OP_READBACK, 0)
 
     # table read refused during a reset, register access right after it
-    case.op(OP_CORE_RESET, 10, 0, RESET_TABLE_READ | RESET_FIRST_ACCESS | RESET_STATUS_READ)
+    case.op(OP_CORE_RESET, 10, 0, RESET_TABLE_READ | RESET_FIRST_ACCESS | RESET_STATUS_READ | RESET_COMMAND)
     case.core_reset()
     case.op(OP_DELAY, 8)
     sample = [(kind, address, data) for kind, address, data in new_tables.entries()
@@ -835,19 +858,22 @@ def case_core_reset():
     case.checkpoint()
 
     # Reset while strips and roads are taken and the result buffer holds
-    # words. Two roads and many strips per event keep the channels ahead of
-    # the fit lane, so strips stream while the next roads are taken. Roads
+    # words. Few roads and many strips per event keep the channels ahead of
+    # the fit lane, so strips stream while the next roads are taken. Three
+    # roads give two road words in a row, the second and the third. Roads
     # are taken in one phase of the fit lane's 16-cycle schedule and results
-    # leave in another, so the result stream is stalled to keep words waiting.
+    # leave in another, so the result stream is stalled to keep words
+    # waiting, and opened for E1 and E2 only.
     case.next_phase()
     for tag in range(1, 8):
-        event = make_event(scene, tag, 2, noise=40)
+        event = make_event(scene, tag, 3, noise=40)
         case.remember(event)
         case.add_event(event)
     case.op(OP_STALL, 600)
     case.send()
     case.next_phase()
-    case.op(OP_CORE_RESET, 6, case.phase, RESET_IN_TRAFFIC | RESET_FIRST_WORDS | RESET_FIRST_ACCESS)
+    case.op(OP_CORE_RESET, 6, case.phase,
+            RESET_IN_TRAFFIC | RESET_FIRST_WORDS | RESET_FIRST_ACCESS | RESET_EVERY_STREAM)
     case.core_reset()
     for tag in (0, 1):
         event = make_event(scene, tag, 4, noise=12)
@@ -855,6 +881,26 @@ def case_core_reset():
         case.add_event(event)
     case.wait_events()
     case.checkpoint()
+
+    # Both resets at once. With the configuration reset released first, the
+    # core is still in reset for a few accesses. With the core reset released
+    # first, the core runs with RUN low. Either way the registers come back
+    # with their reset values, and the event's road words wait at the port
+    # until RUN is set.
+    for core_first, tag in ((0, 2), (1, 4)):
+        case.next_phase()
+        case.op(OP_BOTH_RESETS, 12, case.phase, core_first)
+        case.core_reset()
+        for number in range(2):
+            event = make_event(scene, tag + number, 4, noise=12)
+            case.remember(event)
+            case.add_event(event)
+        for address in sorted(RESET_VALUES):
+            if address != TBL_DATA_LO:
+                case.read(address, RESET_VALUES[address])
+        configure(case, 5 + core_first, settings)
+        case.wait_events()
+        case.checkpoint()
     case.end()
     return case
 
@@ -977,8 +1023,82 @@ def case_cfg_reset():
     case.table_loads.append((5, model.ROAD_TABLE, address, entry))
     case.op(OP_READBACK, 5)
     case.op(OP_READBACK, 3)
+
+    # a write response and a read response waiting on their ready
+    case.op(OP_HOLD, BEAM, 0x5A5A1234, 0)
+    case.op(OP_MEET, MEET_NONE << 4)
+    case.read(BEAM, 0)
+    case.op(OP_HOLD, CHI2_THR, 0, 1)
+    case.op(OP_MEET, MEET_NONE << 4)
+    case.read(CHI2_THR, 0xFFFF)
+
+    # A register write accepted right before the pin falls is undone at E2.
+    # The master follows the reset rules, and its first write and read come
+    # right after R1.
+    case.op(OP_CFG_RESET, 3, 0x1234,
+            RESET_CUT | RESET_CUT_WRITE | RESET_CUT_OBEY | (CHI2_THR << 20) | RESET_EARLY_WORDS
+            | (0x0C3 << 8))
+    case.read(CHI2_THR, 0xFFFF)
+    case.read(TBL_ADDR, 0x0C3)
+
+    # Requests offered behind a held write response and withdrawn by the
+    # pin falling 0 to 3 edges before the edge that would accept them. Each
+    # kind runs once without the reset first.
+    meet_requests(case, 0x1E5)
     case.end()
     return case
+
+
+def meet_requests(case, address):
+    rng = random.Random(5051)
+    reference = rng.getrandbits(64)
+    case.table_loads.append((6, model.ROAD_TABLE, address, reference))
+
+    # register write
+    for offset in (MEET_REFERENCE, 0, 1, 2, 3):
+        beam = rng.getrandbits(31) | 1
+        threshold = rng.getrandbits(15)
+        case.op(OP_HOLD, BEAM, beam)
+        case.op(OP_MEET, offset | (MEET_WRITE << 4), threshold, CHI2_THR)
+        if offset == MEET_REFERENCE:
+            case.read(CHI2_THR, threshold)
+            case.read(BEAM, beam)
+        else:
+            case.read(CHI2_THR, 0xFFFF)
+            case.read(BEAM, 0)
+
+    # table write
+    for offset in (MEET_REFERENCE, 0, 1, 2, 3):
+        entry = reference if offset == MEET_REFERENCE else reference ^ (rng.getrandbits(64) | 1 | (1 << 32))
+        case.write(TBL_SEL, model.ROAD_TABLE)
+        case.write(TBL_ADDR, address)
+        case.op(OP_HOLD, TBL_DATA_LO, entry & 0xFFFFFFFF)
+        case.op(OP_MEET, offset | (MEET_WRITE << 4), entry >> 32, TBL_DATA_HI)
+        if offset == MEET_REFERENCE:
+            case.read(TBL_ADDR, address + 1)
+        else:
+            case.read(TBL_ADDR, 0)
+            case.read(TBL_DATA_HI, 0)
+        case.op(OP_READBACK, 6)
+
+    # register read
+    for offset in (MEET_REFERENCE, 0, 1, 2, 3):
+        beam = rng.getrandbits(31) | 1
+        case.op(OP_HOLD, BEAM, beam)
+        case.op(OP_MEET, offset | (MEET_READ << 4), beam, BEAM)
+        case.read(BEAM, beam if offset == MEET_REFERENCE else 0)
+
+    # table read
+    for offset in (MEET_REFERENCE, 0, 1, 2, 3):
+        case.write(TBL_SEL, model.ROAD_TABLE)
+        case.op(OP_HOLD, TBL_ADDR, address)
+        case.op(OP_MEET, offset | (MEET_READ << 4), reference & 0xFFFFFFFF, TBL_DATA_LO)
+        if offset == MEET_REFERENCE:
+            case.read(TBL_DATA_HI, reference >> 32)
+            case.read(TBL_ADDR, address + 1)
+        else:
+            case.read(TBL_ADDR, 0)
+            case.read(TBL_DATA_HI, 0)
 
 
 def long_clusters(case, scene, group, fit, first_tag, events=12):
@@ -1113,8 +1233,70 @@ def case_counters():
     case.send()
     case.wait_events()
     case.checkpoint()
+
+    # COMMAND[0] while every strip stream runs, then a quiet clear for the model
+    case.next_phase()
+    event = make_event(scene, tag, 4, fill=120)
+    case.remember(event)
+    case.add_event(event)
+    tag += 1
+    case.send()
+    case.op(OP_COMMAND_MEET, 1, 0, 4)
+    case.wait_events()
+    case.op(OP_MEET_CHECK, CHECK_STRIPS)
+    case.clear(counters=True)
+    case.checkpoint()
+
+    # COMMAND[1] once the last of the events that flag layer 0 has left,
+    # while events that flag layer 3 follow
+    case.next_phase()
+    first = case.completed_events()
+    for layer, count in ((0, 3), (3, 4)):
+        for _ in range(count):
+            stale_word_event(case, scene, tag, layer)
+            tag += 1
+        if layer == 0:
+            flagged = case.completed_events()
+    case.send()
+    case.op(OP_COMMAND_MEET, 2, flagged)
+
+    # an event sent after the response, before any other access, keeps its
+    # flag of layer 1
+    case.next_phase()
+    stale_word_event(case, scene, tag, 1)
+    tag += 1
+    case.send()
+    case.wait_events()
+    case.op(OP_MEET_CHECK, CHECK_STICKY_CLEARED, first)
+    case.op(OP_MEET_CHECK, CHECK_STICKY_SET, 1 << 1)
+    case.clear(counters=False, sticky=True)
+    case.checkpoint()
+
+    # COMMAND[0] right after every strip stream has taken the first words of
+    # an event whose roads are not yet staged. This comes last so that a
+    # failure here leaves the rest of the run checked.
+    case.next_phase()
+    event = make_event(scene, tag, 4, fill=120)
+    case.remember(event)
+    case.add_event(event)
+    case.send()
+    case.op(OP_COMMAND_MEET, 1, 0, 1)
+    case.wait_events()
+    case.op(OP_MEET_CHECK, CHECK_STRIPS)
     case.end()
     return case
+
+
+def stale_word_event(case, scene, tag, layer):
+    """An event of two roads with a stale word ahead of its strips on one layer, which sets that layer's flag."""
+    event = make_event(scene, tag, 2, noise=3)
+    case.remember(event)
+    case.add_roads(road_words_of(event))
+    for stream in range(LAYERS):
+        words = strip_words_of(event, stream)
+        if stream == layer:
+            words = [strip_word(scene.noise_strip(stream), 30, (tag - 2) % 8)] + words
+        case.add_strips(stream, words)
 
 
 def case_refit():
@@ -1222,6 +1404,20 @@ def case_stop():
         case.add_event(event)
     case.send()
     case.wait_events()
+    case.checkpoint()
+
+    # CTRL cleared at eight cfg_clk offsets around the first road word of an
+    # event. Its strips wait at the port, and its roads are offered 0 to 7
+    # cfg_clk cycles after the write.
+    for delay in range(8):
+        case.next_phase()
+        event = make_event(scene, (7 + delay) % 8, 5, noise=8)
+        case.remember(event)
+        case.add_event(event)
+        case.send(STREAM_STRIPS)
+        case.op(OP_STOP_MEET, delay, 5, case.phase)
+        case.write(CTRL, 1)
+        case.wait_events()
     case.checkpoint()
     case.end()
     return case
@@ -1395,6 +1591,12 @@ def case_registers():
         case.read(other, other_value & model.WRITE_MASKS[other])
         case.write(address, 0)
         case.write(other, 0)
+
+    # a read beside a write whose data, or whose address, comes late
+    case.op(OP_HALF_WRITE, CHI2_THR, 0x00005A5A, 0x5A5A)
+    case.op(OP_HALF_WRITE, BEAM | (1 << 16), 0x12345678, 0x12345678)
+    case.write(CHI2_THR, 0)
+    case.write(BEAM, 0)
 
     # table window while stopped
     case.write(TBL_SEL, 4)

@@ -41,6 +41,13 @@ module koyukuk_tfp_tb;
   localparam int OP_STROBE = 8'h15;
   localparam int OP_SCAN_MODE = 8'h16;
   localparam int OP_HELD = 8'h17;
+  localparam int OP_HOLD = 8'h18;
+  localparam int OP_MEET = 8'h19;
+  localparam int OP_HALF_WRITE = 8'h1A;
+  localparam int OP_COMMAND_MEET = 8'h1B;
+  localparam int OP_MEET_CHECK = 8'h1C;
+  localparam int OP_BOTH_RESETS = 8'h1D;
+  localparam int OP_STOP_MEET = 8'h1E;
 
   localparam int KNOB_STRIP_GAP = 1;
   localparam int KNOB_ROAD_GAP = 2;
@@ -59,9 +66,28 @@ module koyukuk_tfp_tb;
   localparam int RESET_CUT = 32;
   localparam int RESET_CUT_WRITE = 64;
   localparam int RESET_CUT_SILENT = 128;
+  // Core resets only, since a configuration reset keeps [16:8] for a value
+  localparam int RESET_COMMAND = 256;
+  localparam int RESET_EVERY_STREAM = 512;
+  // Configuration resets only
+  localparam int RESET_CUT_OBEY = 1 << 17;
+  localparam int RESET_EARLY_WORDS = 1 << 18;
+
+  // Requests that meet a configuration reset
+  localparam int MEET_NONE = 0;
+  localparam int MEET_WRITE = 1;
+  localparam int MEET_READ = 2;
+  localparam int MEET_REFERENCE = 4;
+
+  localparam int CHECK_STRIPS = 1;
+  localparam int CHECK_STICKY_CLEARED = 2;
+  localparam int CHECK_STICKY_SET = 3;
 
   localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] COMMAND = 12'h00C;
+  localparam logic [11:0] STICKY = 12'h010;
   localparam logic [11:0] TBL_SEL = 12'h080;
   localparam logic [11:0] TBL_ADDR = 12'h084;
   localparam logic [11:0] TBL_DATA_LO = 12'h088;
@@ -310,6 +336,11 @@ module koyukuk_tfp_tb;
   bit [4:0] withdraw = '0;
   int withdrawn [5] = '{default: 0};
 
+  // Strip words other than empty ones taken after the acceptance (0) and
+  // after the response (1) of a command that meets the streams
+  longint unsigned count_from [2] = '{default: 0};
+  int strips_after [4][2] = '{default: '{default: 0}};
+
   for (genvar layer = 0; layer < 4; layer++) begin : strip_driver
     int unsigned state = 0;
     bit offered = 1'b0;
@@ -328,6 +359,9 @@ module koyukuk_tfp_tb;
         strip_last[layer][phase] = cycle;
         strip_last_time[layer][phase] = $realtime;
         strip_taken[layer][phase]++;
+        if (!strip_data[layer][23])
+          for (int mark = 0; mark < 2; mark++)
+            if (count_from[mark] != 0 && cycle > count_from[mark]) strips_after[layer][mark]++;
         strip_next[layer]++;
         offered = 1'b0;
       end
@@ -407,6 +441,8 @@ module koyukuk_tfp_tb;
 
   // Result stream: backpressure
 
+  bit result_forced = 1'b0;
+
   initial begin : ready_driver
     int unsigned state;
     int hold;
@@ -418,6 +454,8 @@ module koyukuk_tfp_tb;
       // nothing is taken before the resets have acted: the start state is random
       if (!started) begin
         result_ready = 1'b0;
+      end else if (result_forced) begin
+        result_ready = 1'b1;
       end else if (cycle + 1 == first_open_edge) begin
         result_ready = 1'b1;
       end else if (cycle < stall_until) begin
@@ -488,6 +526,13 @@ module koyukuk_tfp_tb;
   bit valid_seen = 1'b0;
   bit last_stalled = 1'b0;
   logic [31:0] last_data;
+  longint unsigned trailer_cycle [MAX_EVENTS] = '{default: 0};
+  logic [5:0] trailer_sticky [MAX_EVENTS] = '{default: '0};
+
+  // STICKY bits that a trailer sets
+  function automatic logic [5:0] sticky_bits(input logic [31:0] trailer);
+    return {trailer[22:19] != 4'd0, trailer[14], trailer[18:15]};
+  endfunction
 
   function automatic string decode(input logic [31:0] word);
     case (word[31:30])
@@ -592,6 +637,8 @@ module koyukuk_tfp_tb;
                          expected_memory[last][31:0], decode(expected_memory[last][31:0])));
           return;
         end
+        trailer_cycle[current_event] = cycle;
+        trailer_sticky[current_event] = sticky_bits(word);
         current_event++;
         events_done++;
       end
@@ -655,6 +702,14 @@ module koyukuk_tfp_tb;
     end
   end
 
+  // Road words held at the port while RUN is low after both resets
+  bit road_hold = 1'b0;
+
+  always @(before_edge) begin
+    if (road_hold && road_valid && road_ready === 1'b1)
+      fail($sformatf("road word %0d taken at edge %0d while RUN is low after both resets", road_next, cycle));
+  end
+
   always @(before_cfg_edge) begin
     if (cfg_quiet && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b00000)
       fail($sformatf("AXI ready or valid high during the configuration reset (aw %b w %b b %b ar %b r %b)",
@@ -667,6 +722,26 @@ module koyukuk_tfp_tb;
 
   int writes_open = 0;
   int reads_open = 0;
+
+  // Edges of the latest handshakes, and the marks of a command that meets the streams
+  longint unsigned write_accepted_at = 0;
+  longint unsigned write_answered_at = 0;
+  longint unsigned read_accepted_at = 0;
+  longint unsigned read_answered_at = 0;
+  bit mark_command = 1'b0;
+
+  always @(before_cfg_edge) begin
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+      write_accepted_at = cycle;
+      if (mark_command) count_from[0] = cycle;
+    end
+    if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+      write_answered_at = cycle;
+      if (mark_command && count_from[0] != 0) count_from[1] = cycle;
+    end
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1) read_accepted_at = cycle;
+    if (axi_rvalid === 1'b1 && axi_rready === 1'b1) read_answered_at = cycle;
+  end
 
   always @(before_cfg_edge) begin
     if (started && !cfg_quiet) begin
@@ -706,6 +781,8 @@ module koyukuk_tfp_tb;
     axi_awaddr = address;
     axi_wdata = data;
     axi_wstrb = strobe;
+    // setting RUN ends the hold of the road words
+    if (address == CTRL && data[0] && strobe[0]) road_hold = 1'b0;
     axi_awvalid = address_wait == 0;
     axi_wvalid = data_wait == 0;
     axi_bready = axi_response_delay == 0;
@@ -892,18 +969,28 @@ module koyukuk_tfp_tb;
     logic [1:0] resp;
     bit seen;
     if (flags & RESET_IN_TRAFFIC) wait_busy_streams();
-    @(negedge clk);
+    if (flags & RESET_EVERY_STREAM) begin
+      wait_every_stream();
+    end else begin
+      @(negedge clk);
+    end
     rst_n = 1'b0;
     $display("NOTE core reset asserted before edge %0d", cycle + 1);
 
     // the synchronized reset reaches the core on the second edge
-    repeat (2) begin
+    for (int number = 1; number <= 2; number++) begin
       @(before_edge);
       if (flags & RESET_IN_TRAFFIC)
         $display("NOTE edge %0d, core reset on its way: strips %b, road %b, result %b transferred", cycle,
                  strip_valid & strip_ready, road_valid & road_ready, result_valid & result_ready);
+      if ((flags & RESET_EVERY_STREAM)
+          && !((strip_valid & strip_ready) === 4'b1111 && (road_valid & road_ready) === 1'b1
+               && (result_valid & result_ready) === 1'b1))
+        fail($sformatf("E%0d of the core reset (edge %0d) transfers strips %b, road %b, result %b, not a word on every stream",
+                       number, cycle, strip_valid & strip_ready, road_valid & road_ready, result_valid & result_ready));
       @(negedge clk);
     end
+    result_forced = 1'b0;
     core_quiet = 1'b1;
     abandon_requests++;
     if (phase > 0)
@@ -925,6 +1012,11 @@ module koyukuk_tfp_tb;
       axi_read(TBL_ADDR, data, resp);
       read_checked(TBL_DATA_LO, 32'h0, SLVERR);
       read_checked(TBL_ADDR, data, OKAY);
+    end
+    if (flags & RESET_COMMAND) begin
+      axi_write(COMMAND, 32'h3, 4'hF, resp);
+      if (resp !== OKAY) fail($sformatf("COMMAND written during the core reset ends with response %b, not OKAY", resp));
+      $display("NOTE COMMAND written during the core reset, accepted at edge %0d: OKAY", write_accepted_at);
     end
     repeat (cycles) @(negedge clk);
     if (flags & RESET_IN_TRAFFIC)
@@ -953,6 +1045,7 @@ module koyukuk_tfp_tb;
     bit cut_write = (flags & RESET_CUT_WRITE) != 0;
     bit cut_open = 1'b0;
     bit answered;
+    bit [1:0] offered = '0;
     int waited = 0;
     if (flags & RESET_IN_TRAFFIC) wait_busy_streams();
 
@@ -988,13 +1081,19 @@ module koyukuk_tfp_tb;
       axi_wvalid = 1'b0;
       axi_arvalid = 1'b0;
     end
+    // a master that follows the reset rules ignores responses from the fall on
+    if (flags & RESET_CUT_OBEY) begin
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+    end
     cfg_rst_n = 1'b0;
     table_select = -1;
     table_address = -1;
 
     // the synchronized reset reaches the registers on the second cfg_clk edge
-    repeat (2) begin
+    for (int number = 0; number < 2; number++) begin
       @(before_cfg_edge);
+      offered[number] = cut_write ? axi_bvalid : axi_rvalid;
       answered = cut_write ? axi_bvalid && axi_bready : axi_rvalid && axi_rready;
       if (cut_open && answered) begin
         cut_open = 1'b0;
@@ -1016,10 +1115,16 @@ module koyukuk_tfp_tb;
     axi_bready = 1'b0;
     axi_rready = 1'b0;
     if (cut_open) $display("NOTE the access to %03h is dropped unanswered", flags[31:20]);
+    if (flags & RESET_CUT_OBEY)
+      $display("NOTE its response valid at E1 %b and E2 %b, ignored by the master in reset", offered[0], offered[1]);
 
     repeat (cycles) @(posedge cfg_clk);
     @(negedge clk);
     cfg_rst_n = 1'b1;
+    if (flags & RESET_EARLY_WORDS) begin
+      early_accesses(32'(flags[16:8]));
+      return;
+    end
     repeat (2) @(posedge cfg_clk);
     @(negedge clk);
     cfg_quiet = 1'b0;
@@ -1037,6 +1142,526 @@ module koyukuk_tfp_tb;
       join
     end
     if (flags & RESET_FIRST_ACCESS) read_checked(ID, {16'h4B54, 8'd1, 8'(slots)}, OKAY);
+  endtask
+
+  // A write and a read of TBL_ADDR offered right after R1, the master's
+  // earliest edge. The slave is still in reset at R2 and R3, so the write is
+  // accepted at R4 and the read after the write's response.
+  task automatic early_accesses(input logic [31:0] value);
+    longint unsigned first_edge;
+    @(before_cfg_edge);
+    first_edge = cycle;
+    @(negedge clk);
+    fork
+      write_checked(TBL_ADDR, value, OKAY);
+      read_checked(TBL_ADDR, value, OKAY);
+      begin
+        repeat (2) @(before_cfg_edge);
+        @(negedge clk);
+        cfg_quiet = 1'b0;
+      end
+    join
+    if (write_accepted_at != first_edge + 6)
+      fail($sformatf("the write offered after R1 (edge %0d) is accepted at edge %0d, not at R4 (edge %0d)", first_edge,
+                     write_accepted_at, first_edge + 6));
+    if (read_accepted_at <= write_answered_at)
+      fail($sformatf("the read offered after R1 is accepted at edge %0d, before the write is answered at edge %0d",
+                     read_accepted_at, write_answered_at));
+    $display("NOTE write and read offered after R1 (edge %0d): write accepted at %0d, answered at %0d, read accepted at %0d",
+             first_edge, write_accepted_at, write_answered_at, read_accepted_at);
+  endtask
+
+  // Response left waiting on its ready, for the requests that meet a configuration reset
+
+  bit held_open = 1'b0;
+  bit held_read = 1'b0;
+  logic [11:0] held_address;
+
+  task automatic hold_response(input logic [11:0] address, input logic [31:0] data, input bit read);
+    int waited = 0;
+    string what;
+    if (read) what = "read of";
+    else what = "write to";
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (read) begin
+      axi_araddr = address;
+      axi_arvalid = 1'b1;
+    end else begin
+      axi_awaddr = address;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end
+    do begin
+      @(before_cfg_edge);
+      if (++waited > AXI_TIMEOUT) fail($sformatf("AXI access to %03h not accepted", address));
+    end while (!(read ? axi_arready : axi_awready && axi_wready));
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    do begin
+      @(before_cfg_edge);
+      if (++waited > AXI_TIMEOUT) fail($sformatf("AXI access to %03h has no response", address));
+    end while (!(read ? axi_rvalid : axi_bvalid));
+    if ((read ? axi_rresp : axi_bresp) !== OKAY)
+      fail($sformatf("the %s %03h to be held ends with response %b", what, address,
+                     read ? axi_rresp : axi_bresp));
+    @(negedge clk);
+    held_open = 1'b1;
+    held_read = read;
+    held_address = address;
+    $display("NOTE response to the %s %03h waits with its ready low from edge %0d", what, address, cycle);
+  endtask
+
+  // A request offered behind the held response, and a configuration reset.
+  // The request is offered before cfg_clk edge e1, and the master takes the
+  // held response at K = e4. The slave serves one transaction at a time, so
+  // it sees the request first at e5 and accepts it at A = e6, in the same way
+  // as a slave that leaves its reset at R2 accepts at R4. The pin falls
+  // offset edges before A, so E1 is A - offset. MEET_REFERENCE runs the same
+  // without the reset, and MEET_NONE lets the pin fall with only the held
+  // response waiting (E1 = e3).
+  task automatic meet_cfg_reset(input int kind, input int offset, input logic [11:0] address, input logic [31:0] data);
+    bit reference = offset == MEET_REFERENCE;
+    bit fallen = 1'b0;
+    bit held = held_open;
+    bit held_now;
+    bit up = kind != MEET_NONE;
+    bit accepted = 1'b0;
+    bit answered = 1'b0;
+    bit done = 1'b0;
+    bit taken;
+    bit half;
+    string part;
+    bit other_write;
+    bit other_read;
+    bit ready_at_accept = 1'b0;
+    longint unsigned first = 0;
+    longint unsigned held_edge = 0;
+    longint unsigned accept_edge = 0;
+    longint unsigned fall_edge = 0;
+    int fall_after = kind == MEET_NONE ? 2 : 5 - offset;
+    int index = 0;
+    string what;
+    what = kind == MEET_WRITE ? $sformatf("write to %03h", address)
+         : kind == MEET_READ ? $sformatf("read of %03h", address) : "held response alone";
+    if (!held_open) fail($sformatf("the %s meets a configuration reset with no response held", what));
+    if (kind == MEET_WRITE) begin
+      axi_awaddr = address;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end else if (kind == MEET_READ) begin
+      axi_araddr = address;
+      axi_arvalid = 1'b1;
+    end
+    while (!done) begin
+      @(before_cfg_edge);
+      index++;
+      held_now = held;
+      if (index == 1) begin
+        first = cycle;
+        held_edge = first + 6;
+        accept_edge = first + 10;
+        if (!reference) fall_edge = first + 2 * fall_after;
+        if (reference)
+          $display("NOTE %s without a reset: held response due at K = edge %0d, request at A = edge %0d", what,
+                   held_edge, accept_edge);
+        else if (kind == MEET_NONE)
+          $display("NOTE %s to %03h: configuration reset pin falls before edge %0d (E1)", what, held_address,
+                   fall_edge);
+        else
+          $display("NOTE %s, pin falling %0d edges before acceptance: held response due at K = edge %0d, request at A = edge %0d, pin falls before edge %0d (E1)",
+                   what, offset, held_edge, accept_edge, fall_edge);
+      end
+      if (index > 40) fail($sformatf("the %s meeting a configuration reset does not end", what));
+
+      // the request
+      if (cycle == accept_edge)
+        ready_at_accept = kind == MEET_WRITE ? axi_awready === 1'b1 && axi_wready === 1'b1 : axi_arready === 1'b1;
+      taken = kind == MEET_WRITE ? (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)
+            : kind == MEET_READ ? axi_arvalid && axi_arready : 1'b0;
+      half = kind == MEET_WRITE && !(axi_awvalid && axi_awready && axi_wvalid && axi_wready);
+      if (up && taken) begin
+        if (!reference)
+          fail($sformatf("the %s is accepted at edge %0d, although the configuration reset falls before edge %0d",
+                         what, cycle, fall_edge));
+        else if (cycle != accept_edge || half) begin
+          if (half) part = " by one half";
+          else part = "";
+          fail($sformatf("the %s is accepted at edge %0d%s, not at A = edge %0d, two edges after the held response is taken",
+                         what, cycle, part, accept_edge));
+        end
+        accepted = 1'b1;
+      end
+
+      // the held response
+      if (held_now) begin
+        if (!fallen && (held_read ? axi_rvalid !== 1'b1 || axi_rresp !== OKAY : axi_bvalid !== 1'b1 || axi_bresp !== OKAY))
+          fail($sformatf("the held response to %03h is withdrawn or changes at edge %0d with its ready low",
+                         held_address, cycle));
+        if (held_read ? axi_rvalid && axi_rready : axi_bvalid && axi_bready) begin
+          held = 1'b0;
+          if (cycle != held_edge) fail($sformatf("the held response is taken at edge %0d, not at %0d", cycle, held_edge));
+        end else if (fallen && cycle > fall_edge + 2 && (held_read ? axi_rvalid : axi_bvalid) !== 1'b0) begin
+          fail($sformatf("the response to %03h that waits when the configuration reset falls is valid at edge %0d, after E2 (edge %0d)",
+                         held_address, cycle, fall_edge + 2));
+        end
+      end
+
+      // any other response
+      other_write = axi_bvalid !== 1'b0 && !(held_now && !held_read && !(fallen && cycle > fall_edge + 2));
+      other_read = axi_rvalid !== 1'b0 && !(held_now && held_read && !(fallen && cycle > fall_edge + 2));
+      if (reference && accepted && cycle > accept_edge && !answered && (kind == MEET_WRITE ? other_write : other_read))
+      begin
+        answered = 1'b1;
+        if (kind == MEET_WRITE ? axi_bresp !== OKAY : axi_rresp !== OKAY || axi_rdata !== data)
+          fail($sformatf("the %s answers %08h with response %b", what, axi_rdata,
+                         kind == MEET_WRITE ? axi_bresp : axi_rresp));
+        if (kind == MEET_WRITE) other_write = 1'b0;
+        else other_read = 1'b0;
+      end
+      if (other_write || other_read) begin
+        if (fallen && cycle > fall_edge + 2)
+          fail($sformatf("a response (bvalid %b, rvalid %b) is offered at edge %0d, after the configuration reset that withdrew the %s",
+                         axi_bvalid, axi_rvalid, cycle, what));
+        else
+          fail($sformatf("a response (bvalid %b, rvalid %b) is offered at edge %0d, and the %s is not accepted",
+                         axi_bvalid, axi_rvalid, cycle, what));
+      end
+
+      @(negedge clk);
+      if (!reference && !fallen && index == fall_after) begin
+        cfg_rst_n = 1'b0;
+        fallen = 1'b1;
+        up = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        table_select = -1;
+        table_address = -1;
+      end
+      if (accepted && up) begin
+        up = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+      axi_bready = (!fallen && held && index >= 3 && !held_read) || (accepted && !answered && kind == MEET_WRITE);
+      axi_rready = (!fallen && held && index >= 3 && held_read) || (accepted && !answered && kind == MEET_READ);
+      if (reference && answered) done = 1'b1;
+      if (fallen && cycle == fall_edge + 2) begin
+        cfg_quiet = 1'b1;
+        writes_open = 0;
+        reads_open = 0;
+      end
+      if (fallen && cycle == fall_edge + 6) cfg_rst_n = 1'b1;
+      // readies and valids low until R3, then no response offered up to R6
+      if (fallen && cycle == fall_edge + 12) cfg_quiet = 1'b0;
+      if (fallen && cycle == fall_edge + 18) done = 1'b1;
+    end
+    held_open = 1'b0;
+    if (reference)
+      $display("NOTE %s accepted at edge %0d and answered", what, accept_edge);
+    else if (kind == MEET_NONE)
+      $display("NOTE held response withdrawn by E2, none offered up to edge %0d", cycle);
+    else
+      $display("NOTE %s withdrawn at the fall: ready at A %b, not accepted, no response up to edge %0d", what,
+               ready_at_accept, cycle);
+  endtask
+
+  // A read offered with only one half of a write to the same register. The
+  // read waits until the write, once its other half has come, is answered.
+  task automatic half_write(input logic [11:0] address, input logic [31:0] data, input logic [31:0] expected,
+                            input bit data_first);
+    longint unsigned write_accept = 0;
+    longint unsigned write_answer = 0;
+    longint unsigned read_accept = 0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit write_done = 1'b0;
+    bit read_done = 1'b0;
+    logic [31:0] read_data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    int index = 0;
+    string alone;
+    string state;
+    if (data_first) alone = "data";
+    else alone = "address";
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = !data_first;
+    axi_wvalid = data_first;
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    while (!(write_done && read_done)) begin
+      @(before_cfg_edge);
+      index++;
+      if (index > AXI_TIMEOUT) fail($sformatf("the write to %03h and the read beside it do not end", address));
+      if (axi_bvalid && axi_bready) begin
+        if (!(address_done && data_done)) fail($sformatf("bvalid at edge %0d before the write to %03h is accepted", cycle, address));
+        write_done = 1'b1;
+        write_answer = cycle;
+        write_resp = axi_bresp;
+      end
+      if (axi_rvalid && axi_rready) begin
+        read_done = 1'b1;
+        read_data = axi_rdata;
+        read_resp = axi_rresp;
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_accept = cycle;
+        if (!write_done || write_answer >= cycle) begin
+          if (write_done) state = "is answered on that edge";
+          else state = "is not yet answered";
+          fail($sformatf("the read of %03h is accepted at edge %0d while the write offered with only its %s %s",
+                         address, cycle, alone, state));
+        end
+      end
+      if ((axi_awvalid && axi_awready) != (axi_wvalid && axi_wready)) begin
+        if (axi_awvalid && axi_awready) state = "address";
+        else state = "data";
+        fail($sformatf("the %s of the write to %03h is taken alone at edge %0d", state, address, cycle));
+      end
+      if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) begin
+        address_done = 1'b1;
+        data_done = 1'b1;
+        write_accept = cycle;
+      end
+      @(negedge clk);
+      if (address_done) axi_awvalid = 1'b0;
+      if (data_done) axi_wvalid = 1'b0;
+      if (read_accept != 0) axi_arvalid = 1'b0;
+      if (index == 4) begin
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+      end
+      if (write_done) axi_bready = 1'b0;
+      if (read_done) axi_rready = 1'b0;
+    end
+    if (write_resp !== OKAY || read_resp !== OKAY || read_data !== expected)
+      fail($sformatf("write to %03h with the %s first: response %b; read beside it: %08h, response %b, expected %08h",
+                     address, alone, write_resp, read_data, read_resp, expected));
+    $display("NOTE read of %03h offered with only the %s of a write: write accepted at edge %0d, answered at %0d, read accepted at %0d",
+             address, alone, write_accept, write_answer, read_accept);
+  endtask
+
+  // COMMAND written while the streams run. It waits for a number of edges
+  // in a row at which every strip stream takes a word, or for a number of
+  // finished events.
+  longint unsigned command_accepted = 0;
+  longint unsigned command_answered = 0;
+
+  task automatic command_meet(input logic [31:0] command, input int events, input int streak);
+    longint unsigned limit = cycle + WAIT_LIMIT;
+    int busy = 0;
+    if (events == 0) begin
+      do begin
+        @(before_edge);
+        if (cycle > limit) fail($sformatf("no %0d edges in a row at which every strip stream takes a word", streak));
+        busy = strip_valid === 4'b1111 && strip_ready === 4'b1111 ? busy + 1 : 0;
+      end while (busy < streak);
+      $display("NOTE every strip stream takes a word at edges %0d to %0d", cycle - longint'(streak) + 1, cycle);
+    end else begin
+      while (events_done < events) begin
+        @(before_edge);
+        if (cycle > limit) fail($sformatf("event %0d of %0d not complete before the command", events_done, events));
+      end
+      $display("NOTE trailer of event %0d left at edge %0d", events - 1, trailer_cycle[events - 1]);
+    end
+    @(negedge clk);
+    count_from = '{default: 0};
+    strips_after = '{default: '{default: 0}};
+    mark_command = 1'b1;
+    write_checked(COMMAND, command, OKAY);
+    mark_command = 1'b0;
+    command_accepted = write_accepted_at;
+    command_answered = write_answered_at;
+    $display("NOTE COMMAND %0d accepted at edge %0d, answered at edge %0d", command, command_accepted,
+             command_answered);
+  endtask
+
+  // For the sticky flags, value is the first event of the step, or the flags
+  // of the event after it
+  task automatic meet_check(input int kind, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [5:0] before_bits = '0;
+    logic [5:0] after_bits = '0;
+    int lower;
+    int upper;
+    case (kind)
+      CHECK_STRIPS: begin
+        for (int layer = 0; layer < 4; layer++) begin
+          axi_read(12'h100 + 12'(4 * layer), data, resp);
+          lower = strips_after[layer][1];
+          upper = strips_after[layer][0];
+          if (resp !== OKAY || int'(data) < lower || int'(data) > upper)
+            fail($sformatf("STRIPS%0d reads %0d (response %b) after a clear accepted at edge %0d and answered at edge %0d; %0d words were taken after the response, %0d after the acceptance",
+                           layer, data, resp, command_accepted, command_answered, lower, upper));
+          $display("NOTE STRIPS%0d reads %0d, between %0d (words after the response) and %0d (after the acceptance)",
+                   layer, data, lower, upper);
+        end
+      end
+      CHECK_STICKY_CLEARED: begin
+        lower = 0;
+        upper = 0;
+        for (int number = int'(value); number < events_done; number++) begin
+          if (trailer_cycle[number] > command_accepted) after_bits |= trailer_sticky[number];
+          else before_bits |= trailer_sticky[number];
+          if (trailer_cycle[number] > command_accepted && trailer_cycle[number] <= command_answered) lower++;
+          if (trailer_cycle[number] > command_answered) upper++;
+        end
+        $display("NOTE trailers of events %0d to %0d: %0d left between the acceptance and the response, %0d after it",
+                 value, events_done - 1, lower, upper);
+        if ((before_bits & ~after_bits) == '0)
+          fail($sformatf("no flag is set only by events that left before the clear (before %b, after %b)", before_bits,
+                         after_bits));
+        axi_read(STICKY, data, resp);
+        if (resp !== OKAY || (data[5:0] & ~after_bits) != '0 || data[31:6] != '0)
+          fail($sformatf("STICKY reads %b (response %b) after a clear accepted at edge %0d; the events whose trailers left after it set only %b",
+                         data[5:0], resp, command_accepted, after_bits));
+        $display("NOTE STICKY reads %b after the clear; events that left before it set %b, after it %b", data[5:0],
+                 before_bits, after_bits);
+      end
+      CHECK_STICKY_SET: begin
+        axi_read(STICKY, data, resp);
+        if (resp !== OKAY || (data[5:0] & value[5:0]) != value[5:0])
+          fail($sformatf("STICKY reads %b (response %b), without the flags %b of the event after the clear", data[5:0],
+                         resp, value[5:0]));
+        $display("NOTE STICKY reads %b, with the flags %b of the event after the clear", data[5:0], value[5:0]);
+      end
+      default: fail($sformatf("unknown check %0d", kind));
+    endcase
+  endtask
+
+  // Both resets fall together. The configuration reset is released first,
+  // or the core reset, and the road words of phase wait at the port until
+  // RUN is set again.
+  task automatic both_resets(input int cycles, input int phase, input bit core_first);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint unsigned fall_edge;
+    bit seen;
+    string first;
+    if (core_first) first = "the core reset";
+    else first = "the configuration reset";
+    @(before_cfg_edge);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    table_select = -1;
+    table_address = -1;
+    fall_edge = cycle + 1;
+    $display("NOTE both resets asserted before edge %0d, %s released first", fall_edge, first);
+    repeat (2) @(negedge clk);
+    core_quiet = 1'b1;
+    abandon_requests++;
+    for (int stream = 0; stream < 5; stream++) send_limit[stream] = phase;
+    road_hold = 1'b1;
+    repeat (2) @(negedge clk);
+    cfg_quiet = 1'b1;
+    writes_open = 0;
+    reads_open = 0;
+    repeat (4) @(negedge clk);
+
+    if (!core_first) begin
+      cfg_rst_n = 1'b1;
+      repeat (3) @(posedge cfg_clk);
+      @(negedge clk);
+      cfg_quiet = 1'b0;
+      axi_read(STATUS, data, resp);
+      if (resp !== OKAY || data !== 32'h4)
+        fail($sformatf("STATUS reads %08h (response %b) with only the core in reset, not CORE_RESET alone", data, resp));
+      axi_read(TBL_ADDR, data, resp);
+      read_checked(TBL_DATA_LO, 32'h0, SLVERR);
+      read_checked(TBL_ADDR, data, OKAY);
+      axi_write(COMMAND, 32'h3, 4'hF, resp);
+      if (resp !== OKAY) fail($sformatf("COMMAND written with only the core in reset ends with %b, not OKAY", resp));
+      read_checked(CTRL, 32'h0, OKAY);
+      $display("NOTE with only the core in reset: STATUS 4, table read SLVERR, COMMAND OKAY, CTRL 0");
+      repeat (cycles) @(negedge clk);
+      rst_n = 1'b1;
+      $display("NOTE core reset released before edge %0d", cycle + 1);
+      repeat (2) @(negedge clk);
+      core_quiet = 1'b0;
+    end else begin
+      repeat (cycles) @(negedge clk);
+      rst_n = 1'b1;
+      $display("NOTE core reset released before edge %0d, the configuration reset still low", cycle + 1);
+      repeat (2) @(negedge clk);
+      core_quiet = 1'b0;
+      repeat (64) @(negedge clk);
+      cfg_rst_n = 1'b1;
+      repeat (3) @(posedge cfg_clk);
+      @(negedge clk);
+      cfg_quiet = 1'b0;
+    end
+    seen = 1'b1;
+    for (int tries = 0; tries < 8 && seen; tries++) begin
+      axi_read(STATUS, data, resp);
+      seen = data[2];
+    end
+    if (seen) fail("STATUS.CORE_RESET stays high after both resets");
+    if (data[1]) fail($sformatf("STATUS reads %08h after both resets, RUNNING with RUN low", data));
+    read_checked(CTRL, 32'h0, OKAY);
+    $display("NOTE after both resets: STATUS %08h, CTRL 0, road words held at the port (%0d taken so far)", data,
+             road_next - 1);
+  endtask
+
+  // CTRL cleared while the road words of an event are offered delay cfg_clk
+  // cycles after the write. The event is taken whole or not at all.
+  task automatic stop_meet(input int delay, input int roads, input int phase);
+    int first_word = road_next;
+    int started_before = road_events_started;
+    int taken;
+    longint unsigned offered_edge;
+    longint unsigned taken_edge = 0;
+    bit running;
+    logic [31:0] data;
+    logic [1:0] resp;
+    @(before_cfg_edge);
+    if (delay == 0) send_limit[4] = phase;
+    offered_edge = cycle + 2 * delay + 1;
+    @(negedge clk);
+    fork
+      write_checked(CTRL, 32'h0, OKAY);
+      if (delay > 0) begin
+        repeat (delay) @(before_cfg_edge);
+        send_limit[4] = phase;
+      end
+    join
+    running = 1'b1;
+    for (int tries = 0; tries < 400 && running; tries++) begin
+      axi_read(STATUS, data, resp);
+      running = data[1];
+    end
+    taken = road_next - first_word;
+    if (running)
+      fail($sformatf("RUNNING stays high after CTRL is cleared at edge %0d, with %0d of the event's %0d road words taken",
+                     write_accepted_at, taken, roads));
+    if (road_events_started > started_before) taken_edge = road_event_start[started_before];
+    if (taken != 0 && taken != roads)
+      fail($sformatf("RUN cleared at edge %0d splits the event: %0d of its %0d road words taken before RUNNING falls",
+                     write_accepted_at, taken, roads));
+    repeat (64) @(negedge clk);
+    if (road_next - first_word != taken)
+      fail($sformatf("%0d road words taken after RUNNING fell with RUN low", road_next - first_word - taken));
+    if (taken_edge != 0)
+      $display("NOTE delay %0d: CTRL write accepted at edge %0d, roads offered from edge %0d (%0d edges later), first taken at edge %0d, %0d of %0d taken before RUNNING fell",
+               delay, write_accepted_at, offered_edge, longint'(offered_edge) - longint'(write_accepted_at), taken_edge,
+               taken, roads);
+    else
+      $display("NOTE delay %0d: CTRL write accepted at edge %0d, roads offered from edge %0d (%0d edges later), none of %0d taken before RUNNING fell",
+               delay, write_accepted_at, offered_edge, longint'(offered_edge) - longint'(write_accepted_at), roads);
   endtask
 
   task automatic load_with_reset(input int group, input int after, input int cycles);
@@ -1088,6 +1713,27 @@ module koyukuk_tfp_tb;
                  && result_valid));
     $display("NOTE every stream busy at edge %0d: strip ready %b, road taken, result ready %b", cycle, strip_ready,
              result_ready);
+  endtask
+
+  // Waits until every stream can transfer on the next edge and, from the
+  // state of the road event, on the one after, then keeps result_ready high
+  // for both. The ports are read a quarter period after the falling edge of
+  // clk, once the drivers have set their words.
+  task automatic wait_every_stream();
+    longint unsigned limit = cycle + WAIT_LIMIT;
+    bit mid_event;
+    do begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (cycle > limit) fail("no cycle in which every stream can transfer on two edges in a row");
+      mid_event = road_next > 1 && road_next < road_count
+               && !road_memory[road_next - 1][30] && !road_memory[road_next - 1][31]
+               && !road_memory[road_next][30] && !road_memory[road_next][31]
+               && road_memory[road_next - 1][29:27] == road_memory[road_next][29:27];
+    end while (!(strip_valid === 4'b1111 && strip_ready === 4'b1111 && road_valid && road_ready === 1'b1 && mid_event
+                 && result_valid === 1'b1));
+    result_forced = 1'b1;
+    result_ready = 1'b1;
   endtask
 
   task automatic check_held(input int phase, input int mask);
@@ -1298,6 +1944,13 @@ module koyukuk_tfp_tb;
           if (resp !== OKAY) fail($sformatf("strobed write to %03h: response %b", a[11:0], resp));
         end
         OP_HELD: check_held(int'(a), int'(b));
+        OP_HOLD: hold_response(a[11:0], b, c[0]);
+        OP_MEET: meet_cfg_reset(int'(a[7:4]), int'(a[3:0]), c[11:0], b);
+        OP_HALF_WRITE: half_write(a[11:0], b, c, a[16]);
+        OP_COMMAND_MEET: command_meet(32'(a), int'(b), int'(c));
+        OP_MEET_CHECK: meet_check(int'(a), b);
+        OP_BOTH_RESETS: both_resets(int'(a), int'(b), c[0]);
+        OP_STOP_MEET: stop_meet(int'(a), int'(b), int'(c));
         OP_SCAN_MODE: begin
           @(negedge clk);
           scan_mode = a[0];

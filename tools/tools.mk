@@ -6,12 +6,20 @@ PNR_EXE ?= $(shell command -v laypnr)
 SYNTHESIS_EXE ?= $(shell command -v gatesyn)
 EQUIVALENCE_EXE ?= $(shell command -v eqcheck)
 
-# Synthesis
+# Synthesis of a file list into a folder: $(call synthesize,FOLDER,FILE_LIST)
+define synthesize
+	rm -rf $(1) && mkdir -p $(1)
+	NUM_CORES=$(FLOW_THREADS) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(FLOW_SDC) $(2) \
+		> $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	grep -E "FLOW-04[026]|PROOF-001" $(1)/synth.log || true
+endef
+
 $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	NUM_CORES=$(FLOW_THREADS) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILE_LIST) \
-		> $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-04[026]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILE_LIST))
+
+# The patched RTL of the ECO, with the same script and settings
+$(ECO_SYNTH_NETLIST): $(ECO_FILE_LIST) $(ECO_RTL_STAMP) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_FILE_LIST))
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so

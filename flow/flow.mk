@@ -191,7 +191,7 @@ floorplan-check-test: $(PLACED_DEF)
 
 # Sign-off's early checks on the placed DEF
 flow-early: $(PLACED_DEF)
-	signoff run signoff/koyukuk_tfp.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run signoff/koyukuk_tfp.toml -D variant=base --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Picture of the placed design
 flow-picture: $(PLACED_DEF)
@@ -202,6 +202,7 @@ flow-picture: $(PLACED_DEF)
 # The CI path
 flow-ci: flow-checks floorplan-check floorplan-check-test
 
-# Synthesis and equivalence rules
+# Functional ECO, synthesis and equivalence rules
+include $(FLOW_ROOT)/flow/eco.mk
 include $(FLOW_ROOT)/tools/tools.mk
 include $(FLOW_ROOT)/flow/views.mk

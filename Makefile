@@ -16,11 +16,12 @@ ifeq ($(strip $(HOME)),)
 export HOME := $(abspath $(BUILD))/home
 endif
 
-.PHONY: help bench mutants coverage ci signoff views
+.PHONY: help bench bench-base mutants coverage ci signoff views
 
 help:
 	@echo "make model-test   model unit tests"
-	@echo "make bench        sign-off bench check (lock, design, bench)"
+	@echo "make bench        sign-off bench check (lock, design, bench) on the RTL of the release"
+	@echo "make bench-base   the same on the frozen RTL that the ECO starts from"
 	@echo "make mutants      sign-off mutant check"
 	@echo "make coverage     sign-off coverage check"
 	@echo "make flow-ci      synthesis and layout through placement, with its checks"
@@ -30,14 +31,20 @@ help:
 	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 
-bench:
+# The sign-off configuration's default variant is the ECO of release 1.2,
+# whose RTL is the patched copy that eco-rtl makes
+bench: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants
 
-coverage:
+coverage: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/coverage
+
+# The frozen design's own bench, on the RTL of release 1.1
+bench-base:
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --only lock,design,bench --out $(BUILD)/signoff/bench_base
 
 ci:
 	bash scripts/ci.sh

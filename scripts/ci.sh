@@ -29,7 +29,9 @@ signoff_step() {
 }
 
 step model-test make model-test
+step eco-rtl make eco-rtl
 step bench signoff_step --only lock,design,bench --out build/signoff/bench
+step bench-base signoff_step -D variant=base --only lock,design,bench --out build/signoff/bench_base
 step mutants signoff_step --only mutants -j 8 --out build/signoff/mutants
 step coverage signoff_step --only coverage -j 4 --out build/signoff/coverage
 step flow-ci make flow-ci FLOW_THREADS=8

@@ -27,7 +27,8 @@ help:
 	@echo "make flow-ci      synthesis and layout through placement, with its checks"
 	@echo "make flow-early   sign-off early checks on the placed DEF"
 	@echo "make ci           everything that CI runs"
-	@echo "make flow-gds     the layout through routing to GDS"
+	@echo "make flow-gds     the base layout (release 1.1) through routing to GDS"
+	@echo "make flow-eco     the release layout: the ECO on the base layout, to GDS"
 	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 
@@ -51,21 +52,22 @@ ci:
 
 views: flow-views
 
-# The whole sign-off on a layout built from this checkout, then the
-# project's own checks: first that the IR-drop feed points of the
-# configuration are those of this layout, then scan shift and utilization
-# on the placed design,
-# the rest on the final netlist and its parasitics, and last the hand-off
-# views with their check
-signoff: flow-gds flow-checks
+# The whole sign-off on the release layout built from this checkout (the
+# base flow, then the ECO), then the project's own checks: first that the
+# IR-drop feed points of the configuration are those of this layout, then
+# scan shift on the final netlist and utilization on the placed design, the
+# rest on the final netlist and its parasitics, and last the hand-off views
+# with their check
+signoff: flow-eco flow-checks
 	@mkdir -p $(HOME)
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-scan own-utilization || status=1; \
-	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(ORFS_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(ORFS_RESULTS)/6_final.v \
-		OWN_DEF=$(ORFS_RESULTS)/6_final.def OWN_SPEF=$(ORFS_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory own-utilization || status=1; \
+	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
+		OWN_DEF=$(RELEASE_DEF) OWN_SPEF=$(RELEASE_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory flow-views-check || status=1; \
 	exit $$status

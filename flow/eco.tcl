@@ -37,30 +37,34 @@ proc eco_pin_net {name pin} {
     return [$iterm getNet]
 }
 
-# The flow buffers every input port, and the logic reads the buffer's output
+# The flow buffers every input port, and may add hold delay cells behind
+# it: the logic reads the net at the end of that chain
 proc eco_port_net {port} {
     set bterm [$::block findBTerm $port]
     if {$bterm == "NULL"} {
         error "ECO: no port $port"
     }
     set net [$bterm getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
         }
-    }
-    if {[llength $loads] == 1} {
+        if {[llength $loads] != 1} {
+            return $net
+        }
         set inst [[lindex $loads 0] getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    return [$iterm getNet]
-                }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
             }
         }
     }
-    return $net
 }
 
 proc eco_gate {name cell output} {

@@ -106,6 +106,11 @@ flow-route: $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
+# The release layout: the ECO (flow/eco.mk) on the base flow's final stage
+RELEASE_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/eco
+RELEASE_DEF = $(RELEASE_RESULTS)/6_final.def
+RELEASE_GDS = $(RELEASE_RESULTS)/6_final.gds
+
 $(FINAL_DEF): $(ORFS_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
@@ -118,18 +123,18 @@ flow-gds: $(FINAL_GDS)
 # IR-drop feed points of the sign-off configuration, one on each supply
 # pin of the routed block under each TopMetal2 pair of the chip
 # (scripts/power_sources.py); power-sources writes them, the check compares
-POWER_SOURCES = python3 $(FLOW_ROOT)/scripts/power_sources.py --def $(FINAL_DEF) \
+POWER_SOURCES = python3 $(FLOW_ROOT)/scripts/power_sources.py --def $(RELEASE_DEF) \
 	--config $(FLOW_ROOT)/signoff/koyukuk_tfp.toml --first 90 --pitch 180
 
 .PHONY: power-sources power-sources-check power-sources-check-test
-power-sources: $(FINAL_DEF)
+power-sources: $(RELEASE_DEF)
 	$(POWER_SOURCES)
 
-power-sources-check: $(FINAL_DEF)
+power-sources-check: $(RELEASE_DEF)
 	$(POWER_SOURCES) --check
 
-power-sources-check-test: $(FINAL_DEF)
-	bash $(FLOW_ROOT)/tests/flow/test_power_sources.sh $(FINAL_DEF) $(FLOW_ROOT)/signoff/koyukuk_tfp.toml \
+power-sources-check-test: $(RELEASE_DEF)
+	bash $(FLOW_ROOT)/tests/flow/test_power_sources.sh $(RELEASE_DEF) $(FLOW_ROOT)/signoff/koyukuk_tfp.toml \
 		$(FLOW_BUILD)/power_sources_test
 
 # Cells that the flow adds over synthesis, by the step that made them
@@ -149,9 +154,10 @@ flow-hold-cells: $(ORFS_RESULTS)/5_1_grt.odb
 
 # Hold slack of the global-route estimate against sign-off's extraction
 # (scripts/hold_endpoints.tcl, scripts/hold_correlation.py), after a
-# sign-off run has left its parasitics in build/signoff/koyukuk_tfp
+# sign-off run has left its parasitics in build/signoff/koyukuk_tfp-eco
+# (release 1.2's layout, which differs from the base's only at the ECO)
 HOLD_CORRELATION_DIR = $(FLOW_BUILD)/hold_correlation
-SIGNOFF_PARASITICS = $(abspath $(BUILD))/signoff/koyukuk_tfp/parasitics
+SIGNOFF_PARASITICS = $(abspath $(BUILD))/signoff/koyukuk_tfp-eco/parasitics
 flow-hold-correlation: $(ORFS_RESULTS)/5_1_grt.odb $(FINAL_DEF)
 	@test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef || (echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1)
 	rm -rf $(HOLD_CORRELATION_DIR) && mkdir -p $(HOLD_CORRELATION_DIR)

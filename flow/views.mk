@@ -5,9 +5,9 @@
 VIEWS_DIR = $(abspath $(BUILD))/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 4
-VIEWS_ODB = $(ORFS_RESULTS)/6_final.odb
-VIEWS_DEF = $(ORFS_RESULTS)/6_final.def
-VIEWS_FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
+VIEWS_ODB = $(RELEASE_RESULTS)/6_final.odb
+VIEWS_DEF = $(RELEASE_DEF)
+VIEWS_FINAL_GDS = $(RELEASE_GDS)
 
 views_design = koyukuk_tfp
 views_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -88,7 +88,7 @@ $(VIEWS_DIR)/$(views_design).gds: $(VIEWS_FINAL_GDS) $(FLOW_ROOT)/scripts/views_
 		--macro-gds $(foreach sram,$(views_srams),$(views_sram_dir)/gds/$(sram).gds) --out $@
 
 # Own check of the views against the layout and the flat timing
-VIEWS_SIGNOFF ?= $(abspath $(BUILD))/signoff/koyukuk_tfp
+VIEWS_SIGNOFF ?= $(abspath $(BUILD))/signoff/koyukuk_tfp-eco
 VIEWS_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) \
 	--sdc $(FLOW_ROOT)/constraints/koyukuk_tfp_func.sdc --signoff $(VIEWS_SIGNOFF) \
 	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --threads $(VIEWS_THREADS)

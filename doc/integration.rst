@@ -137,7 +137,10 @@ The minimum external delay is 0 at every port. Every input was timed with a
 driver of the strength of ``sg13g2_buf_4`` and every output with a load of
 20 fF; a stronger load or a weaker driver must be timed at the chip with the
 Liberty views. Each stream's first register sits next to its pin and each
-ready output comes from a register. The eleven inputs that the block does
+ready output comes from a register. Since release 1.2 the status unit's
+STRIPS and ROADS count registers also take each strip stream's and the road
+stream's valid and empty bits through a few gates; those paths are timed
+within the same input budgets. The eleven inputs that the block does
 not read (the byte offsets ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` and
 the reserved road bits ``road_data[26:20]``) have no timing arc.
 

@@ -599,3 +599,34 @@ um by 1,555.4 um. On the 0.48 um site grid and whole 3.78 um rows the core is
 The floorplan fits 411 rows into that height, so the core that the
 sign-off and the utilization check read from the DEF is 2,177.76 x
 1,553.58 um, inside the same die.
+
+ECO of release 1.2
+==================
+
+Release 1.1 was signed off on the frozen RTL. The bench's ``counters`` run
+then showed that a COMMAND clear in traffic could count words taken before
+it (interface, "Requests that meet" M3): the channel counted a strip word
+when it left its two-word input stage, and the road loader counted a road
+word one register after the port. The fix counts both on the edge that takes
+the word at the port (``cnt_strip = push & ~s_data[23]``, ``cnt_road =
+handshake & ~r_data[31]``), so the status unit's count registers now take
+the valid, ready and empty bits of the strip and road streams through a few
+gates.
+
+The change is made as a functional ECO on release 1.1's routed database, as
+a block owner does after sign-off. ``rtl/`` stays as it was frozen, so the
+flow rebuilds release 1.1's layout, and ``eco/counts_at_port.patch`` is
+applied to a copy of it. The flow's ECO stage (``make flow-eco``) synthesizes
+that copy with the same settings and compares the two netlists by function:
+both are simulated on the same random values at every register, macro and
+port, and a register input whose function changed is moved onto the new
+synthesis's gates, reusing every net that the layout already carries. On
+release 1.1's layout this moved the inputs of five count registers and of
+the status unit's clock-gate enable, added 61 gates and removed 14. Only the
+new gates are placed, with every other cell locked, and only the changed
+nets are routed again. The sign-off configuration's variant ``eco`` is
+release 1.2: it reads the patched RTL and its synthesis, and its frozen
+check holds the ports, pins, outline, clock tree, placement and the
+TopMetal1 grid to release 1.1's routed layout, with the 14 removed gates
+listed. The variant ``base`` is release 1.1's layout on the frozen RTL, whose
+``counters`` run keeps failing and is listed as open.

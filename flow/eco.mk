@@ -43,9 +43,11 @@ eco-rtl: $(ECO_DESIGN)
 
 flow-eco-synth: $(ECO_SYNTH_NETLIST)
 
-# Netlist edits: the inputs whose cone changed and the new gates
-$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(FLOW_ROOT)/scripts/eco_cones.py
-	python3 $(FLOW_ROOT)/scripts/eco_cones.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+# Netlist edits: the inputs whose cone changed and the new gates. They are
+# worked out against the routed layout's own netlist, because repair can
+# leave a gate of synthesis's name computing the inverse of its old output.
+$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(FLOW_ROOT)/scripts/eco_cones.py
+	python3 $(FLOW_ROOT)/scripts/eco_cones.py --base $(ORFS_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 		--def $(FINAL_DEF) --liberty $(ECO_LIBERTY) --tcl $@.new --report $(ECO_BUILD)/cones.txt
 	mv $@.new $@
 
@@ -68,7 +70,12 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
 
 flow-eco: $(ECO_FINAL_GDS)
 
+# Pictures: the whole release layout, and a close-up of the ECO's gates
 flow-eco-picture: $(ECO_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_BUILD)/routed.png \
 		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
 		> $(ECO_BUILD)/picture.log 2>&1 || (tail -20 $(ECO_BUILD)/picture.log; exit 1)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_BUILD)/eco_cells.png \
+		IMAGE_SELECT='eco_*' IMAGE_RESOLUTION=1.0 IMAGE_MARGIN=15 \
+		openroad -gui -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
+		> $(ECO_BUILD)/picture_eco.log 2>&1 || (tail -20 $(ECO_BUILD)/picture_eco.log; exit 1)

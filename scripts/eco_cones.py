@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
-"""Logic patch of a functional ECO, from two synthesized netlists.
+"""Logic patch of a functional ECO, from the routed layout's netlist and a
+synthesis of the changed RTL.
 
-The base netlist is the one the routed layout was built from, the new one a
-synthesis of the changed RTL with the same settings. Registers, macros and
-ports keep their names in both, but synthesis maps the logic between them
-anew, so the two are compared by function: both netlists are simulated on the
-same random values at every register output, macro output and input port,
-and each register, macro and output port whose input computes something else
-in the new netlist is an input to patch. For each, the gates of the new cone
-are written as a Tcl script of netlist edits for the routed database. A net
-of the new cone that computes the same values as a net of the base netlist,
-whose driver the layout still holds, is taken from the layout instead of
-being built again.
+Registers, macros and ports keep their names in both, but synthesis maps the
+logic between them anew, and the layout's repair may have rebuilt it too, so
+the two are compared by function: both netlists are simulated on the same
+random values at every register output, macro output and input port, with
+the test inputs held as in functional mode, and each register, macro and
+output port whose input computes something else in the new netlist is an
+input to patch. For each, the gates of the new cone are written as a Tcl
+script of netlist edits for the routed database. A net of the new cone that
+computes the same values as a net of the layout is taken from the layout
+instead of being built again.
 
 Random simulation can miss a difference that few patterns excite, and can
 pair nets that agree on every pattern without being equal. Neither passes
@@ -36,6 +36,9 @@ BIASES = (0.5, 0.125, 0.875)
 # old value where it is shut.
 INFERRED_GATE = "clockgate$"
 CLOCK_PINS = ("CLK",)
+# Test inputs held as in functional mode
+FUNCTIONAL_MODE = {"scan_en": 0, "scan_mode": 0}
+TEST_OUTPUTS = ("scan_out",)
 
 
 # Liberty: pin directions and functions
@@ -111,11 +114,11 @@ def read_netlist(path):
     if re.search(r"^\s*assign\b", text, re.M):
         sys.exit(f"{path}: assign statements are not handled")
     ports = {}
-    for direction, width, names in re.findall(r"\b(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", text):
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
         for name in names.split(","):
             name = name.strip()
             if width:
-                high, low = map(int, width[1:-1].split(":"))
+                high, low = map(int, width.strip()[1:-1].split(":"))
                 for bit in range(min(high, low), max(high, low) + 1):
                     ports[f"{name}[{bit}]"] = direction
             else:
@@ -211,6 +214,8 @@ class Netlist:
                 if name == "port" or not self.combinational(name):
                     if pin == "Q_N":
                         values[current] = ~leaf_value(f"{name}/Q", bias, pass_index) & mask
+                    elif name == "port" and pin in FUNCTIONAL_MODE:
+                        values[current] = mask if FUNCTIONAL_MODE[pin] else 0
                     else:
                         values[current] = leaf_value(pin if name == "port" else f"{name}/{pin}", bias, pass_index)
                     stack.pop()
@@ -237,12 +242,22 @@ class Netlist:
             self.values[net] = self.values.get(net, 0) | (value << (pass_index * PATTERNS))
 
     def gate_of(self, name):
-        """The inferred clock gate in front of a register's clock pin, if any."""
+        """The inferred clock gate in front of a register's clock pin, if any,
+        through the buffers of a clock tree."""
         connections = self.instances[name][1]
         for pin in CLOCK_PINS:
-            source = self.driver.get(connections.get(pin, ""))
-            if source and source[0] != "port" and source[0].startswith(INFERRED_GATE):
-                return source[0]
+            net = connections.get(pin, "")
+            while True:
+                source = self.driver.get(net)
+                if not source or source[0] == "port":
+                    break
+                if source[0].startswith(INFERRED_GATE):
+                    return source[0]
+                cell, inputs = self.instances[source[0]]
+                function = self.cells[cell]["function"].get(source[1])
+                if self.cells[cell]["sequential"] or function not in self.cells[cell]["inputs"]:
+                    break
+                net = inputs.get(function, "")
         return None
 
     def enable_of(self, gate):
@@ -298,7 +313,7 @@ def tcl_word(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--base", required=True, help="netlist that the layout was built from")
+    parser.add_argument("--base", required=True, help="netlist of the routed layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout (DEF) to patch")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -312,13 +327,14 @@ def main():
     new = Netlist(args.new, cells)
     placed = read_def_components(args.def_file)
 
-    # The ECO keeps every register, macro and port
+    # The ECO keeps every register, macro and port. The layout adds scan
+    # pins and outputs, which functional mode does not read.
     base_points = base.endpoints()
-    new_points = new.endpoints()
-    if set(base_points) != set(new_points):
-        only_base = sorted(set(base_points) - set(new_points))[:10]
-        only_new = sorted(set(new_points) - set(base_points))[:10]
-        sys.exit(f"registers or ports differ: base only {only_base}, new only {only_new}")
+    new_points = {point: net for point, net in new.endpoints().items()
+                  if not (point[0] == "port" and base_pin(point[1]) in TEST_OUTPUTS)}
+    missing = sorted(set(new_points) - set(base_points))
+    if missing:
+        sys.exit(f"registers, pins or ports that the layout lacks: {missing[:10]}")
 
     changed = []
     for point in sorted(new_points):

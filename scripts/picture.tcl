@@ -1,5 +1,7 @@
 # Layout picture from a DEF
 #   DEF_FILE=LAYOUT.def IMAGE_FILE=PICTURE.png openroad -exit scripts/picture.tcl
+# A close-up (IMAGE_SELECT) needs openroad -gui, which QT_QPA_PLATFORM=offscreen
+# runs without a display.
 set def_file $::env(DEF_FILE)
 set image_file $::env(IMAGE_FILE)
 
@@ -14,4 +16,38 @@ foreach lef [glob $sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_dir/RM_IHP
 read_def $def_file
 # microns per pixel
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
-save_image -resolution $resolution $image_file
+
+# Optional close-up: the cells whose names match IMAGE_SELECT are selected,
+# and the picture shows the box around them with IMAGE_MARGIN um to spare
+if {[info exists ::env(IMAGE_SELECT)]} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set box {}
+    foreach inst [$block getInsts] {
+        if {![string match $::env(IMAGE_SELECT) [$inst getName]]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        if {$box == {}} {
+            set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+                         [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+        }
+    }
+    if {$box == {}} {
+        error "no cell matches $::env(IMAGE_SELECT)"
+    }
+    set margin [expr {[info exists ::env(IMAGE_MARGIN)] ? $::env(IMAGE_MARGIN) : 20.0}]
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {$x0 / double($units) - $margin}] [expr {$y0 / double($units) - $margin}] \
+                  [expr {$x1 / double($units) + $margin}] [expr {$y1 / double($units) + $margin}]]
+    # cells alone, without wires, so that the selected ones stand out
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Shape Types/*" visible false
+    select -type Inst -name $::env(IMAGE_SELECT) -highlight 0
+    save_image -resolution $resolution -area $area $image_file
+} else {
+    save_image -resolution $resolution $image_file
+}

@@ -626,7 +626,9 @@ it. The last column names the bench run and the step that checks the row.
        free), so a counter read afterwards lies between the events after the
        response and the events after the acceptance.
      - ``counters``: a clear while all four strip streams run, STRIPS of each
-       layer held between those bounds
+       layer held between those bounds; the same for ROADS, once while road
+       words stream and once while a word that cuts an event waits in the
+       loader
    * - M4
      - COMMAND[1] (clear sticky flags) against a trailer that sets flags
      - As M3: flags of an event whose trailer was written before the write's
@@ -668,7 +670,9 @@ it. The last column names the bench run and the step that checks the row.
    * - M9
      - RUN set while the core is not idle
      - The loader starts only once IDLE is high.
-     - ``stop``: restart after a stop with events in flight
+     - ``stop``: RUN set again while an accepted event's strips are still held
+       back; no road word is taken before its last strip word, and STATUS
+       reads IDLE 0 and RUNNING 0 meanwhile
    * - M10
      - A table access against a core reset
      - As "Table access": ``SLVERR`` if the reset begins before the access
@@ -679,7 +683,8 @@ it. The last column names the bench run and the step that checks the row.
      - A table access while RUNNING, IDLE low or in ``scan_mode``
      - ``SLVERR`` unless IDLE is high and RUNNING low. In ``scan_mode`` a
        table write ends with ``OKAY`` and is lost.
-     - ``registers``: refused table accesses, table writes in ``scan_mode``
+     - ``registers``: refused table accesses, table writes in ``scan_mode``;
+       ``stop``: a table read and write with RUNNING low and IDLE low
    * - M12
      - A configuration reset against a request that is offered and not yet
        accepted: register write, table write, register read or table read,

@@ -396,8 +396,8 @@ case that a run covers.
      - events of 12 and 16 roads started one at a time on alternate cycles,
        a stale word, a cut road event, COMMAND clears, also while all strip
        streams run and while flagged events leave
-     - every counter and STICKY before and after each clear; STRIPS and
-       STICKY after a clear in traffic, within the bounds of M3 and M4
+     - every counter and STICKY before and after each clear; STRIPS, ROADS
+       and STICKY after a clear in traffic, within the bounds of M3 and M4
      - "Registers" counters and commands, "Requests that meet" M3, M4 (R5)
    * - ``refit``
      - displaced hits, three-hit and failed fits, wide windows, saturating
@@ -407,10 +407,12 @@ case that a run covers.
    * - ``stop``
      - RUN cleared with events fitting, waiting, in the channels and staged,
        new settings and tables while stopped, restart; RUN cleared at eight
-       offsets around an event's first road word
+       offsets around an event's first road word; RUN set again while an
+       event's strips are held back; table accesses while the core drains
      - accepted events finish with their settings, tables written while idle,
-       every event taken whole or not at all
-     - "Control and status", "Requests that meet" M8 (S1)
+       every event taken whole or not at all, no road word before the core
+       is idle, refused table accesses
+     - "Control and status", "Requests that meet" M8, M9, M11 (S1)
    * - ``order``
      - event pairs in which a refitted road of the first event finishes late
      - no word of an event after the next event's first word
@@ -519,14 +521,15 @@ the address, data and write flag one edge later, after the reset had cleared
 them, so it read entry 0 instead. The status unit now holds the write flag,
 address and data from the edge that takes the request (see "RTL freeze").
 
-The step of ``counters`` that clears the counters just as the strip streams
-start fails on the RTL of release 1.1: STRIPS of layer 0 reads 120 where at
-most 118 words were taken after the clear's acceptance. The channel counts a
-word when it leaves the two-word input stage, not when the port takes it,
-so the words that wait there for their event's roads count after a clear
-that came later. The road loader counts ROADS the same way, one register
-after the port. The mended RTL counts both at the port handshake (see
-"ECO of release 1.2").
+Two steps of ``counters`` fail on the RTL of release 1.1. After a clear
+written while a road word that cuts an event waits in the loader, ROADS
+reads 6 where 5 road words were taken after the clear's acceptance; after a
+clear written just as the strip streams start, STRIPS of layer 0 reads 120
+where at most 118 were. The road loader counts a word one register after
+the port, and the channel counts a word when it leaves its two-word input
+stage, so words that wait there count after a clear that came later. The
+mended RTL counts both at the port handshake (see "ECO of release 1.2"),
+and every run passes on it.
 
 Own checks and sign-off
 -----------------------

@@ -51,6 +51,7 @@ OP_COMMAND_MEET = 0x1B
 OP_MEET_CHECK = 0x1C
 OP_BOTH_RESETS = 0x1D
 OP_STOP_MEET = 0x1E
+OP_RESTART = 0x1F
 
 # bench knobs
 KNOB_STRIP_GAP = 1
@@ -87,6 +88,10 @@ MEET_REFERENCE = 4
 CHECK_STRIPS = 1
 CHECK_STICKY_CLEARED = 2
 CHECK_STICKY_SET = 3
+CHECK_ROADS = 4
+
+# a command that meets the road stream instead of the strip streams
+COMMAND_ON_ROADS = 1 << 16
 
 STREAM_STRIPS = 0xF
 STREAM_ROADS = 0x10
@@ -1272,6 +1277,53 @@ def case_counters():
     case.clear(counters=False, sticky=True)
     case.checkpoint()
 
+    # COMMAND[0] while the road stream takes the words of an event of 40
+    # roads, then a quiet clear for the model. Roads beyond 12 leave no
+    # track. The event comes from a generator of its own, so that the last
+    # event stays as it was.
+    case.next_phase()
+    roads = 40
+    scene.rng = random.Random(6061)
+    event = make_event(scene, tag, roads, noise=3, roads=[slot % len(scene.seeds) for slot in range(roads)],
+                       missing={slot: tuple(range(LAYERS)) for slot in range(12, roads)})
+    scene.rng = case.rng
+    case.remember(event)
+    case.add_event(event)
+    tag += 1
+    case.send()
+    case.op(OP_COMMAND_MEET, 1, 0, 4 | COMMAND_ON_ROADS)
+    case.wait_events()
+    case.op(OP_MEET_CHECK, CHECK_ROADS)
+    case.clear(counters=True)
+    case.checkpoint()
+
+    # COMMAND[0] right as a tag change cuts an event of 16 roads. The word
+    # that cuts it is taken at once but waits in the loader until every
+    # layer has closed the long event before, so the clear falls between
+    # that word's handshake and the start of its event.
+    case.next_phase()
+    scene.rng = random.Random(6062)
+    slow = make_event(scene, tag, 4, fill=120)
+    cut = make_event(scene, tag + 1, 16, noise=3, roads=list(range(16)),
+                     missing={slot: tuple(range(LAYERS)) for slot in range(12, 16)})
+    following = make_event(scene, tag + 2, 6, noise=3)
+    scene.rng = case.rng
+    case.remember(slow)
+    case.add_event(slow)
+    case.remember(cut)
+    case.add_roads(road_words_of(cut, last=False))
+    for layer in range(LAYERS):
+        case.add_strips(layer, strip_words_of(cut, layer))
+    case.remember(following)
+    case.add_event(following)
+    tag += 3
+    case.send()
+    case.op(OP_COMMAND_MEET, 1, 0, 14 | COMMAND_ON_ROADS)
+    case.wait_events()
+    case.op(OP_MEET_CHECK, CHECK_ROADS)
+    case.clear(counters=True)
+    case.checkpoint()
+
     # COMMAND[0] right after every strip stream has taken the first words of
     # an event whose roads are not yet staged. This comes last so that a
     # failure here leaves the rest of the run checked.
@@ -1418,6 +1470,72 @@ def case_stop():
         case.op(OP_STOP_MEET, delay, 5, case.phase)
         case.write(CTRL, 1)
         case.wait_events()
+    case.checkpoint()
+
+    # RUN set again at once after a stop, with the next event's roads
+    # offered. The bench holds back the second half of the strips of the
+    # event in flight, so the core cannot be idle before they are taken and
+    # no road word may be taken until then.
+    case.next_phase()
+    fitting = make_event(scene, 7, 6, fill=12)
+    case.remember(fitting)
+    case.add_event(fitting)
+    flight = make_event(scene, 0, 5, noise=8)
+    case.remember(flight)
+    rest = split_event(case, flight)
+    case.send()
+    case.wait_sent()
+    case.write(CTRL, 0)
+    case.poll(STATUS, 0, model.STATUS_RUNNING)
+    case.next_phase()
+    following = make_event(scene, 1, 5, noise=8)
+    case.remember(following)
+    case.add_roads(road_words_of(following))
+    road_phase = case.phase
+    case.next_phase()
+    add_rest(case, rest)
+    case.op(OP_RESTART, road_phase, case.phase, 80)
+    case.next_phase()
+    for layer in range(LAYERS):
+        case.add_strips(layer, strip_words_of(following, layer))
+    case.send()
+    case.wait_events()
+    case.checkpoint()
+
+    # A table read and a table write while RUN is low and an accepted event
+    # is still in the core end with SLVERR and change nothing. A table read
+    # beforehand leaves a known word in TBL_DATA_HI.
+    address = 5
+    entry = case.current_tables().memories[model.ROAD_TABLE][address]
+    low, high = entry & 0xFFFFFFFF, entry >> 32
+    case.write(CTRL, 0)
+    case.wait_idle()
+    case.write(TBL_SEL, model.ROAD_TABLE)
+    case.write(TBL_ADDR, address)
+    case.read(TBL_DATA_LO, low)
+    case.write(CTRL, 1)
+    case.next_phase()
+    flight = make_event(scene, 2, 5, noise=8)
+    case.remember(flight)
+    rest = split_event(case, flight)
+    case.send()
+    case.wait_sent()
+    case.write(CTRL, 0)
+    case.poll(STATUS, 0, model.STATUS_RUNNING)
+    case.read(STATUS, 0)
+    case.read(TBL_DATA_LO, 0, SLVERR)
+    case.write(TBL_DATA_LO, low ^ 0xFFFFFFFF)
+    case.write(TBL_DATA_HI, high ^ 0xFFFFFFFF, SLVERR)
+    case.read(TBL_ADDR, address)
+    case.read(TBL_DATA_HI, high)
+    case.next_phase()
+    add_rest(case, rest)
+    case.send()
+    case.wait_events()
+    case.wait_idle()
+    case.write(TBL_ADDR, address)
+    case.read(TBL_DATA_LO, low)
+    case.read(TBL_DATA_HI, high)
     case.checkpoint()
     case.end()
     return case

@@ -48,6 +48,7 @@ module koyukuk_tfp_tb;
   localparam int OP_MEET_CHECK = 8'h1C;
   localparam int OP_BOTH_RESETS = 8'h1D;
   localparam int OP_STOP_MEET = 8'h1E;
+  localparam int OP_RESTART = 8'h1F;
 
   localparam int KNOB_STRIP_GAP = 1;
   localparam int KNOB_ROAD_GAP = 2;
@@ -82,12 +83,17 @@ module koyukuk_tfp_tb;
   localparam int CHECK_STRIPS = 1;
   localparam int CHECK_STICKY_CLEARED = 2;
   localparam int CHECK_STICKY_SET = 3;
+  localparam int CHECK_ROADS = 4;
+
+  // A command that meets the road stream instead of the strip streams
+  localparam int COMMAND_ON_ROADS = 1 << 16;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] COMMAND = 12'h00C;
   localparam logic [11:0] STICKY = 12'h010;
+  localparam logic [11:0] ROADS = 12'h134;
   localparam logic [11:0] TBL_SEL = 12'h080;
   localparam logic [11:0] TBL_ADDR = 12'h084;
   localparam logic [11:0] TBL_DATA_LO = 12'h088;
@@ -336,10 +342,16 @@ module koyukuk_tfp_tb;
   bit [4:0] withdraw = '0;
   int withdrawn [5] = '{default: 0};
 
-  // Strip words other than empty ones taken after the acceptance (0) and
-  // after the response (1) of a command that meets the streams
+  // Strip and road words other than empty ones taken after the acceptance
+  // (0) and after the response (1) of a command that meets the streams
   longint unsigned count_from [2] = '{default: 0};
   int strips_after [4][2] = '{default: '{default: 0}};
+  int roads_after [2] = '{default: 0};
+
+  // Last strip word of each layer that the core must take before it can be
+  // idle, and the edge at which it was taken
+  int strips_owed [4] = '{default: 0};
+  longint unsigned owed_taken_at [4] = '{default: 0};
 
   for (genvar layer = 0; layer < 4; layer++) begin : strip_driver
     int unsigned state = 0;
@@ -359,6 +371,7 @@ module koyukuk_tfp_tb;
         strip_last[layer][phase] = cycle;
         strip_last_time[layer][phase] = $realtime;
         strip_taken[layer][phase]++;
+        if (strip_next[layer] == strips_owed[layer]) owed_taken_at[layer] = cycle;
         if (!strip_data[layer][23])
           for (int mark = 0; mark < 2; mark++)
             if (count_from[mark] != 0 && cycle > count_from[mark]) strips_after[layer][mark]++;
@@ -412,6 +425,9 @@ module koyukuk_tfp_tb;
           road_events_started++;
         end
         event_start = word[30] || word[31];
+        if (!word[31])
+          for (int mark = 0; mark < 2; mark++)
+            if (count_from[mark] != 0 && cycle > count_from[mark]) roads_after[mark]++;
         road_next++;
         offered = 1'b0;
       end
@@ -708,6 +724,20 @@ module koyukuk_tfp_tb;
   always @(before_edge) begin
     if (road_hold && road_valid && road_ready === 1'b1)
       fail($sformatf("road word %0d taken at edge %0d while RUN is low after both resets", road_next, cycle));
+  end
+
+  // Road words offered when RUN is set again with an accepted event still in
+  // the core. A word taken on the same edge as the last owed strip word
+  // fails too, whichever driver has counted that edge first.
+  bit restart_watch = 1'b0;
+  longint unsigned restart_edge = 0;
+
+  always @(before_edge) begin
+    if (restart_watch && road_valid && road_ready === 1'b1)
+      for (int layer = 0; layer < 4; layer++)
+        if (strip_next[layer] <= strips_owed[layer] || owed_taken_at[layer] == cycle)
+          fail($sformatf("road word %0d taken at edge %0d after RUN is set again (CTRL write offered before edge %0d), before layer %0d has taken the last strip word of an accepted event, so the core was never idle",
+                         road_next, cycle, restart_edge + 1, layer));
   end
 
   always @(before_cfg_edge) begin
@@ -1455,15 +1485,22 @@ module koyukuk_tfp_tb;
   endtask
 
   // COMMAND written while the streams run. It waits for a number of edges
-  // in a row at which every strip stream takes a word, or for a number of
-  // finished events.
+  // in a row at which every strip stream, or the road stream, takes a word,
+  // or for a number of finished events.
   longint unsigned command_accepted = 0;
   longint unsigned command_answered = 0;
 
-  task automatic command_meet(input logic [31:0] command, input int events, input int streak);
+  task automatic command_meet(input logic [31:0] command, input int events, input int streak, input bit roads);
     longint unsigned limit = cycle + WAIT_LIMIT;
     int busy = 0;
-    if (events == 0) begin
+    if (events == 0 && roads) begin
+      do begin
+        @(before_edge);
+        if (cycle > limit) fail($sformatf("no %0d edges in a row at which the road stream takes a word", streak));
+        busy = road_valid === 1'b1 && road_ready === 1'b1 ? busy + 1 : 0;
+      end while (busy < streak);
+      $display("NOTE the road stream takes a word at edges %0d to %0d", cycle - longint'(streak) + 1, cycle);
+    end else if (events == 0) begin
       do begin
         @(before_edge);
         if (cycle > limit) fail($sformatf("no %0d edges in a row at which every strip stream takes a word", streak));
@@ -1480,6 +1517,7 @@ module koyukuk_tfp_tb;
     @(negedge clk);
     count_from = '{default: 0};
     strips_after = '{default: '{default: 0}};
+    roads_after = '{default: 0};
     mark_command = 1'b1;
     write_checked(COMMAND, command, OKAY);
     mark_command = 1'b0;
@@ -1510,6 +1548,16 @@ module koyukuk_tfp_tb;
           $display("NOTE STRIPS%0d reads %0d, between %0d (words after the response) and %0d (after the acceptance)",
                    layer, data, lower, upper);
         end
+      end
+      CHECK_ROADS: begin
+        lower = roads_after[1];
+        upper = roads_after[0];
+        axi_read(ROADS, data, resp);
+        if (resp !== OKAY || int'(data) < lower || int'(data) > upper)
+          fail($sformatf("ROADS reads %0d (response %b) after a clear accepted at edge %0d and answered at edge %0d; %0d non-empty road words were taken after the response, %0d after the acceptance",
+                         data, resp, command_accepted, command_answered, lower, upper));
+        $display("NOTE ROADS reads %0d, between %0d (road words after the response) and %0d (after the acceptance)",
+                 data, lower, upper);
       end
       CHECK_STICKY_CLEARED: begin
         lower = 0;
@@ -1662,6 +1710,66 @@ module koyukuk_tfp_tb;
     else
       $display("NOTE delay %0d: CTRL write accepted at edge %0d, roads offered from edge %0d (%0d edges later), none of %0d taken before RUNNING fell",
                delay, write_accepted_at, offered_edge, longint'(offered_edge) - longint'(write_accepted_at), roads);
+  endtask
+
+  // RUN set at once after a stop, with the roads of road_phase offered and
+  // the strips of strip_phase, which end an accepted event, held back for
+  // hold cycles. STATUS must read IDLE 0 and RUNNING 0 meanwhile, and no
+  // road word may be taken before those strips.
+  task automatic restart_busy(input int road_phase, input int strip_phase, input int hold);
+    int first_road = road_next;
+    int owed [4];
+    int reads = 0;
+    bit any = 1'b0;
+    longint unsigned limit;
+    longint unsigned run_edge;
+    longint unsigned last_strip = 0;
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int layer = 0; layer < 4; layer++) begin
+      strips_owed[layer] = strip_next[layer] - 1;
+      while (strips_owed[layer] < strip_count[layer]
+             && int'(strip_entry(layer, strips_owed[layer] + 1)[31:24]) <= strip_phase)
+        strips_owed[layer]++;
+      owed[layer] = strips_owed[layer] - strip_next[layer] + 1;
+      if (owed[layer] > 0) any = 1'b1;
+    end
+    if (!any) fail($sformatf("no strip word of phase %0d is held back when RUN is set", strip_phase));
+    owed_taken_at = '{default: 0};
+
+    send_limit[4] = road_phase;
+    restart_edge = cycle;
+    restart_watch = 1'b1;
+    write_checked(CTRL, 32'h1, OKAY);
+    run_edge = write_accepted_at;
+    if (road_valid !== 1'b1 || road_next != first_road)
+      fail($sformatf("the road words of phase %0d are not waiting at the port once RUN is set (edge %0d)", road_phase,
+                     run_edge));
+
+    // held strips
+    limit = restart_edge + longint'(hold);
+    while (cycle < limit) begin
+      axi_read(STATUS, data, resp);
+      reads++;
+      if (resp !== OKAY || data !== 32'h0)
+        fail($sformatf("STATUS reads %08h (response %b) at edge %0d, with RUN set and strip words of an accepted event held back; expected IDLE 0 and RUNNING 0",
+                       data, resp, read_accepted_at));
+    end
+
+    for (int layer = 0; layer < 4; layer++) send_limit[layer] = strip_phase;
+    limit = cycle + WAIT_LIMIT;
+    while (road_next == first_road) begin
+      @(negedge clk);
+      if (cycle > limit) fail($sformatf("the road words of phase %0d are never taken after the restart", road_phase));
+    end
+    restart_watch = 1'b0;
+    for (int layer = 0; layer < 4; layer++)
+      if (owed[layer] > 0 && owed_taken_at[layer] > last_strip) last_strip = owed_taken_at[layer];
+    $display("NOTE restart: RUN set by a write accepted at edge %0d with road words offered, %0d %0d %0d %0d strip words of the accepted event held back for %0d cycles, STATUS read 0 (IDLE 0, RUNNING 0) %0d times",
+             run_edge, owed[0], owed[1], owed[2], owed[3], hold, reads);
+    $display("NOTE restart: last held strip word taken at edge %0d, first road word at edge %0d (%0d edges later)",
+             last_strip, road_event_start[road_events_started - 1],
+             longint'(road_event_start[road_events_started - 1]) - longint'(last_strip));
   endtask
 
   task automatic load_with_reset(input int group, input int after, input int cycles);
@@ -1947,10 +2055,11 @@ module koyukuk_tfp_tb;
         OP_HOLD: hold_response(a[11:0], b, c[0]);
         OP_MEET: meet_cfg_reset(int'(a[7:4]), int'(a[3:0]), c[11:0], b);
         OP_HALF_WRITE: half_write(a[11:0], b, c, a[16]);
-        OP_COMMAND_MEET: command_meet(32'(a), int'(b), int'(c));
+        OP_COMMAND_MEET: command_meet(32'(a), int'(b), int'(c[15:0]), (c & COMMAND_ON_ROADS) != 0);
         OP_MEET_CHECK: meet_check(int'(a), b);
         OP_BOTH_RESETS: both_resets(int'(a), int'(b), c[0]);
         OP_STOP_MEET: stop_meet(int'(a), int'(b), int'(c));
+        OP_RESTART: restart_busy(int'(a), int'(b), int'(c));
         OP_SCAN_MODE: begin
           @(negedge clk);
           scan_mode = a[0];

@@ -76,6 +76,6 @@ flow-eco-picture: $(ECO_FINAL_DEF)
 		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
 		> $(ECO_BUILD)/picture.log 2>&1 || (tail -20 $(ECO_BUILD)/picture.log; exit 1)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_BUILD)/eco_cells.png \
-		IMAGE_SELECT='eco_*' IMAGE_RESOLUTION=1.0 IMAGE_MARGIN=15 \
+		IMAGE_SELECT='eco_*' IMAGE_RESOLUTION=1.5 IMAGE_MARGIN=15 \
 		openroad -gui -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
 		> $(ECO_BUILD)/picture_eco.log 2>&1 || (tail -20 $(ECO_BUILD)/picture_eco.log; exit 1)

@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who saw only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second reading of the
-plan against the requirements later added the cases S1 to S5. This table keeps
+plan against the requirements later added the cases S1 to S5, and the work
+on requests that meet (release 1.2) the cases S6 to S8. This table keeps
 the result. The test or run named in the last column is the one that must
 show the fault fixed. At the first full pass (RTL frozen at commit 7d759f2)
 every bench run named here passes, the fit lane's latency assertion holds
@@ -195,3 +196,12 @@ at the SRAM pins at +0.063 ns at the fast corner.
      - The interface's table "Requests that meet" (M1 to M21) gives each
        outcome, or that the order is free, and names the step that checks it.
      - the bench runs named in that table
+   * - S8
+     - A COMMAND clear written while streams run counts words that the
+       ports took before it, because ROADS counts a word one register after
+       the port and STRIPS when it leaves the channel's input stage.
+     - minor
+     - Both count on the edge that takes the word at the port, as a
+       functional ECO of release 1.2 (specification, "ECO of release 1.2").
+     - bench run ``test=counters`` (row M3); the sign-off's ``frozen``,
+       ``equiv`` and ``rtl`` checks of the ECO

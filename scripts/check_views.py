@@ -708,7 +708,9 @@ def main():
     signoff = {}
     try:
         inputs = json.loads(report.read_text())["inputs"]
-        layouts = [value for key, value in inputs.items() if key.endswith(".def")]
+        # an ECO's report also names the layout that it started from
+        layouts = [value for key, value in inputs.items()
+                   if key.endswith(".def") and Path(key).resolve() == args.layout.resolve()]
         constraints = [value for key, value in inputs.items() if Path(key).name == args.sdc.name]
         layout_sum = hashlib.sha256(args.layout.read_bytes()).hexdigest()
         sdc_sum = hashlib.sha256(args.sdc.read_bytes()).hexdigest()

@@ -19,3 +19,23 @@ koyukuk_tfp,setup_slack_ns,0.960949
 koyukuk_tfp,synth_cells,46207
 koyukuk_tfp,timed_endpoints,40760
 koyukuk_tfp,wire_length_um,3.29228e+06
+koyukuk_tfp-eco,bench_fit_latency_cycles,28
+koyukuk_tfp-eco,bench_idle_end_ns,87967.9
+koyukuk_tfp-eco,bench_idle_start_ns,84904.3
+koyukuk_tfp-eco,bench_load_end_ns,96269.4
+koyukuk_tfp-eco,bench_load_start_ns,88108.3
+koyukuk_tfp-eco,bench_road_interval_cycles,16
+koyukuk_tfp-eco,bench_strips_per_cycle,4
+koyukuk_tfp-eco,cell_area_um2,956163
+koyukuk_tfp-eco,core_area_um2,3.38332e+06
+koyukuk_tfp-eco,die_area_um2,3.46726e+06
+koyukuk_tfp-eco,excepted_endpoints,4576
+koyukuk_tfp-eco,exceptions,6
+koyukuk_tfp-eco,hold_slack_ns,0.063118
+koyukuk_tfp-eco,max_delays_ns,20
+koyukuk_tfp-eco,period_ns,8.51
+koyukuk_tfp-eco,power_mw,63.56
+koyukuk_tfp-eco,setup_slack_ns,0.515295
+koyukuk_tfp-eco,synth_cells,46321
+koyukuk_tfp-eco,timed_endpoints,40760
+koyukuk_tfp-eco,wire_length_um,3.30394e+06

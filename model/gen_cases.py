@@ -1245,12 +1245,7 @@ def case_counters():
     case.remember(event)
     case.add_event(event)
     tag += 1
-    case.send()
-    case.op(OP_COMMAND_MEET, 1, 0, 4)
-    case.wait_events()
-    case.op(OP_MEET_CHECK, CHECK_STRIPS)
-    case.clear(counters=True)
-    case.checkpoint()
+    clear_in_traffic(case, 4, CHECK_STRIPS)
 
     # COMMAND[1] once the last of the events that flag layer 0 has left,
     # while events that flag layer 3 follow
@@ -1290,12 +1285,7 @@ def case_counters():
     case.remember(event)
     case.add_event(event)
     tag += 1
-    case.send()
-    case.op(OP_COMMAND_MEET, 1, 0, 4 | COMMAND_ON_ROADS)
-    case.wait_events()
-    case.op(OP_MEET_CHECK, CHECK_ROADS)
-    case.clear(counters=True)
-    case.checkpoint()
+    clear_in_traffic(case, 4 | COMMAND_ON_ROADS, CHECK_ROADS)
 
     # COMMAND[0] right as a tag change cuts an event of 16 roads. The word
     # that cuts it is taken at once but waits in the loader until every
@@ -1317,12 +1307,7 @@ def case_counters():
     case.remember(following)
     case.add_event(following)
     tag += 3
-    case.send()
-    case.op(OP_COMMAND_MEET, 1, 0, 14 | COMMAND_ON_ROADS)
-    case.wait_events()
-    case.op(OP_MEET_CHECK, CHECK_ROADS)
-    case.clear(counters=True)
-    case.checkpoint()
+    clear_in_traffic(case, 14 | COMMAND_ON_ROADS, CHECK_ROADS)
 
     # COMMAND[0] right after every strip stream has taken the first words of
     # an event whose roads are not yet staged. This comes last so that a
@@ -1331,12 +1316,21 @@ def case_counters():
     event = make_event(scene, tag, 4, fill=120)
     case.remember(event)
     case.add_event(event)
-    case.send()
-    case.op(OP_COMMAND_MEET, 1, 0, 1)
-    case.wait_events()
-    case.op(OP_MEET_CHECK, CHECK_STRIPS)
+    clear_in_traffic(case, 1, CHECK_STRIPS, quiet_clear=False)
     case.end()
     return case
+
+
+def clear_in_traffic(case, when, check, quiet_clear=True):
+    """COMMAND[0] in traffic (when: the edges of streaming, and the stream, that the bench waits for), the
+    bench's check of the counter against the words taken around it, then a quiet clear for the model."""
+    case.send()
+    case.op(OP_COMMAND_MEET, 1, 0, when)
+    case.wait_events()
+    case.op(OP_MEET_CHECK, check)
+    if quiet_clear:
+        case.clear(counters=True)
+        case.checkpoint()
 
 
 def stale_word_event(case, scene, tag, layer):

@@ -205,7 +205,7 @@ extracted parasitics:
      - the workload run's window of roads and strips at full rate (the
        bench's load window), standard cells; macros 9.4 mW
    * - idle over full-load standard-cell power
-     - 5.8% (2.32 mW)
+     - 5.8% (2.33 mW)
      - the window before the first event of the workload run (the bench's
        idle window) over the load window, standard cells only; limit 15%
    * - flops behind a clock gate
@@ -213,14 +213,15 @@ extracted parasitics:
      - flops of the final netlist whose clock passes a clock gate, over all
        flops; limit 90%
    * - sign-off power
-     - 63.5 mW
+     - 63.6 mW
      - sign-off's figure for the whole block, SRAMs included, at the
        typical corner with its own extraction, over the load window; its
        activity comes from a run without cell delays, so glitch power is
        left out
 
 The power figures come from the project's own checks (``make signoff``
-runs them) and the sign-off's power check, in the release run.
+runs them) and the sign-off's power check, in the release run of release
+1.2.
 
 Keep-outs and routing layers
 ============================

@@ -172,3 +172,43 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS, 30 checks with the record; 52,246 placed, 6,039 added; 63.5 mW
+   * - :doc:`eco-1.2`, first run (a26e564)
+     - 2480e5d + ``eco/``
+     - 6
+     - ECO on release 1.1's routed layout, sign-off
+     - +0.533
+     - 0.00
+     - +0.063
+     - 0
+     - 0 (router)
+     - equiv, rtl, gatesim and electrical failed: a reused net that the layout had inverted, a port without its hold cell
+   * - :doc:`eco-1.2`, second run (e3011b8)
+     - 2480e5d + ``eco/``
+     - 6
+     - ECO, sign-off
+     - +0.515
+     - 0.00
+     - +0.257 / +0.063
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - 30 checks passed, ``record`` without figures yet; 61 added, 14 removed, 189 nets routed again; 52,293 placed
+   * - :doc:`release-1.2` (4e93b50), recording run of 2d6de2e
+     - 2480e5d + ``eco/``
+     - 6
+     - sign-off, ``--record``
+     - +0.515
+     - 0.00
+     - +0.257 / +0.063
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS, 30 checks; views check failed on a script fault, passed after its fix (61bd1e8)
+   * - :doc:`release-1.2` (4e93b50)
+     - 2480e5d + ``eco/``
+     - 6
+     - sign-off, ``--release``
+     - +0.515
+     - 0.00
+     - +0.257 / +0.063
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS, 31 checks with ``frozen`` and the record; 52,293 placed; 63.6 mW

@@ -176,6 +176,12 @@ Weaknesses and what was not run
 * The detailed router was free to touch other nets' wires while it routed
   the changed ones; the frozen check holds the ports, pins, outline,
   clock tree, placement and the TopMetal1 grid, not every signal wire.
+* The stage's hold mending (delay cells before a moved input below the
+  margin) did not run here, since every moved input had slack to spare; it
+  is untried.
+* ``flow/eco.tcl`` has its own net-driver lookup beside the one in
+  ``flow/cts_post.tcl``; they stay apart because the base flow's scripts
+  stay as release 1.1 froze them.
 * The status unit's count registers now read the strip and road streams'
   valid and empty bits through a few gates, against the design's rule of a
   register next to each pin; the port budgets are met on those paths.

@@ -1333,6 +1333,19 @@ def clear_in_traffic(case, when, check, quiet_clear=True):
         case.checkpoint()
 
 
+def stop_in_flight(case, scene, tag):
+    """An event of five roads sent with the first part of its strips, then RUN cleared and RUNNING seen low;
+    returns the strips held back."""
+    flight = make_event(scene, tag, 5, noise=8)
+    case.remember(flight)
+    rest = split_event(case, flight)
+    case.send()
+    case.wait_sent()
+    case.write(CTRL, 0)
+    case.poll(STATUS, 0, model.STATUS_RUNNING)
+    return rest
+
+
 def stale_word_event(case, scene, tag, layer):
     """An event of two roads with a stale word ahead of its strips on one layer, which sets that layer's flag."""
     event = make_event(scene, tag, 2, noise=3)
@@ -1474,13 +1487,7 @@ def case_stop():
     fitting = make_event(scene, 7, 6, fill=12)
     case.remember(fitting)
     case.add_event(fitting)
-    flight = make_event(scene, 0, 5, noise=8)
-    case.remember(flight)
-    rest = split_event(case, flight)
-    case.send()
-    case.wait_sent()
-    case.write(CTRL, 0)
-    case.poll(STATUS, 0, model.STATUS_RUNNING)
+    rest = stop_in_flight(case, scene, 0)
     case.next_phase()
     following = make_event(scene, 1, 5, noise=8)
     case.remember(following)
@@ -1509,13 +1516,7 @@ def case_stop():
     case.read(TBL_DATA_LO, low)
     case.write(CTRL, 1)
     case.next_phase()
-    flight = make_event(scene, 2, 5, noise=8)
-    case.remember(flight)
-    rest = split_event(case, flight)
-    case.send()
-    case.wait_sent()
-    case.write(CTRL, 0)
-    case.poll(STATUS, 0, model.STATUS_RUNNING)
+    rest = stop_in_flight(case, scene, 2)
     case.read(STATUS, 0)
     case.read(TBL_DATA_LO, 0, SLVERR)
     case.write(TBL_DATA_LO, low ^ 0xFFFFFFFF)

@@ -48,7 +48,7 @@ flow-eco-synth: $(ECO_SYNTH_NETLIST)
 # leave a gate of synthesis's name computing the inverse of its old output.
 $(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(FLOW_ROOT)/scripts/eco_cones.py
 	python3 $(FLOW_ROOT)/scripts/eco_cones.py --base $(ORFS_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
-		--def $(FINAL_DEF) --liberty $(ECO_LIBERTY) --tcl $@.new --report $(ECO_BUILD)/cones.txt
+		--liberty $(ECO_LIBERTY) --tcl $@.new --report $(ECO_BUILD)/cones.txt
 	mv $@.new $@
 
 # The ECO on the routed database, then the flow's final stage and GDS

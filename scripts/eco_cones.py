@@ -181,15 +181,6 @@ class Netlist:
         cell, connections = self.instances[name]
         return sorted((pin, net) for pin, net in connections.items() if base_pin(pin) in self.cells[cell]["inputs"])
 
-    def leaf(self, net):
-        """Name of the register, macro or port output that drives a net."""
-        name, pin = self.driver[net]
-        if name == "port":
-            return pin
-        if pin == "Q_N":
-            return None
-        return f"{name}/{pin}"
-
     def simulate(self, pass_index, bias):
         mask = (1 << PATTERNS) - 1
         values = {}
@@ -291,22 +282,6 @@ class Netlist:
         return points
 
 
-def read_def_components(path):
-    names = set()
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s+\S+", line)
-                if match:
-                    names.add(match.group(1).replace("\\", ""))
-    return names
-
-
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -315,7 +290,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="netlist of the routed layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed layout (DEF) to patch")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True, help="netlist edits for the ECO stage")
@@ -325,7 +299,6 @@ def main():
     cells = read_liberty(args.liberty)
     base = Netlist(args.base, cells)
     new = Netlist(args.new, cells)
-    placed = read_def_components(args.def_file)
 
     # The ECO keeps every register, macro and port. The layout adds scan
     # pins and outputs, which functional mode does not read.
@@ -350,14 +323,12 @@ def main():
         if name != "port" and pin == "D" and (new.gate_of(name) or base.gate_of(name)):
             sys.exit(f"{name} changed behind an inferred clock gate: not handled")
 
-    # Nets of the base netlist by their values, where the layout still
-    # holds their driver. Nets that are nearly constant on the patterns are
-    # left out, since unequal nets of that kind agree too often.
+    # Nets of the layout by their values. Nets that are nearly constant on
+    # the patterns are left out, since unequal nets of that kind agree too
+    # often.
     full = (1 << (PATTERNS * len(BIASES))) - 1
     reusable = {}
     for net, (name, pin) in base.driver.items():
-        if name != "port" and name not in placed:
-            continue
         if name != "port" and not base.combinational(name) and pin == "Q_N":
             continue
         value = base.values[net]

@@ -58,7 +58,7 @@ own-power:
 	python3 scripts/power_ratio.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 		--out $(OWN_DIR)/power --simulate "$(call own_simulate,workload_activity_tb)" \
 		--power "$(OWN_POWER_TOOL)" --lefs "$(own_lefs)" --liberty "$(own_typical_liberty)" \
-		--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --sdc constraints/koyukuk_tfp_func.sdc
+		--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --sdc $(FUNC_SDC)
 
 own-gated:
 	python3 scripts/gated_share.py --netlist $(OWN_NETLIST) --lefs $(own_lefs)

@@ -18,8 +18,10 @@ $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(FLOW_SDC_FILES) $(TOOLS_DIR)/s
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILE_LIST))
 
 # The patched RTL of the ECO, with the same script and settings
+ifdef ECO_SYNTH_NETLIST
 $(ECO_SYNTH_NETLIST): $(ECO_FILE_LIST) $(ECO_RTL_STAMP) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_FILE_LIST))
+endif
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so

@@ -4,8 +4,21 @@ BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/koyukuk_tfp.toml
+# GRADE names a grade other than the 117.5 MHz one (flow/grade130.mk runs
+# this makefile again in that grade's build folder with GRADE=130)
+GRADE ?=
+export GRADE
+grade_tag := $(if $(GRADE),_$(GRADE))
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SIGNOFF_CONFIG := signoff/koyukuk_tfp$(grade_tag).toml
+# The sign-off's name for the release layout, and its report folder
+SIGNOFF_NAME ?= koyukuk_tfp-eco
+SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
+# The RTL that the bench, mutant and coverage checks read, and the target
+# that builds the release layout
+BENCH_RTL ?= eco-rtl
+RELEASE_LAYOUT ?= flow-eco
 SIGNOFF_CORES ?= 4
 # A whole run records its figures in runs/signoff.csv; a release run adds
 # --release, which fails on any open item
@@ -34,13 +47,13 @@ help:
 
 # The sign-off configuration's default variant is the ECO of release 1.2,
 # whose RTL is the patched copy that eco-rtl makes
-bench: eco-rtl
+bench: $(BENCH_RTL)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants: eco-rtl
+mutants: $(BENCH_RTL)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants
 
-coverage: eco-rtl
+coverage: $(BENCH_RTL)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/coverage
 
 # The frozen design's own bench, on the RTL of release 1.1
@@ -58,11 +71,11 @@ views: flow-views
 # scan shift on the final netlist and utilization on the placed design, the
 # rest on the final netlist and its parasitics, and last the hand-off views
 # with their check
-signoff: flow-eco flow-checks
+signoff: $(RELEASE_LAYOUT) flow-checks
 	@mkdir -p $(HOME)
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory own-utilization || status=1; \
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
@@ -75,3 +88,6 @@ signoff: flow-eco flow-checks
 include tools/sim.mk
 include flow/flow.mk
 include tools/own_checks.mk
+ifeq ($(GRADE),)
+include flow/grade130.mk
+endif

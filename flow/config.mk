@@ -8,7 +8,7 @@ PROJECT_ROOT := $(abspath $(FLOW_SETTINGS)/..)
 
 # Netlist and constraints
 # The netlist comes from synthesis ahead of this makefile, as 1_2_yosys.v.
-export SDC_FILE = $(PROJECT_ROOT)/constraints/koyukuk_tfp_flow.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/koyukuk_tfp$(if $(GRADE),_$(GRADE))_flow.sdc
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
 # SRAMs at three corners
@@ -93,3 +93,8 @@ export TIE_SPAN = 120
 include $(FLOW_SETTINGS)/cts.mk
 include $(FLOW_SETTINGS)/route.mk
 include $(PROJECT_ROOT)/tools/router.mk
+
+# A grade's own settings, over those above
+ifneq ($(GRADE),)
+include $(FLOW_SETTINGS)/config_$(GRADE).mk
+endif

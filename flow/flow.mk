@@ -7,11 +7,16 @@ FLOW_BUILD = $(abspath $(BUILD))/flow
 FLOW_THREADS ?= 8
 RTL_FILES ?=
 
-FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp_flow.sdc
+GRADE ?=
+grade_tag = $(if $(GRADE),_$(GRADE))
+FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_tag)_flow.sdc
+FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_tag)_func.sdc
+SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
 	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
-	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl)
+	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl) \
+	$(if $(GRADE),$(FLOW_ROOT)/flow/config$(grade_tag).mk)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
 ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \
@@ -106,8 +111,10 @@ flow-route: $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
-# The release layout: the ECO (flow/eco.mk) on the base flow's final stage
-RELEASE_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/eco
+# The release layout: the ECO (flow/eco.mk) on the base flow's final stage,
+# or a grade's own final variant
+RELEASE_VARIANT ?= eco
+RELEASE_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/$(RELEASE_VARIANT)
 RELEASE_DEF = $(RELEASE_RESULTS)/6_final.def
 RELEASE_GDS = $(RELEASE_RESULTS)/6_final.gds
 
@@ -124,7 +131,7 @@ flow-gds: $(FINAL_GDS)
 # pin of the routed block under each TopMetal2 pair of the chip
 # (scripts/power_sources.py); power-sources writes them, the check compares
 POWER_SOURCES = python3 $(FLOW_ROOT)/scripts/power_sources.py --def $(RELEASE_DEF) \
-	--config $(FLOW_ROOT)/signoff/koyukuk_tfp.toml --first 90 --pitch 180
+	--config $(FLOW_ROOT)/$(SIGNOFF_CONFIG) --first 90 --pitch 180
 
 .PHONY: power-sources power-sources-check power-sources-check-test
 power-sources: $(RELEASE_DEF)
@@ -134,7 +141,7 @@ power-sources-check: $(RELEASE_DEF)
 	$(POWER_SOURCES) --check
 
 power-sources-check-test: $(RELEASE_DEF)
-	bash $(FLOW_ROOT)/tests/flow/test_power_sources.sh $(RELEASE_DEF) $(FLOW_ROOT)/signoff/koyukuk_tfp.toml \
+	bash $(FLOW_ROOT)/tests/flow/test_power_sources.sh $(RELEASE_DEF) $(FLOW_ROOT)/$(SIGNOFF_CONFIG) \
 		$(FLOW_BUILD)/power_sources_test
 
 # Cells that the flow adds over synthesis, by the step that made them
@@ -197,7 +204,7 @@ floorplan-check-test: $(PLACED_DEF)
 
 # Sign-off's early checks on the placed DEF
 flow-early: $(PLACED_DEF)
-	signoff run signoff/koyukuk_tfp.toml -D variant=base --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(if $(GRADE),,-D variant=base) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Picture of the placed design
 flow-picture: $(PLACED_DEF)
@@ -208,7 +215,10 @@ flow-picture: $(PLACED_DEF)
 # The CI path
 flow-ci: flow-checks floorplan-check floorplan-check-test
 
-# Functional ECO, synthesis and equivalence rules
+# Functional ECO of release 1.2 (117.5 MHz grade only), synthesis and
+# equivalence rules
+ifeq ($(GRADE),)
 include $(FLOW_ROOT)/flow/eco.mk
+endif
 include $(FLOW_ROOT)/tools/tools.mk
 include $(FLOW_ROOT)/flow/views.mk

@@ -46,7 +46,7 @@ flow-views: $(VIEWS_FILES)
 # Interface constraints of each mode
 # The committed mode SDC with its constraint files put in place of their
 # source lines. The sign-off helper that sets the port budgets stays sourced.
-$(VIEWS_DIR)/$(views_design)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp_%.sdc $(FLOW_SDC_FILES)
+$(VIEWS_DIR)/$(views_design)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_tag)_%.sdc $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	awk -v dir=$(FLOW_ROOT)/constraints ' \
 		/^set constraints_dir / { next } \
@@ -88,9 +88,9 @@ $(VIEWS_DIR)/$(views_design).gds: $(VIEWS_FINAL_GDS) $(FLOW_ROOT)/scripts/views_
 		--macro-gds $(foreach sram,$(views_srams),$(views_sram_dir)/gds/$(sram).gds) --out $@
 
 # Own check of the views against the layout and the flat timing
-VIEWS_SIGNOFF ?= $(abspath $(BUILD))/signoff/koyukuk_tfp-eco
+VIEWS_SIGNOFF ?= $(abspath $(SIGNOFF_OUT))
 VIEWS_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) \
-	--sdc $(FLOW_ROOT)/constraints/koyukuk_tfp_func.sdc --signoff $(VIEWS_SIGNOFF) \
+	--sdc $(FUNC_SDC) --signoff $(VIEWS_SIGNOFF) \
 	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --threads $(VIEWS_THREADS)
 
 flow-views-check: $(VIEWS_FILES) $(VIEWS_DEF)

@@ -1,27 +1,51 @@
 #!/usr/bin/env python3
-"""Design description and file list of the patched RTL copy of the ECO.
+"""Design description and file list of a patched RTL copy (the ECO, a grade).
 
     eco_design.py DESIGN_JSON SOURCE_DIR OUT_JSON OUT_FILE_LIST
+                  [--clock PORT=NS ...] [--sdc FILE ...]
 
 The copy under SOURCE_DIR holds the same files as the project; the sign-off
-reads them from there, by paths relative to the project's root.
+reads them from there, by paths relative to the project's root. A grade
+gives its own clock periods and functional constraints.
 """
+import argparse
 import json
 import os
 import sys
 
-design_path, source, out_json, out_list = sys.argv[1:5]
-root = os.path.dirname(os.path.abspath(design_path))
-design = json.load(open(design_path))
+parser = argparse.ArgumentParser()
+parser.add_argument("design_path")
+parser.add_argument("source")
+parser.add_argument("out_json")
+parser.add_argument("out_list")
+parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS")
+parser.add_argument("--sdc", action="append", default=[])
+args = parser.parse_args()
+
+root = os.path.dirname(os.path.abspath(args.design_path))
+design = json.load(open(args.design_path))
 files = []
 for name in design["files"]:
-    patched = os.path.join(os.path.abspath(source), name)
+    patched = os.path.join(os.path.abspath(args.source), name)
     if not os.path.isfile(patched):
         sys.exit(f"{patched} is missing from the patched copy")
     files.append(patched)
 design["files"] = [os.path.relpath(path, root) for path in files]
-with open(out_json, "w") as out:
+
+periods = {}
+for entry in args.clock:
+    port, _, period = entry.partition("=")
+    periods[port] = float(period)
+for clock in design["clocks"]:
+    if clock["port"] in periods:
+        clock["period_ns"] = clock["target_ns"] = periods.pop(clock["port"])
+if periods:
+    sys.exit(f"no clock {', '.join(periods)} in {args.design_path}")
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
+
+with open(args.out_json, "w") as out:
     json.dump(design, out, indent=1)
     out.write("\n")
-with open(out_list, "w") as out:
+with open(args.out_list, "w") as out:
     out.write("".join(path + "\n" for path in files))

@@ -1,0 +1,1 @@
+# Layout settings of the 130 MHz grade, over flow/config.mk

@@ -1,0 +1,40 @@
+# The 130 MHz grade
+# Its RTL is release 1.2's (the frozen RTL with eco/*.patch) with the
+# grade's own patches (grade130/*.patch) on top. The grade runs this same
+# makefile in a build folder of its own with GRADE=130, which takes the
+# grade's constraints (constraints/koyukuk_tfp_130_*.sdc), layout settings
+# (flow/config_130.mk) and sign-off configuration. Any target of the
+# makefile runs for the grade as grade130-TARGET, for example
+# grade130-flow-gds or grade130-signoff.
+
+GRADE130_BUILD = $(BUILD)/grade130
+GRADE130_SOURCE = $(GRADE130_BUILD)/source
+GRADE130_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade130/*.patch))
+GRADE130_DESIGN = $(GRADE130_BUILD)/design.json
+GRADE130_FILE_LIST = $(GRADE130_BUILD)/rtl_files.f
+GRADE130_PERIOD_NS = 7.69
+
+.PHONY: grade130-rtl signoff-130
+
+# Patched copy of the RTL, rewritten only when a source or patch changes
+$(GRADE130_SOURCE)/patched: $(RTL_FILES) $(GRADE130_PATCHES)
+	rm -rf $(GRADE130_SOURCE) && mkdir -p $(GRADE130_SOURCE)
+	cp -r rtl $(GRADE130_SOURCE)/
+	for patch in $(GRADE130_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(GRADE130_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(GRADE130_DESIGN): design.json $(GRADE130_SOURCE)/patched scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(GRADE130_SOURCE) $@ $(GRADE130_FILE_LIST) \
+		--clock clk=$(GRADE130_PERIOD_NS) --clock cfg_clk=15.38 --sdc constraints/koyukuk_tfp_130_func.sdc
+
+grade130-rtl: $(GRADE130_DESIGN)
+
+grade130-%: grade130-rtl
+	$(MAKE) --no-print-directory BUILD=$(GRADE130_BUILD) GRADE=130 DESIGN_JSON=$(GRADE130_DESIGN) \
+		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130 BENCH_RTL= \
+		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base $*
+
+# The grade's sign-off, as make signoff for the 117.5 MHz grade
+signoff-130: grade130-signoff

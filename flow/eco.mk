@@ -52,7 +52,7 @@ $(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(FLOW_ROOT)/scripts/eco_cones.p
 	mv $@.new $@
 
 # The ECO on the routed database, then the flow's final stage and GDS
-$(ECO_RESULTS)/5_route.odb: $(ECO_EDITS) $(FINAL_DEF) $(FLOW_ROOT)/flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_EDITS) $(FINAL_DEF) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_hold.tcl
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_start.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_start.sdc
@@ -69,6 +69,29 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
 	$(ECO_ORFS) do-gds
 
 flow-eco: $(ECO_FINAL_GDS)
+
+# Hold mending on register inputs of the placed design, against made-up
+# margins (flow/checks/eco_hold_test.tcl). The second target passes only
+# when the test fails with no delay cell allowed.
+ECO_HOLD_TEST_DIR = $(FLOW_BUILD)/eco_hold_test
+ECO_HOLD_TEST = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/checks/eco_hold_test.tcl \
+	ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_HOLD_EXTRA=0.25
+
+.PHONY: flow-eco-hold-test flow-eco-hold-test-fails
+flow-eco-hold-test: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(ECO_HOLD_TEST_DIR)
+	$(ECO_HOLD_TEST) RUN_LOG_NAME_STEM=eco_hold_test ECO_HOLD_CELLS=4 > $(ECO_HOLD_TEST_DIR)/test.log 2>&1 \
+		|| (tail -30 $(ECO_HOLD_TEST_DIR)/test.log; exit 1)
+	grep "^hold test:" $(ECO_HOLD_TEST_DIR)/test.log
+
+flow-eco-hold-test-fails: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(ECO_HOLD_TEST_DIR)
+	if $(ECO_HOLD_TEST) RUN_LOG_NAME_STEM=eco_hold_test_fails ECO_HOLD_CELLS=0 \
+		> $(ECO_HOLD_TEST_DIR)/fails.log 2>&1; then \
+		grep "^hold test:" $(ECO_HOLD_TEST_DIR)/fails.log; echo "the test passed with no delay cell allowed"; exit 1; \
+	fi
+	grep "^hold test:" $(ECO_HOLD_TEST_DIR)/fails.log || (tail -30 $(ECO_HOLD_TEST_DIR)/fails.log; exit 1)
+	grep -q "^hold test: FAIL, 3 of 3 inputs missed" $(ECO_HOLD_TEST_DIR)/fails.log
 
 # Pictures: the whole release layout, and a close-up of the ECO's gates
 flow-eco-picture: $(ECO_FINAL_DEF)

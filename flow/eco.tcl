@@ -261,35 +261,10 @@ detailed_placement
 # margin at every corner.
 global_route -end_incremental
 estimate_parasitics -global_routing
-set margin $::env(HOLD_SLACK_MARGIN)
-foreach iterm $eco_moved {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    # The moved pin is found through its new net, whose name has no escapes
-    set pin {}
-    foreach load [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"] {
-        if {[get_property $load name] == [[$iterm getMTerm] getName] && [get_property $load is_register_clock] == 0} {
-            lappend pin $load
-        }
-    }
-    if {[llength $pin] != 1} {
-        error "ECO: [llength $pin] timing pins found for $name"
-    }
-    for {set step 0} {$step < 4} {incr step} {
-        set slack [get_property $pin slack_min]
-        puts "ECO: hold slack at $name: $slack"
-        if {$slack >= $margin} {
-            break
-        }
-        global_route -start_incremental
-        set cell [insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
-                      -buffer_name eco_hold -net_name eco_hold]
-        lappend eco_new $cell
-        lappend eco_touched [$iterm getNet]
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-    }
-}
+source $::env(FLOW_SETTINGS)/eco_hold.tcl
+lassign [eco_mend_hold $eco_moved $::env(HOLD_SLACK_MARGIN) $::env(ECO_DELAY_CELL) 4] hold_cells hold_nets
+lappend eco_new {*}$hold_cells
+lappend eco_touched {*}$hold_nets
 
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -35,6 +35,7 @@ step bench-base signoff_step -D variant=base --only lock,design,bench --out buil
 step mutants signoff_step --only mutants -j 8 --out build/signoff/mutants
 step coverage signoff_step --only coverage -j 4 --out build/signoff/coverage
 step flow-ci make flow-ci FLOW_THREADS=8
+step eco-hold make flow-eco-hold-test flow-eco-hold-test-fails FLOW_THREADS=8
 step global-route-gate make flow-global-route-check-test
 step flow-early make flow-early
 step flow-equivalence make flow-equivalence FLOW_THREADS=8

@@ -36,5 +36,20 @@ grade130-%: grade130-rtl
 		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130 BENCH_RTL= \
 		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base $*
 
-# The grade's sign-off, as make signoff for the 117.5 MHz grade
-signoff-130: grade130-signoff
+# The grade's sign-off, as make signoff for the 117.5 MHz grade, and the
+# drop-in check
+signoff-130:
+	@status=0; \
+	$(MAKE) --no-print-directory grade130-signoff || status=1; \
+	$(MAKE) --no-print-directory dropin-check-130 dropin-check-130-test || status=1; \
+	exit $$status
+
+# Drop-in check: the grade's abstract LEF against the 117.5 MHz grade's, and
+# the check on faulty copies of that LEF (scripts/check_dropin.py)
+.PHONY: dropin-check-130 dropin-check-130-test
+dropin-check-130: views grade130-views
+	python3 scripts/check_dropin.py --reference $(BUILD)/views/koyukuk_tfp.lef \
+		--lef $(GRADE130_BUILD)/views/koyukuk_tfp.lef
+
+dropin-check-130-test: views
+	bash tests/views/test_check_dropin.sh $(BUILD)/views/koyukuk_tfp.lef $(GRADE130_BUILD)/dropin_test

@@ -790,3 +790,21 @@ decision and no stall of the result unit fall in between. The design takes 27.
 The workload's fit-latency figure is the cycles from the last strip handshake
 of an event with one road to its first result word at the port, less
 L_CH + L_CLOSE + L_OUT.
+
+Grades
+======
+
+The block comes in two grades with the same ports, registers, word formats,
+stream behaviour and latencies: the 117.5 MHz grade (``clk`` of 8.51 ns)
+and the 130 MHz grade (``clk`` of 7.69 ns, ``cfg_clk`` of 15.38 ns). They
+differ at the ports and registers in one place, the delay of two counters.
+
+In the 130 MHz grade the status unit registers the strip and road take
+pulses before it counts them. A word taken at a port on ``clk`` edge E is
+therefore in STRIPS or ROADS from edge E+2 on, where the 117.5 MHz grade has
+it from edge E+1. The other counters count as in the 117.5 MHz grade. A
+COMMAND clear still acts on one ``clk`` edge, the same edge in both grades,
+and drops the words taken before that edge and on it in both, so each
+counter then counts exactly the words taken after it and the outcome of M3
+is unchanged. Every other register and every port behaves identically, cycle
+for cycle.

@@ -6,7 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who saw only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second reading of the
 plan against the requirements later added the cases S1 to S5, and the work
-on requests that meet (release 1.2) the cases S6 to S8. This table keeps
+on requests that meet (release 1.2) the cases S6 to S8. The plan of the
+130 MHz grade (specification, "The 130 MHz grade") was reviewed the same
+way and gave G1 to G5. This table keeps
 the result. The test or run named in the last column is the one that must
 show the fault fixed. At the first full pass (RTL frozen at commit 7d759f2)
 every bench run named here passes, the fit lane's latency assertion holds
@@ -205,3 +207,53 @@ at the SRAM pins at +0.063 ns at the fast corner.
        functional ECO of release 1.2 (specification, "ECO of release 1.2").
      - bench run ``test=counters`` (row M3); the sign-off's ``frozen``,
        ``equiv`` and ``rtl`` checks of the ECO
+   * - G1
+     - At 7.69 ns the worst path of release 1.2's layout is not an SRAM
+       read but a channel's queue count into the status unit's clock-gate
+       enable (7.995 ns, -0.305 ns), and ``road_valid`` reaches the same
+       enable through logic with only the 3.39 ns that its port budget
+       leaves.
+     - serious
+     - The status unit registers the strip and road take pulses, and a
+       clear empties that register on its own edge, so every word taken
+       after a clear's acceptance is still counted; STRIPS and ROADS count
+       one edge later in this grade (interface, "Grades").
+     - the grade's sign-off timing (run record "The 130 MHz grade", status
+       class) and bench run ``test=counters`` on the grade's RTL
+   * - G2
+     - The SRAM read floor is about 7.36 ns (6.48 ns access, 5% derate,
+       setup and uncertainty), not 7.1, and the SRAM clocks already lead
+       their registers by 0.30 to 0.45 ns, leaving +0.14 ns (coordinate
+       table) and +0.22 ns (road table) at 7.69 ns.
+     - serious
+     - A larger lead was asked for and not reached: each SRAM clock already
+       hangs on its unit's clock-gate output, the earliest net of the
+       unit's tree. The registers after the SRAMs are placed at the SRAM
+       pins instead, which removes the long read-data wires. No two-cycle
+       read is used.
+     - the grade's sign-off slack at every SRAM output register and input
+       pin (run record "The 130 MHz grade", SRAM classes)
+   * - G3
+     - The SRAM datasheets and Liberty files give a minimum pulse width and
+       no minimum cycle time, and a 512x64 table's access is 84% of 7.69 ns,
+       so nothing shows that the tables cycle at 130 MHz.
+     - serious
+     - Stated as an open item of the grade; no figure is made up for it.
+     - integration notes, "The 130 MHz grade"; release record of release 1.3
+   * - G4
+     - A maximum on die area alone passes a die of another shape, with
+       moved pins or straps, and the TopMetal1 straps' gap fixes the
+       coordinate table's place.
+     - serious
+     - The locked die-area goal has a minimum too; the grade keeps the
+       outline, macro places, pins and grid scripts of the 117.5 MHz grade,
+       and a check of the project's own compares the two LEF views.
+     - the drop-in check (``make dropin-check-130``), seen to fail on a LEF
+       with one pin moved (``make dropin-check-130-test``)
+   * - G5
+     - The IR-drop limit gives the block all 3% of the supply.
+     - minor
+     - Not adopted: the requirements set 3% on each rail for this macro as
+       for the 117.5 MHz grade, and the integration notes already tell the
+       chip that its own drop comes on top.
+     - the grade's sign-off ``ir`` check

@@ -2,6 +2,11 @@
 # Outline, macros, pins and power grid stay those of the 117.5 MHz grade, so
 # that the grade drops into its place on the chip.
 
+# Pins where the 117.5 MHz grade has them (pins_130.tcl); the table
+# GRADE_PIN_TABLE comes from flow/grade130.mk
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/pins_130.tcl
+export GRADE_PIN_TABLE
+
 # SRAM output registers at their pins (sram_registers.tcl), before the scan
 # chains are stitched
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_post_130.tcl

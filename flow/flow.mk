@@ -16,7 +16,8 @@ FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
 	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
 	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl) \
-	$(if $(GRADE),$(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl sram_registers.tcl))
+	$(if $(GRADE),$(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl \
+		pins$(grade_tag).tcl sram_registers.tcl) $(GRADE_PIN_TABLE))
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
 ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \

@@ -14,7 +14,7 @@ GRADE130_DESIGN = $(GRADE130_BUILD)/design.json
 GRADE130_FILE_LIST = $(GRADE130_BUILD)/rtl_files.f
 GRADE130_PERIOD_NS = 7.69
 
-.PHONY: grade130-rtl signoff-130
+.PHONY: grade130-rtl grade130-pins signoff-130
 
 # Patched copy of the RTL, rewritten only when a source or patch changes
 $(GRADE130_SOURCE)/patched: $(RTL_FILES) $(GRADE130_PATCHES)
@@ -31,10 +31,20 @@ $(GRADE130_DESIGN): design.json $(GRADE130_SOURCE)/patched scripts/eco_design.py
 
 grade130-rtl: $(GRADE130_DESIGN)
 
-grade130-%: grade130-rtl
+# Signal pins of the 117.5 MHz grade, from its placed design, which fixes
+# them at the floorplan as every later stage and its ECO keep them
+GRADE130_PINS = $(GRADE130_BUILD)/pins_117.tcl
+$(GRADE130_PINS): $(PLACED_DEF) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $(PLACED_DEF) --tcl $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+grade130-pins: $(GRADE130_PINS)
+
+grade130-%: grade130-rtl grade130-pins
 	$(MAKE) --no-print-directory BUILD=$(GRADE130_BUILD) GRADE=130 DESIGN_JSON=$(GRADE130_DESIGN) \
 		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130 BENCH_RTL= \
-		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base $*
+		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base GRADE_PIN_TABLE=$(abspath $(GRADE130_PINS)) $*
 
 # The grade's sign-off, as make signoff for the 117.5 MHz grade, and the
 # drop-in check

@@ -1,7 +1,7 @@
 # SRAM output registers at their pins
 # A register whose data input an SRAM output drives, directly or through
-# one gate that drives nothing else (a load-enable multiplexer), is moved
-# with that gate from its global place to just outside the SRAM's halo,
+# a few gates that drive nothing else (a load-enable multiplexer), is moved
+# with those gates from its global place to just outside the SRAM's halo,
 # level with the pin. The read data then reaches it over a few microns, and
 # the long wire that global placement gave it lies after the register, where
 # the next stage has the cycle's room. Detailed placement legalizes them.
@@ -17,32 +17,38 @@ proc is_register_data {iterm} {
     expr {[regexp $::register_masters [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}
 }
 
-# The register behind a load: the load itself, or the one register input
-# that a single-output gate drives alone
+# The register behind a load: the load itself, or the register input that
+# a string of up to three gates reaches, each gate with a single output that
+# drives the next alone
 proc register_chain {load} {
-    if {[is_register_data $load]} {
-        return [list [$load getInst]]
+    set chain {}
+    for {set depth 0} {$depth <= 3} {incr depth} {
+        if {[is_register_data $load]} {
+            return [linsert $chain end [$load getInst]]
+        }
+        set gate [$load getInst]
+        set outputs {}
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+        }
+        if {[llength $outputs] != 1 || [[$gate getMaster] isBlock]} {
+            return {}
+        }
+        set net [[lindex $outputs 0] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return {}
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $gate} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} {
+            return {}
+        }
+        lappend chain $gate
+        set load [lindex $loads 0]
     }
-    set gate [$load getInst]
-    set outputs {}
-    foreach iterm [$gate getITerms] {
-        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
-    }
-    if {[llength $outputs] != 1 || [[$gate getMaster] isBlock]} {
-        return {}
-    }
-    set net [[lindex $outputs 0] getNet]
-    if {$net eq "NULL"} {
-        return {}
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $gate} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![is_register_data [lindex $loads 0]]} {
-        return {}
-    }
-    return [list $gate [[lindex $loads 0] getInst]]
+    return {}
 }
 
 foreach macro [$block getInsts] {

@@ -633,3 +633,77 @@ check holds the ports, pins, outline, clock tree, placement and the
 TopMetal1 grid to release 1.1's routed layout, with the 14 removed gates
 listed. The variant ``base`` is release 1.1's layout on the frozen RTL, whose
 ``counters`` run keeps failing and is listed as open.
+
+The 130 MHz grade
+=================
+
+A second grade of the block runs ``clk`` at 7.69 ns (130 MHz) and
+``cfg_clk`` at 15.38 ns, with the same uncertainty, derates, modes and 40 ns
+shift as the 117.5 MHz grade. It drops into the 117.5 MHz grade's place on
+the chip: the outline, the pin names, layers and places, and the TopMetal1
+straps are the same. Those straps leave their gap over the coordinate
+table, so the table keeps its place, and in fact every macro does, because
+the grade runs the same outline, macro and grid scripts. The pins are
+placed from a table of the 117.5 MHz grade's placed design
+(``scripts/pin_table.py``, ``flow/pins_130.tcl``): the pin placer, given
+the grade's netlist, had put 244 of the 300 signal pins on other tracks of
+the same edges. The function, the
+register map and the goals in cycles are those of release 1.2, with the one
+difference that the interface gives under "Grades".
+
+The port budgets stay in nanoseconds, because the neighbours and the wires
+to them do not change with this block's clock. Inside the block that leaves
+3.89 ns for the strip streams, 3.39 ns for the road stream, 4.29 ns for the
+result stream and 6.88 ns for AXI4-Lite, before uncertainty and derate. The
+grade's constraints (``constraints/koyukuk_tfp_130_*.sdc``) source the same
+clock, port, reset and design-rule files and set only the periods.
+
+How the grade is built
+----------------------
+
+The grade's RTL is release 1.2's with one more patch,
+``grade130/take_pulses_registered.patch``, which the flow applies to a copy
+(``make grade130-rtl``). ``rtl/`` and the 117.5 MHz grade's layout stay as
+they are. The same makefile then runs the whole flow for the grade in
+``build/grade130`` (``make grade130-flow-gds``), with the grade's
+constraints and the settings of ``flow/config_130.mk`` over the common
+ones, and the grade's sign-off configuration is
+``signoff/koyukuk_tfp_130.toml``.
+
+Three path classes bind at 7.69 ns. We measured them on release 1.2's
+routed layout under the grade's constraints before any change (run record
+"The 130 MHz grade"):
+
+* The status unit's count pulses and clock-gate enable (-0.305 ns). Since
+  release 1.2 the strip and road take pulses come straight from the port
+  handshakes, through the OR of every count pulse, into the enable register
+  of the unit's clock gate. The patch registers those five pulses as they
+  reach the unit. The register takes no pulse on the edge of a clear, as
+  the pulse register behind it already did for the others, so each counter
+  still counts exactly the words taken after the clear's edge.
+* The 512x64 tables' reads (+0.14 ns at the coordinate table). The access
+  takes 6.48 ns at the slow corner, so with the 5% derate, the register's
+  setup and the uncertainty the floor is about 7.36 ns before any wire. The
+  flow clocks each SRAM from its unit's clock-gate output through one
+  buffer, ahead of the unit's registers, which sit four tree levels further
+  down. That output is the earliest net of the unit's tree, so the lead
+  (0.33 to 0.47 ns at the tree's estimate on the grade's layout) cannot grow without a clock of
+  its own for the SRAM, which would change the netlist. Instead the
+  registers behind the SRAM outputs, with their load-enable gates, are
+  placed at the SRAM pins after global placement
+  (``flow/sram_registers.tcl``), which takes the long read-data wire out of
+  the path. We did not need the two-cycle read.
+* The fit lane's two-stage multipliers and accumulators (+0.28 ns), which
+  met 8.51 ns without being pushed. Synthesized and placed at 7.69 ns, with
+  timing repair keeping 0.3 ns of setup in hand, they meet the period.
+
+The hold margin of the flow's repair is 0.17 ns in this grade. It covers
+the largest gap between the global-route estimate and the sign-off's
+extraction that we measured on the grade's layouts (0.169 ns, at the
+coordinate table's data inputs).
+
+A check of our own (``scripts/check_dropin.py``, ``make dropin-check-130``)
+compares the grade's abstract LEF with the 117.5 MHz grade's: the size,
+every pin's name, direction, layer and rectangles, and the supply straps on
+TopMetal1. Antenna figures and obstructions follow the inside of the layout
+and are not compared.

@@ -212,3 +212,73 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS, 31 checks with ``frozen`` and the record; 52,293 placed; 63.6 mW
+   * - :doc:`grade-130`, release 1.2's layout at 7.69 ns
+     - 2480e5d + ``eco/``
+     - 6
+     - sign-off timing
+     - -0.305
+     - -0.305
+     - +0.257 / +0.063
+     - 0
+     - not run
+     - one endpoint misses: a channel queue count into ``u_core_status.enable_q`` (G1)
+   * - :doc:`grade-130`, run 1
+     - + ``grade130/``
+     - 6
+     - GDS, sign-off timing
+     - -0.043
+     - -0.043
+     - +0.234 / +0.093
+     - 0
+     - 0 (router)
+     - status class +0.816; a fit multiplier misses; global route read +0.217
+   * - :doc:`grade-130`, run 2
+     - + ``grade130/``
+     - 6
+     - GDS, sign-off timing
+     - +0.303
+     - 0.00
+     - +0.356 / +0.139
+     - 0
+     - 0 (router)
+     - repair margins 0.3 / 0.17 ns; SRAM lead of 0.6 ns asked, not reached
+   * - :doc:`grade-130`, run 3
+     - + ``grade130/``
+     - 6
+     - GDS, sign-off timing
+     - +0.267
+     - 0.00
+     - +0.426 / +0.123
+     - 0
+     - 0 (router)
+     - 128 SRAM output registers at their pins
+   * - :doc:`grade-130`, run 4 (3191a6a)
+     - + ``grade130/``
+     - 6
+     - GDS, whole sign-off
+     - +0.389
+     - 0.00
+     - +0.421 / +0.108
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS, 29 checks; drop-in check failed, 244 pins moved
+   * - :doc:`grade-130`, run 5 (5d8afd4)
+     - + ``grade130/``
+     - 6
+     - GDS, sign-off timing
+     - +0.242
+     - 0.00
+     - +0.400 / +0.112
+     - 0
+     - 0 (router)
+     - pins from the 117.5 MHz grade's table; drop-in check passes
+   * - :doc:`grade-130`, run 6 (a4693d5)
+     - + ``grade130/``
+     - 6
+     - GDS, sign-off timing
+     - +0.428
+     - 0.00
+     - +0.409 / +0.119
+     - 0
+     - 0 (router)
+     - 352 SRAM output registers and their gates at the pins

@@ -32,14 +32,14 @@ DESIGN = "koyukuk_tfp"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-PERIOD_NS = 8.51
 
-# Wrapper against flat: 2% of the clk period. The view's arcs are tables
-# read at the wrapper's slews and loads, its pin capacitances stand in for
-# the nets behind the pins, and the views' SPEF follows sign-off's own
-# extraction only to some tens of picoseconds. Slack itself is no scale,
-# since it can lie near zero.
-TOLERANCE_NS = 0.02 * PERIOD_NS
+# Wrapper against flat: 2% of the clk period, which the functional SDC
+# gives (set clk_period). The view's arcs are tables read at the wrapper's
+# slews and loads, its pin capacitances stand in for the nets behind the
+# pins, and the views' SPEF follows sign-off's own extraction only to some
+# tens of picoseconds. Slack itself is no scale, since it can lie near zero.
+TOLERANCE_SHARE = 0.02
+TOLERANCE_NS = None
 
 # Operating point of the clock-to-output comparison: the integration load of
 # 20 fF on every output and a 0.1 ns clock edge at the block's pin.
@@ -504,6 +504,12 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
+
+    global TOLERANCE_NS
+    period = re.search(r"^set clk_period ([0-9.]+)\s*$", args.sdc.read_text(), re.M)
+    if not period:
+        sys.exit(f"FAIL no 'set clk_period' in {args.sdc}")
+    TOLERANCE_NS = TOLERANCE_SHARE * float(period.group(1))
 
     checks = Checks()
     args.work.mkdir(parents=True, exist_ok=True)

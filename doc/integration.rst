@@ -5,8 +5,8 @@ Integration notes
 Koyukuk-TFP is a hard macro of 2,197.92 x 1,577.52 um with its own power
 straps on TopMetal1. This page gives what the chip must provide around it
 and what it may rely on. Every figure here comes from the views that
-``make views`` wrote in the release run (see the README), and from that
-run's sign-off.
+``make views`` and ``make grade130-views`` wrote in the release runs of
+release 1.3 (see the README), and from those runs' sign-off.
 
 Views
 =====
@@ -88,7 +88,7 @@ clock-tree table):
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 1.39 to 2.00 ns
+     - 1.38 to 2.00 ns
      - 0.57 to 0.85 ns
    * - ``cfg_clk``
      - 1.82 to 1.86 ns
@@ -221,7 +221,7 @@ extracted parasitics:
 
 The power figures come from the project's own checks (``make signoff``
 runs them) and the sign-off's power check, in the release run of release
-1.2.
+1.3, which gave the same figures as release 1.2's on the same layout.
 
 Keep-outs and routing layers
 ============================
@@ -247,6 +247,69 @@ test. ``scan_out`` is low while ``scan_mode`` is low. The project's own
 scan check shifted a pattern through all eight chains of the final netlist
 and read the tables back unchanged. No test patterns are delivered, and
 the SRAMs' own test (BIST) pins are tied off inside the block.
+
+The 130 MHz grade
+=================
+
+The block also comes as a 130 MHz grade that takes the 117.5 MHz grade's
+place on the chip. Everything above holds for it, with the differences
+below. The chip uses one grade or the other, never both.
+
+Views. ``make grade130-views`` writes the grade's views into
+``build/grade130/views/``, with the same file names and the same cell name
+``koyukuk_tfp`` as the 117.5 MHz grade's views in ``build/views/``. The
+LEF views are interchangeable: the drop-in check (``make
+dropin-check-130``) finds the same size, the same 300 signal pins on the
+same layers and rectangles, and the same 28 VDD and 28 VSS straps on
+TopMetal1 in both. The GDS, netlists, Liberty, SPEF and SDC views belong
+to their grade. ``make grade130-flow-views-check`` passed in the grade's
+release run with a tolerance of 154 ps (2% of 7.69 ns); the largest
+difference was 76 ps, at the AXI4-Lite hold check at the slow corner.
+
+Clocks. ``clk`` has a period of 7.69 ns (130 MHz) and ``cfg_clk`` 15.38 ns,
+again ``clk`` divided by two with coinciding rising edges, with the same
+uncertainty and the same 25 MHz scan shift. The insertion delays of the
+grade's Liberty views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max
+     - Fast, min to max
+   * - ``clk``
+     - 0.96 to 1.57 ns
+     - 0.41 to 0.68 ns
+   * - ``cfg_clk``
+     - 1.99 to 2.03 ns
+     - 0.77 to 0.82 ns
+
+The ``cfg_clk`` registers are clocked later than the ``clk`` registers in
+this grade, by about 0.45 ns at the slow corner, because the one delay cell
+at the ``cfg_clk`` root (0.91 ns) is longer than the gap it closes. The
+block's own timing holds with it, and the Liberty arcs carry it.
+
+Port budgets. The external delays are those of the table above, in
+nanoseconds, because the neighbours and the wires to them are the same. The
+block's share of each cycle is therefore smaller: 3.89 ns for the strip
+streams, 3.39 ns for the road stream, 4.29 ns for the result stream and
+6.88 ns for AXI4-Lite, before uncertainty and derate. The scan budgets stay
+at 40% of the period.
+
+Power. The feed points are the same (the grade's grid is the 117.5 MHz
+grade's). In the grade's release run the block's own static drop was
+0.14%, the sign-off's power 70.2 mW at 130 MHz, standard cells at full load
+39.9 mW, idle over full load 6.6% (2.61 mW), and 95.5% of the flops behind
+clock gates.
+
+Open item. The SRAM datasheets give an access time and a minimum clock
+pulse width of 0.4 ns but no minimum cycle time, and the SRAMs' Liberty
+views have no minimum-period arc. At 7.69 ns a 512x64 table's access at
+the slow corner is 84% of the cycle (76% at 8.51 ns). The block's timing
+meets every SRAM's setup, hold and pulse-width checks at 130 MHz, but no
+check here or in the kit shows that the SRAMs cycle at that rate, so this
+stays open for the grade until the kit gives the SRAMs a minimum cycle
+time.
 
 Not checked at this level
 =========================

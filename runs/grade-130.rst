@@ -187,6 +187,13 @@ road table's read to +0.428 ns. Every class now has at least 0.42 ns of
 setup slack at the slow corner, and hold is at least +0.119 ns at the fast
 corner.
 
+Run 6's layout is the grade's release layout. Its recording run (commit
+a4693d5) and the release run of release 1.3 (commit 7083401) built the same
+final DEF byte for byte and printed ``SIGNOFF PASS koyukuk_tfp_130``, with
+every own check, the views check and the drop-in check passing (run record
+"Release 1.3"). No violation was left for an ECO stage on the routed
+database, so the grade has none.
+
 Estimate against extraction for hold
 ====================================
 

@@ -282,3 +282,23 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router)
      - 352 SRAM output registers and their gates at the pins
+   * - :doc:`release-1.3` (7083401), recording runs of 10aadb4 and a4693d5
+     - 2480e5d + ``eco/`` (+ ``grade130/``)
+     - 6
+     - sign-off, ``--record``, both grades
+     - +0.515 / +0.428
+     - 0.00
+     - +0.063 / +0.119 (fast)
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS koyukuk_tfp-eco, 30 checks; SIGNOFF PASS koyukuk_tfp_130, 29 checks; 54,377 placed at 130 MHz; 70.2 mW
+   * - :doc:`release-1.3` (7083401)
+     - 2480e5d + ``eco/`` (+ ``grade130/``)
+     - 6
+     - sign-off, ``--release``, both grades
+     - +0.515 / +0.428
+     - 0.00
+     - +0.063 / +0.119 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; SIGNOFF PASS koyukuk_tfp_130, 30 checks; drop-in check passes

@@ -160,7 +160,7 @@ Targets of both grades
 
    * - Target
      - Limit
-     - 117.5 MHz (release 1.2 alike)
+     - 117.5 MHz, equal to release 1.2's release run
      - 130 MHz
    * - strips per cycle
      - at least 3.99

@@ -20,3 +20,10 @@ export SETUP_SLACK_MARGIN = 0.3
 # extraction on the grade's first layout (the coordinate table's data
 # inputs, scripts/hold_correlation.py), so the margin covers that.
 export HOLD_SLACK_MARGIN = 0.17
+
+# cfg_clk tree delay (cts_post.tcl)
+# The grade's clk tree is shallower than the 117.5 MHz grade's (its
+# registers at 1.43 ns against 1.81 at the slow corner), so the gap to the
+# cfg_clk registers is 0.42 ns, and the delay cell of flow/cts.mk (0.91 ns)
+# clocked them 0.49 ns after the clk registers. A shorter cell closes it.
+export CFG_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1

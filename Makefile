@@ -44,6 +44,8 @@ help:
 	@echo "make flow-eco     the release layout: the ECO on the base layout, to GDS"
 	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
+	@echo "make grade130-X   target X for the 130 MHz grade, in build/grade130"
+	@echo "make signoff-130  the 130 MHz grade's sign-off, own checks, views and drop-in check"
 
 # The sign-off configuration's default variant is the ECO of release 1.2,
 # whose RTL is the patched copy that eco-rtl makes

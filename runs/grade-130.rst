@@ -4,7 +4,7 @@ The 130 MHz grade
 
 The 130 MHz grade runs the block at 7.69 ns. Before any change we timed
 release 1.2's routed layout at the grade's periods, and then built the
-grade's own layout six times, each run with the fixes that the one before
+grade's own layout seven times, each run with the fixes that the one before
 called for. All figures here are the sign-off's own timing
 (``signoff run signoff/koyukuk_tfp_130.toml --only slack,electrical``), read
 per path class by ``scripts/path_classes.py`` from the endpoint slacks that
@@ -133,6 +133,12 @@ Runs of the grade
      - +0.428
      - +0.119
      - road table read, fit multiplier
+   * - 7
+     - a shorter delay cell at the ``cfg_clk`` root
+     - +0.292
+     - +0.409
+     - +0.133
+     - fit multiplier, road table read
 
 Run 1 fixed the status class: its worst path went from -0.305 to
 +0.816 ns (``take_q[4]`` from ``road_valid``). The one miss was a fit lane
@@ -187,12 +193,24 @@ road table's read to +0.428 ns. Every class now has at least 0.42 ns of
 setup slack at the slow corner, and hold is at least +0.119 ns at the fast
 corner.
 
-Run 6's layout is the grade's release layout. Its recording run (commit
-a4693d5) and the release run of release 1.3 (commit 7083401) built the same
-final DEF byte for byte and printed ``SIGNOFF PASS koyukuk_tfp_130``, with
-every own check, the views check and the drop-in check passing (run record
-"Release 1.3"). No violation was left for an ECO stage on the routed
-database, so the grade has none.
+Run 6 went through a recording run (commit a4693d5) and a release run
+(commit 7083401), both ``SIGNOFF PASS``, but its Liberty views showed the
+``cfg_clk`` registers clocked about 0.45 ns after the ``clk`` registers.
+The grade's ``clk`` tree is shallower than the 117.5 MHz grade's (registers
+at 1.43 ns against 1.81 at the tree's estimate), so the gap to the
+``cfg_clk`` registers was 0.42 ns, and the one delay cell that the flow puts
+at the ``cfg_clk`` root, ``sg13g2_dlygate4sd3_1``, added 0.91 ns. Run 7
+takes ``sg13g2_dlygate4sd1_1`` for the grade, which adds 0.53 ns and leaves
+the ``cfg_clk`` registers 0.11 ns after the ``clk`` registers:
+
+.. code-block:: text
+
+   clock trees: clk registers at 1.432 ns, cfg_clk registers at 1.010 ns (slow corner)
+   clock trees: delay cell 1, cfg_clk registers at 1.538 ns (+0.528)
+
+Run 7's layout is the grade's release layout (run record "Release 1.3").
+No violation was left for an ECO stage on the routed database, so the grade
+has none.
 
 Estimate against extraction for hold
 ====================================
@@ -202,8 +220,9 @@ estimate with the sign-off's extraction at every endpoint under 0.3 ns.
 On run 1's layout the estimate read hold up to 0.169 ns better than the
 extraction, at the coordinate table's data inputs; the margin of 0.17 ns
 from run 2 on covers that. On run 4's layout the largest gap was 0.125 ns
-(``u_fit_lane.u_coord_ram.u_macro/A_DIN[18]``), and on run 6's 0.096 ns
-(``u_fit_lane.u_matrix_ram.u_macro/A_DIN[8]``). Run 4's figures:
+(``u_fit_lane.u_coord_ram.u_macro/A_DIN[18]``), on run 6's 0.096 ns
+(``u_fit_lane.u_matrix_ram.u_macro/A_DIN[8]``) and on run 7's 0.120 ns
+(``u_fit_lane.u_matrix_ram.u_macro/A_DIN[34]``). Run 4's figures:
 
 .. code-block:: text
 

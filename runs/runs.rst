@@ -282,6 +282,16 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router)
      - 352 SRAM output registers and their gates at the pins
+   * - :doc:`grade-130`, run 7 (4a013e9)
+     - + ``grade130/``
+     - 6
+     - GDS, sign-off timing
+     - +0.409
+     - 0.00
+     - +0.412 / +0.133
+     - 0
+     - 0 (router)
+     - a shorter delay cell at the ``cfg_clk`` root: its registers 0.11 ns after the ``clk`` registers, not 0.49
    * - :doc:`release-1.3` (7083401), recording runs of 10aadb4 and a4693d5
      - 2480e5d + ``eco/`` (+ ``grade130/``)
      - 6

@@ -46,16 +46,16 @@ koyukuk_tfp_130,bench_load_end_ns,86993.1
 koyukuk_tfp_130,bench_load_start_ns,79618.4
 koyukuk_tfp_130,bench_road_interval_cycles,16
 koyukuk_tfp_130,bench_strips_per_cycle,4
-koyukuk_tfp_130,cell_area_um2,973253
+koyukuk_tfp_130,cell_area_um2,969006
 koyukuk_tfp_130,core_area_um2,3.38332e+06
 koyukuk_tfp_130,die_area_um2,3.46726e+06
 koyukuk_tfp_130,excepted_endpoints,4586
 koyukuk_tfp_130,exceptions,6
-koyukuk_tfp_130,hold_slack_ns,0.118589
+koyukuk_tfp_130,hold_slack_ns,0.13262
 koyukuk_tfp_130,max_delays_ns,20
 koyukuk_tfp_130,period_ns,7.69
-koyukuk_tfp_130,power_mw,70.2082
-koyukuk_tfp_130,setup_slack_ns,0.427696
+koyukuk_tfp_130,power_mw,70.2173
+koyukuk_tfp_130,setup_slack_ns,0.409428
 koyukuk_tfp_130,synth_cells,46154
 koyukuk_tfp_130,timed_endpoints,40770
-koyukuk_tfp_130,wire_length_um,3.29512e+06
+koyukuk_tfp_130,wire_length_um,3.29163e+06

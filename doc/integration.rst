@@ -264,7 +264,8 @@ same layers and rectangles, and the same 28 VDD and 28 VSS straps on
 TopMetal1 in both. The GDS, netlists, Liberty, SPEF and SDC views belong
 to their grade. ``make grade130-flow-views-check`` passed in the grade's
 release run with a tolerance of 154 ps (2% of 7.69 ns); the largest
-difference was 76 ps, at the AXI4-Lite hold check at the slow corner.
+difference was 66 ps, at the result stream's setup check at the slow
+corner.
 
 Clocks. ``clk`` has a period of 7.69 ns (130 MHz) and ``cfg_clk`` 15.38 ns,
 again ``clk`` divided by two with coinciding rising edges, with the same
@@ -278,16 +279,16 @@ grade's Liberty views:
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 0.96 to 1.57 ns
-     - 0.41 to 0.68 ns
+     - 0.94 to 1.56 ns
+     - 0.40 to 0.67 ns
    * - ``cfg_clk``
-     - 1.99 to 2.03 ns
-     - 0.77 to 0.82 ns
+     - 1.59 to 1.63 ns
+     - 0.60 to 0.64 ns
 
-The ``cfg_clk`` registers are clocked later than the ``clk`` registers in
-this grade, by about 0.45 ns at the slow corner, because the one delay cell
-at the ``cfg_clk`` root (0.91 ns) is longer than the gap it closes. The
-block's own timing holds with it, and the Liberty arcs carry it.
+The grade's ``clk`` tree is shallower than the 117.5 MHz grade's, so its
+``cfg_clk`` root has a shorter delay cell (``sg13g2_dlygate4sd1_1``), which
+clocks the ``cfg_clk`` registers with the ``clk`` registers as in the
+other grade.
 
 Port budgets. The external delays are those of the table above, in
 nanoseconds, because the neighbours and the wires to them are the same. The
@@ -299,7 +300,7 @@ at 40% of the period.
 Power. The feed points are the same (the grade's grid is the 117.5 MHz
 grade's). In the grade's release run the block's own static drop was
 0.14%, the sign-off's power 70.2 mW at 130 MHz, standard cells at full load
-39.9 mW, idle over full load 6.6% (2.61 mW), and 95.5% of the flops behind
+39.9 mW, idle over full load 6.5% (2.61 mW), and 95.5% of the flops behind
 clock gates.
 
 Open item. The SRAM datasheets give an access time and a minimum clock

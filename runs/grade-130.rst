@@ -208,7 +208,10 @@ the ``cfg_clk`` registers 0.11 ns after the ``clk`` registers:
    clock trees: clk registers at 1.432 ns, cfg_clk registers at 1.010 ns (slow corner)
    clock trees: delay cell 1, cfg_clk registers at 1.538 ns (+0.528)
 
-Run 7's layout is the grade's release layout (run record "Release 1.3").
+Run 7's layout is the grade's release layout: its recording run (commit
+4a013e9) and the release run of release 1.3 (commit 96ded05) built the same
+final DEF byte for byte and printed ``SIGNOFF PASS koyukuk_tfp_130`` (run
+record "Release 1.3").
 No violation was left for an ECO stage on the routed database, so the grade
 has none.
 

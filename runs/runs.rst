@@ -292,7 +292,7 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router)
      - a shorter delay cell at the ``cfg_clk`` root: its registers 0.11 ns after the ``clk`` registers, not 0.49
-   * - :doc:`release-1.3` (7083401), recording runs of 10aadb4 and a4693d5
+   * - :doc:`release-1.3`, first candidate (7083401), recording runs of 10aadb4 and a4693d5
      - 2480e5d + ``eco/`` (+ ``grade130/``)
      - 6
      - sign-off, ``--record``, both grades
@@ -302,13 +302,33 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck with the extra rules)
      - SIGNOFF PASS koyukuk_tfp-eco, 30 checks; SIGNOFF PASS koyukuk_tfp_130, 29 checks; 54,377 placed at 130 MHz; 70.2 mW
-   * - :doc:`release-1.3` (7083401)
+   * - :doc:`release-1.3`, first candidate (7083401)
      - 2480e5d + ``eco/`` (+ ``grade130/``)
      - 6
      - sign-off, ``--release``, both grades
      - +0.515 / +0.428
      - 0.00
      - +0.063 / +0.119 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; SIGNOFF PASS koyukuk_tfp_130, 30 checks; drop-in check passes
+   * - :doc:`release-1.3` (96ded05), recording run of 4a013e9 for 130 MHz
+     - + ``grade130/``
+     - 6
+     - sign-off, ``--record``
+     - +0.409
+     - 0.00
+     - +0.412 / +0.133
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS koyukuk_tfp_130, 29 checks; 53,806 placed; 70.2 mW
+   * - :doc:`release-1.3` (96ded05)
+     - 2480e5d + ``eco/`` (+ ``grade130/``)
+     - 6
+     - sign-off, ``--release``, both grades
+     - +0.515 / +0.409
+     - 0.00
+     - +0.063 / +0.133 (fast)
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; SIGNOFF PASS koyukuk_tfp_130, 30 checks; drop-in check passes

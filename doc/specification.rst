@@ -687,7 +687,7 @@ routed layout under the grade's constraints before any change (run record
   flow clocks each SRAM from its unit's clock-gate output through one
   buffer, ahead of the unit's registers, which sit four tree levels further
   down. That output is the earliest net of the unit's tree, so the lead
-  (0.33 to 0.47 ns at the tree's estimate on the grade's layout) cannot grow without a clock of
+  (0.26 to 0.50 ns at the tree's estimate on the grade's release layout) cannot grow without a clock of
   its own for the SRAM, which would change the netlist. Instead the
   registers behind the SRAM outputs, with their load-enable gates, are
   placed at the SRAM pins after global placement

@@ -189,19 +189,27 @@ def read_port(tokens, pin):
             raise tokens.error(f"unparsed statement {keyword} in a PORT of PIN {pin}")
 
 
+def section_ends(tokens, kind, name):
+    """Takes a named section's closing END NAME when it comes next."""
+    word = tokens.peek()
+    if word is None:
+        raise tokens.error(f"{kind} {name} without its END")
+    if word != "END":
+        return False
+    tokens.take()
+    closing = tokens.take()
+    if closing != name:
+        raise tokens.error(f"{kind} {name} closed by END {closing}")
+    return True
+
+
 def read_pin(tokens, name):
     pin = {"fields": {}, "ports": []}
     while True:
-        word = tokens.peek()
-        if word is None:
-            raise tokens.error(f"PIN {name} without its END")
-        if word == "END":
-            tokens.take()
-            closing = tokens.take()
-            if closing != name:
-                raise tokens.error(f"PIN {name} closed by END {closing}")
+        if section_ends(tokens, "PIN", name):
             pin["fields"].setdefault("USE", "SIGNAL")
             return pin
+        word = tokens.peek()
         if word == "PORT":
             tokens.take()
             pin["ports"].append(read_port(tokens, name))
@@ -224,15 +232,9 @@ def read_pin(tokens, name):
 def read_macro(tokens, name):
     macro = {"name": name, "fields": {}, "pins": {}, "order": []}
     while True:
-        word = tokens.peek()
-        if word is None:
-            raise tokens.error(f"MACRO {name} without its END")
-        if word == "END":
-            tokens.take()
-            closing = tokens.take()
-            if closing != name:
-                raise tokens.error(f"MACRO {name} closed by END {closing}")
+        if section_ends(tokens, "MACRO", name):
             return macro
+        word = tokens.peek()
         if word == "PIN":
             tokens.take()
             pin = tokens.take()

@@ -39,7 +39,6 @@ OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 # pins, and the views' SPEF follows sign-off's own extraction only to some
 # tens of picoseconds. Slack itself is no scale, since it can lie near zero.
 TOLERANCE_SHARE = 0.02
-TOLERANCE_NS = None
 
 # Operating point of the clock-to-output comparison: the integration load of
 # 20 fF on every output and a 0.1 ns clock edge at the block's pin.
@@ -505,11 +504,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    global TOLERANCE_NS
     period = re.search(r"^set clk_period ([0-9.]+)\s*$", args.sdc.read_text(), re.M)
     if not period:
         sys.exit(f"FAIL no 'set clk_period' in {args.sdc}")
-    TOLERANCE_NS = TOLERANCE_SHARE * float(period.group(1))
+    tolerance_ns = TOLERANCE_SHARE * float(period.group(1))
 
     checks = Checks()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -787,12 +785,12 @@ def main():
             difference = moved - reference
             compared += 1
             table.append((corner, side, name, direction, source_label, reference, moved, difference))
-            if abs(difference) > TOLERANCE_NS:
+            if abs(difference) > tolerance_ns:
                 checks.fail(f"{corner} {side} slack at {name}",
                             f"wrapper {moved:.3f} ns, {source_label} {reference:.3f} ns, off by {difference:+.3f}")
                 off += 1
         checks.expect(compared > 0 and not off,
-                      f"{corner} wrapper slack within {TOLERANCE_NS * 1000:.0f} ps of flat at {compared} port checks")
+                      f"{corner} wrapper slack within {tolerance_ns * 1000:.0f} ps of flat at {compared} port checks")
 
     if bounded:
         print(f"note: slack not compared at {', '.join(sorted(bounded))}, bounded by set_max_delay")

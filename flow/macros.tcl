@@ -1,7 +1,8 @@
 # SRAM placement
-# The data flow runs west to east. The channel column fills the west fifth,
-# the road table and the result buffer share the north edge, the coordinate
-# table stands on the east edge and the matrix table lies on the south edge.
+# The data flow runs west to east. The channel column stands on the west
+# edge, the road table and the result buffer share the north edge, the
+# coordinate table stands on the east edge and the matrix table lies on the
+# south edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,12 +57,18 @@ for {set channel 0} {$channel < 4} {incr channel} {
 set column_width [expr {$core_width / 5.0}]
 
 # North edge
+# The road table starts a fifth of the core east of the west edge, or, where
+# ROAD_TABLE_GAP is set, ends that far west of the result buffer.
 set road [find_macro {^u_road_loader[./]}]
-place $road [expr {$core_x0 + $column_width}] [expr {$core_y1 - [height_of $road]}] R0
-
 set result [find_macro {^u_result_out[./]}]
 set result_x [expr {$core_x1 - [width_of $result]}]
 set result_y [expr {$core_y1 - [height_of $result]}]
+if {[info exists ::env(ROAD_TABLE_GAP)]} {
+    set road_x [expr {$result_x - $::env(ROAD_TABLE_GAP) - [width_of $road]}]
+} else {
+    set road_x [expr {$core_x0 + $column_width}]
+}
+place $road $road_x [expr {$core_y1 - [height_of $road]}] R0
 place $result $result_x $result_y R0
 
 # East edge

@@ -27,8 +27,11 @@ proc ports {patterns} {
         }
     }
     if {![llength $names]} { utl::error FLW 3 "no port matches $patterns" }
+    lappend ::pins_with_place {*}$names
     return [lsort -dictionary $names]
 }
+
+set ::pins_with_place {}
 
 # West: each strip stream below its channel SRAM
 for {set channel 0} {$channel < 4} {incr channel} {
@@ -59,6 +62,17 @@ set_io_pin_constraint -pin_names [ports {result_*}] \
 set matrix_edge [lindex [macro_box {^u_fit_lane[./].*matrix}] 0]
 set_io_pin_constraint -pin_names [ports {axi_* scan_* clk cfg_clk rst_n cfg_rst_n}] \
     -region bottom:[micron [$core xMin]]-[micron $matrix_edge]
+
+# Every signal port must have its edge, or the pin placer would put it anywhere
+set without_place {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $::pins_with_place} {
+        lappend without_place [$bterm getName]
+    }
+}
+if {[llength $without_place]} {
+    utl::error FLW 4 "ports without a place: [lsort -dictionary $without_place]"
+}
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 

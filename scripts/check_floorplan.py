@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow's settings to the floorplan and scan plan.
 
-    check_floorplan.py --def placed.def --config flow/config.mk --chains scan_chains.tsv
+    check_floorplan.py --def placed.def --config flow/config.mk [GRADE.mk] --chains scan_chains.tsv
+
+A grade's settings file, given after flow/config.mk, overrides its settings.
 
 Utilization counts standard cells (no fill or decap) and macros over the core,
 which is the bounding box of the rows. It may lie within UTILIZATION_TOLERANCE
@@ -36,12 +38,15 @@ MACRO_PLAN = [
 ROTATED = {"E", "W", "FE", "FW"}
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    for name, value in settings.items():
+        settings[name] = re.sub(r"\$\((\w+)\)", lambda m: settings.get(m.group(1), m.group(0)), value)
     return settings
 
 
@@ -137,7 +142,7 @@ def gap(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+")
     parser.add_argument("--chains", required=True)
     arguments = parser.parse_args()
 
@@ -174,6 +179,14 @@ def main():
           f"macros {macro_area:.0f} um2, utilization {utilization:.1f}%")
     checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"utilization within {UTILIZATION_TOLERANCE} points of {target}%", f"{utilization:.1f}%")
+    # The fixed outline sets the die; the rows start on the row grid inside it
+    if "FROZEN_CORE_WIDTH" in settings:
+        margin = float(settings["CORE_MARGIN"])
+        fixed = (float(settings["FROZEN_CORE_WIDTH"]) + 2 * margin, float(settings["FROZEN_CORE_HEIGHT"]) + 2 * margin)
+        die = design["die"]
+        die_size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+        checks.expect(abs(die_size[0] - fixed[0]) < 0.01 and abs(die_size[1] - fixed[1]) < 0.01,
+                      f"die {fixed[0]:.2f} x {fixed[1]:.2f} um from the fixed core", f"{die_size[0]:.2f} x {die_size[1]:.2f}")
     aspect = float(settings["FLOORPLAN_ASPECT"])
     checks.expect(abs(core_width / core_height - aspect) <= ASPECT_TOLERANCE,
                   f"core aspect {aspect}", f"{core_width / core_height:.3f}")
@@ -204,7 +217,17 @@ def main():
     if roles["road table"] and roles["coordinate table"] and roles["matrix table"] and roles["result buffer"]:
         road, coord = boxes[roles["road table"][0]], boxes[roles["coordinate table"][0]]
         matrix, result = boxes[roles["matrix table"][0]], boxes[roles["result buffer"][0]]
-        checks.expect(road[0] >= column - units, "road table east of the channel column")
+        channel_edge = max(boxes[name][2] for _, name in channels)
+        halo_dbu = float(settings["MACRO_HALO"]) * units
+        if "ROAD_TABLE_GAP" in settings:
+            gap_dbu = float(settings["ROAD_TABLE_GAP"]) * units
+            placed = abs(result[0] - road[2] - gap_dbu) <= 0.01 * units and road[0] - channel_edge >= 2 * halo_dbu
+            planned = f"{settings['ROAD_TABLE_GAP']} um west of the result buffer, two halos east of the channels"
+        else:
+            placed = road[0] >= column - units
+            planned = "a fifth of the core east of the west edge"
+        checks.expect(placed, f"road table in its planned place ({planned})",
+                      f"from {road[0] / units:.2f} to {road[2] / units:.2f} um, result buffer at {result[0] / units:.2f}")
         checks.expect(coord[3] < result[1], "coordinate table below the result buffer")
         checks.expect(matrix[2] < coord[0], "matrix table ends short of the coordinate table")
 

@@ -15,6 +15,7 @@ fi
 
 # Each faulty copy has to fail, and on the fault that was put in
 for case in "rotated_macro:coord_ram.u_macro orientation E" \
+            "moved_macro:road table in its planned place" \
             "wrong_side_pin:pins on their planned sides" \
             "cell_in_halo:no standard cell within 40 um" \
             "scattered_flops:scan hops within one band"; do

@@ -4,8 +4,9 @@ BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
-# GRADE names a grade other than the 117.5 MHz one (flow/grade130.mk runs
-# this makefile again in that grade's build folder with GRADE=130)
+# GRADE names a grade other than the 117.5 MHz one (flow/grade130.mk and
+# flow/compact.mk run this makefile again in the grade's build folder with
+# GRADE=130 or GRADE=compact)
 GRADE ?=
 export GRADE
 grade_tag := $(if $(GRADE),_$(GRADE))
@@ -46,6 +47,8 @@ help:
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 	@echo "make grade130-X   target X for the 130 MHz grade, in build/grade130"
 	@echo "make signoff-130  the 130 MHz grade's sign-off, own checks, views and drop-in check"
+	@echo "make compact-X    target X for the compact derivative, in build/compact"
+	@echo "make signoff-compact  the compact derivative's sign-off, own checks and views"
 
 # The sign-off configuration's default variant is the ECO of release 1.2,
 # whose RTL is the patched copy that eco-rtl makes
@@ -92,4 +95,5 @@ include flow/flow.mk
 include tools/own_checks.mk
 ifeq ($(GRADE),)
 include flow/grade130.mk
+include flow/compact.mk
 endif

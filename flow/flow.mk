@@ -9,15 +9,19 @@ RTL_FILES ?=
 
 GRADE ?=
 grade_tag = $(if $(GRADE),_$(GRADE))
-FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_tag)_flow.sdc
-FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_tag)_func.sdc
+# A grade with constraints of its own names them (constraints/koyukuk_tfp_GRADE_*.sdc);
+# the compact derivative has the 117.5 MHz grade's (SDC_GRADE empty)
+SDC_GRADE ?= $(GRADE)
+sdc_tag = $(if $(SDC_GRADE),_$(SDC_GRADE))
+FLOW_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(sdc_tag)_flow.sdc
+FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(sdc_tag)_func.sdc
 SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
 	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
 	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl) \
-	$(if $(GRADE),$(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl \
-		pins$(grade_tag).tcl sram_registers.tcl) $(GRADE_PIN_TABLE))
+	$(if $(GRADE),$(wildcard $(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl \
+		pins$(grade_tag).tcl)) $(FLOW_ROOT)/flow/sram_registers.tcl $(GRADE_PIN_TABLE))
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
 ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \
@@ -162,10 +166,11 @@ flow-hold-cells: $(ORFS_RESULTS)/5_1_grt.odb
 
 # Hold slack of the global-route estimate against sign-off's extraction
 # (scripts/hold_endpoints.tcl, scripts/hold_correlation.py), after a
-# sign-off run has left its parasitics in build/signoff/koyukuk_tfp-eco
-# (release 1.2's layout, which differs from the base's only at the ECO)
+# sign-off run has left its parasitics in the sign-off folder (for the
+# 117.5 MHz grade, that of release 1.2's layout, which differs from the
+# base's only at the ECO)
 HOLD_CORRELATION_DIR = $(FLOW_BUILD)/hold_correlation
-SIGNOFF_PARASITICS = $(abspath $(BUILD))/signoff/koyukuk_tfp-eco/parasitics
+SIGNOFF_PARASITICS = $(abspath $(SIGNOFF_OUT))/parasitics
 flow-hold-correlation: $(ORFS_RESULTS)/5_1_grt.odb $(FINAL_DEF)
 	@test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef || (echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1)
 	rm -rf $(HOLD_CORRELATION_DIR) && mkdir -p $(HOLD_CORRELATION_DIR)
@@ -195,13 +200,16 @@ $(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/checks/place_checks
 flow-checks: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_place_reports.py $(CHECK_DIR)
 
+# The layout settings, a grade's own over the common ones
+FLOOR_CONFIG = $(FLOW_ROOT)/flow/config.mk $(wildcard $(FLOW_ROOT)/flow/config$(grade_tag).mk)
+
 floorplan-check: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) \
-		--config $(FLOW_ROOT)/flow/config.mk --chains $(ORFS_RESULTS)/scan_chains.tsv
+		--config $(FLOOR_CONFIG) --chains $(ORFS_RESULTS)/scan_chains.tsv
 
 floorplan-check-test: $(PLACED_DEF)
 	bash $(FLOW_ROOT)/tests/flow/test_check_floorplan.sh $(PLACED_DEF) \
-		$(FLOW_ROOT)/flow/config.mk $(ORFS_RESULTS)/scan_chains.tsv $(CHECK_DIR)/bad
+		"$(FLOOR_CONFIG)" $(ORFS_RESULTS)/scan_chains.tsv $(CHECK_DIR)/bad
 
 # Sign-off's early checks on the placed DEF
 flow-early: $(PLACED_DEF)

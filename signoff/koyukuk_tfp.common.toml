@@ -1,4 +1,5 @@
-# Parts of the sign-off configuration common to both grades
+# Parts of the sign-off configuration common to both grades and the compact
+# derivative
 
 # cfg_clk is clk divided by two outside the block, rising edges together
 related_clocks = [["clk", "cfg_clk"]]

@@ -41,6 +41,14 @@ $(GRADE130_PINS): $(PLACED_DEF) scripts/pin_table.py
 
 grade130-pins: $(GRADE130_PINS)
 
+# The pin script on the grade's floorplan before its pins are placed, with
+# the table and with faulty copies of it (tests/flow/test_pins_130.sh)
+GRADE130_FLOORPLAN = $(GRADE130_BUILD)/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/base/2_1_floorplan.odb
+
+.PHONY: grade130-pins-test
+grade130-pins-test: grade130-flow-place
+	bash tests/flow/test_pins_130.sh $(PNR_EXE) $(GRADE130_FLOORPLAN) $(GRADE130_PINS) $(GRADE130_BUILD)/pins_test
+
 grade130-%: grade130-rtl grade130-pins
 	$(MAKE) --no-print-directory BUILD=$(GRADE130_BUILD) GRADE=130 DESIGN_JSON=$(GRADE130_DESIGN) \
 		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130 BENCH_RTL= \

@@ -18,8 +18,10 @@ ECO_FINAL_DEF = $(RELEASE_DEF)
 ECO_FINAL_GDS = $(RELEASE_GDS)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 # Hold at the moved inputs is mended with the cell that the flow uses at
-# the cfg_clk root
+# the cfg_clk root, with at most ECO_HOLD_CELLS of them in front of each
+# input (the ECO and its hold test)
 ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
+ECO_HOLD_CELLS = 4
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -52,12 +54,14 @@ $(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(FLOW_ROOT)/scripts/eco_cones.p
 	mv $@.new $@
 
 # The ECO on the routed database, then the flow's final stage and GDS
-$(ECO_RESULTS)/5_route.odb: $(ECO_EDITS) $(FINAL_DEF) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_hold.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_EDITS) $(FINAL_DEF) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_hold.tcl \
+		$(FLOW_ROOT)/flow/eco.mk
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_start.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_START=5_4_eco_start \
-		ECO_EDITS=$(ECO_EDITS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) > $(ECO_BUILD)/eco.log 2>&1 \
+		ECO_EDITS=$(ECO_EDITS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_HOLD_CELLS=$(ECO_HOLD_CELLS) \
+		> $(ECO_BUILD)/eco.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/eco.log; exit 1)
 	grep "^ECO:" $(ECO_BUILD)/eco.log
 	test -f $@
@@ -80,7 +84,7 @@ ECO_HOLD_TEST = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/checks/eco_hold_test.tc
 .PHONY: flow-eco-hold-test flow-eco-hold-test-fails
 flow-eco-hold-test: $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(ECO_HOLD_TEST_DIR)
-	$(ECO_HOLD_TEST) RUN_LOG_NAME_STEM=eco_hold_test ECO_HOLD_CELLS=4 > $(ECO_HOLD_TEST_DIR)/test.log 2>&1 \
+	$(ECO_HOLD_TEST) RUN_LOG_NAME_STEM=eco_hold_test ECO_HOLD_CELLS=$(ECO_HOLD_CELLS) > $(ECO_HOLD_TEST_DIR)/test.log 2>&1 \
 		|| (tail -30 $(ECO_HOLD_TEST_DIR)/test.log; exit 1)
 	grep "^hold test:" $(ECO_HOLD_TEST_DIR)/test.log
 

@@ -262,7 +262,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_SETTINGS)/eco_hold.tcl
-lassign [eco_mend_hold $eco_moved $::env(HOLD_SLACK_MARGIN) $::env(ECO_DELAY_CELL) 4] hold_cells hold_nets
+lassign [eco_mend_hold $eco_moved $::env(HOLD_SLACK_MARGIN) $::env(ECO_DELAY_CELL) $::env(ECO_HOLD_CELLS)] hold_cells hold_nets
 lappend eco_new {*}$hold_cells
 lappend eco_touched {*}$hold_nets
 

@@ -40,13 +40,14 @@ step global-route-gate make flow-global-route-check-test
 step flow-early make flow-early
 step flow-equivalence make flow-equivalence FLOW_THREADS=8
 
-# The 130 MHz grade: its RTL copy, bench, mutants and coverage, and its flow
-# through placement with the same checks
+# The 130 MHz grade: its RTL copy, bench, mutants and coverage, its flow
+# through placement with the same checks, and the test of its pin script
 step grade130-rtl make grade130-rtl
 step grade130-bench make grade130-bench
 step grade130-mutants make grade130-mutants SIGNOFF_CORES=8
 step grade130-coverage make grade130-coverage SIGNOFF_CORES=4
 step grade130-flow-ci make grade130-flow-ci FLOW_THREADS=8
+step grade130-pins-test make grade130-pins-test FLOW_THREADS=8
 step grade130-flow-early make grade130-flow-early
 step grade130-flow-equivalence make grade130-flow-equivalence FLOW_THREADS=8
 

@@ -647,9 +647,14 @@ the grade runs the same outline, macro and grid scripts. The pins are
 placed from a table of the 117.5 MHz grade's placed design
 (``scripts/pin_table.py``, ``flow/pins_130.tcl``): the pin placer, given
 the grade's netlist, had put 244 of the 300 signal pins on other tracks of
-the same edges. The function, the
-register map and the goals in cycles are those of release 1.2, with the one
-difference that the interface gives under "Grades".
+the same edges. The pin script stops with an error before it places any pin
+when a signal port has no line in the table or a line names a port that the
+design does not have, because a port left out would be placed later by the
+pin placer. ``make grade130-pins-test`` runs the script on the grade's
+floorplan with the table and with faulty copies of it, and CI runs it too.
+The function, the register map and the goals in cycles are those of
+release 1.2, with the one difference that the interface gives under
+"Grades".
 
 The port budgets stay in nanoseconds, because the neighbours and the wires
 to them do not change with this block's clock. Inside the block that leaves

@@ -3,6 +3,7 @@
 
 The flow's merge normally holds them already, and the file is then copied.
 A macro cell that is missing or empty is filled from the macro's own GDS.
+With --cell, the top cell takes the hand-off name and the macros keep theirs.
 """
 import argparse
 import shutil
@@ -21,10 +22,12 @@ def empty(layout, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gds", required=True, help="final GDS of the flow")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="top cell of the flow's GDS, the design's name")
+    parser.add_argument("--cell", help="top cell name of the hand-off copy; default --top")
     parser.add_argument("--macro-gds", nargs="+", required=True, help="GDS of each macro, named after its cell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    cell = args.cell or args.top
 
     layout = db.Layout()
     layout.read(args.gds)
@@ -34,7 +37,7 @@ def main():
 
     macros = {path.rsplit("/", 1)[-1].removesuffix(".gds"): path for path in args.macro_gds}
     missing = [name for name in macros if empty(layout, name)]
-    if not missing:
+    if not missing and cell == args.top:
         shutil.copyfile(args.gds, args.out)
         print(f"copied {args.gds}: {len(macros)} macro layouts present")
         return
@@ -46,8 +49,20 @@ def main():
         layout.read(macros[name], options)
         if empty(layout, name):
             sys.exit(f"FAIL {macros[name]} holds no layout for {name}")
+    if missing:
+        print(f"merged {', '.join(missing)}")
+
+    # Hand-off name of the top cell
+    if cell != args.top:
+        if layout.cell(cell) is not None:
+            sys.exit(f"FAIL {args.gds} already holds a cell {cell}")
+        layout.rename_cell(layout.cell(args.top).cell_index(), cell)
+        tops = [top.name for top in layout.top_cells()]
+        if tops != [cell]:
+            sys.exit(f"FAIL top cells {tops} after the rename, expected {cell}")
+        print(f"top cell {args.top} renamed {cell}")
     layout.write(args.out)
-    print(f"merged {', '.join(missing)} into {args.out}")
+    print(f"wrote {args.out}")
 
 
 if __name__ == "__main__":

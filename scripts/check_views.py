@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Holds the hand-off views to the layout and to the flat timing.
 
-    check_views.py --views build/views --def 6_final.def --sdc constraints/koyukuk_tfp_func.sdc
+    check_views.py --cell koyukuk_tfp --views build/views --def 6_final.def --sdc constraints/koyukuk_tfp_func.sdc
                    --signoff build/signoff/koyukuk_tfp --slow-libs LIB ... --fast-libs LIB ... --work DIR
 
-The LEF must match the DEF's die and ports, each Liberty view must hold every
-port with the arcs that the flat timing of the functional SDC calls for, and
-the fast view must be faster than the slow one at every output. Last, the
+Every view must carry the cell name (--cell) and be named after it. The LEF
+must match the DEF's die and ports, each Liberty view must hold every port
+with the arcs that the flat timing of the functional SDC calls for, and the
+fast view must be faster than the slow one at every output. Last, the
 block is timed from each Liberty view inside a wrapper, with the port budgets
 of the SDC, and each port's worst slack is compared with the flat figure:
 sign-off's for the outputs, and for the inputs, which sign-off's report
@@ -28,7 +29,6 @@ import klayout.db as db
 
 from check_report import Checks
 
-DESIGN = "koyukuk_tfp"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -181,12 +181,13 @@ def evaluate(table, point):
 
 
 def liberty_view(path):
-    """Pins of the design's cell: {name: {direction, clock, arcs: [...]}}, and its supply pins."""
+    """Names of the library and of its one cell, the cell's pins
+    ({name: {direction, clock, arcs: [...]}}) and its supply pins."""
     library = read_liberty(path)
     templates = {group.args[0]: group for group in library.named("lu_table_template") if group.args}
-    cells = [group for group in library.named("cell") if group.args == [DESIGN]]
+    cells = library.named("cell")
     if len(cells) != 1:
-        raise ValueError(f"{path}: no single cell {DESIGN}")
+        raise ValueError(f"{path}: {len(cells)} cells, expected one")
     cell = cells[0]
     pins = {}
 
@@ -214,7 +215,7 @@ def liberty_view(path):
         for pin in bus.named("pin"):
             add(pin, bus.named("timing"))
     supplies = {group.args[0]: group.attrs.get("pg_type", "") for group in cell.named("pg_pin")}
-    return pins, supplies
+    return " ".join(library.args), " ".join(cell.args), pins, supplies
 
 
 # LEF and DEF
@@ -240,10 +241,15 @@ def bound(boxes):
 
 def read_lef(path):
     text = Path(path).read_text()
-    macro = re.search(rf"^MACRO {DESIGN}\s*$(.*?)^END {DESIGN}\s*$", text, re.S | re.M)
+    names = re.findall(r"^MACRO\s+(\S+)\s*$", text, re.M)
+    if len(names) != 1:
+        raise ValueError(f"{path}: MACRO sections {names}, expected one")
+    name = re.escape(names[0])
+    macro = re.search(rf"^MACRO\s+{name}\s*$(.*?)^END {name}\s*$", text, re.S | re.M)
     if not macro:
-        raise ValueError(f"{path}: no MACRO {DESIGN}")
+        raise ValueError(f"{path}: no END {names[0]} after MACRO {names[0]}")
     body = macro.group(1)
+    foreign = re.search(r"^\s*FOREIGN\s+(\S+)", body, re.M)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
     pins = {}
     for match in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
@@ -265,7 +271,8 @@ def read_lef(path):
     obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     if obs:
         obstructed = set(re.findall(r"LAYER\s+(\S+)\s*;", obs.group(1)))
-    return {"size": (float(size.group(1)), float(size.group(2))) if size else None, "pins": pins,
+    return {"name": names[0], "foreign": foreign.group(1) if foreign else None,
+            "size": (float(size.group(1)), float(size.group(2))) if size else None, "pins": pins,
             "obstructed": obstructed}
 
 
@@ -356,15 +363,32 @@ def check_lef(checks, lef, layout):
     checks.expect(not missing_obs, "LEF obstructions on Metal1 to Metal5 and TopMetal1", f"none on {missing_obs}")
 
 
-def check_gds(checks, path, masters):
+def check_gds(checks, path, masters, cell):
     layout = db.Layout()
     layout.read(str(path))
-    tops = [cell.name for cell in layout.top_cells()]
-    checks.expect(tops == [DESIGN], f"GDS top cell {DESIGN}", f"top cells {tops}")
+    tops = [top.name for top in layout.top_cells()]
+    checks.expect(tops == [cell], f"GDS top cell {cell}", f"top cells {tops}")
     empty = sorted(name for name in masters
                    if layout.cell(name) is None or layout.cell(name).is_empty() or layout.cell(name).bbox().empty())
     checks.expect(not empty, f"GDS holds a layout for each of the {len(masters)} masters in the DEF",
                   f"{len(empty)} missing or empty, such as {empty[:4]}")
+
+
+def verilog_modules(path):
+    return re.findall(r"^\s*module\s+([^\s(;]+)", Path(path).read_text(), re.M)
+
+
+def spef_design(path):
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*DESIGN"):
+                match = re.fullmatch(r'\*DESIGN\s+"([^"]*)"\s*', line)
+                if not match:
+                    raise ValueError(f"unparsed line {line.strip()!r}")
+                return match.group(1)
+            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                break
+    raise ValueError("no *DESIGN line in the header")
 
 
 # Timing runs
@@ -453,7 +477,7 @@ def read_paths(path):
     return clocks, paths
 
 
-def wrapper_verilog(view):
+def wrapper_verilog(view, cell):
     """A top with the block's ports, buses whole, and one instance of the block."""
     buses = {}
     singles = []
@@ -464,12 +488,12 @@ def wrapper_verilog(view):
         else:
             singles.append((name, pin["direction"]))
     names = sorted(buses) + [name for name, _ in sorted(singles)]
-    lines = [f"module {DESIGN}_wrapper ({', '.join(names)});"]
+    lines = [f"module {cell}_wrapper ({', '.join(names)});"]
     for bus, info in sorted(buses.items()):
         lines.append(f"  {info['direction']} [{max(info['bits'])}:{min(info['bits'])}] {bus};")
     for name, direction in sorted(singles):
         lines.append(f"  {direction} {name};")
-    lines.append(f"  {DESIGN} u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {cell} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -492,6 +516,7 @@ def interface(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--cell", default="koyukuk_tfp", help="cell name that every view carries")
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--def", dest="layout", required=True, type=Path)
     parser.add_argument("--sdc", required=True, type=Path, help="functional-mode SDC with the port budgets")
@@ -514,22 +539,23 @@ def main():
     cache = args.flat_cache or args.work
     cache.mkdir(parents=True, exist_ok=True)
     libs = {"slow": args.slow_libs, "fast": args.fast_libs}
+    cell = args.cell
     files = {
-        "gds": args.views / f"{DESIGN}.gds",
-        "lef": args.views / f"{DESIGN}.lef",
-        "netlist": args.views / f"{DESIGN}.v",
-        "power netlist": args.views / f"{DESIGN}_power.v",
-        "func sdc": args.views / f"{DESIGN}_func.sdc",
-        "shift sdc": args.views / f"{DESIGN}_shift.sdc",
+        "gds": args.views / f"{cell}.gds",
+        "lef": args.views / f"{cell}.lef",
+        "netlist": args.views / f"{cell}.v",
+        "power netlist": args.views / f"{cell}_power.v",
+        "func sdc": args.views / f"{cell}_func.sdc",
+        "shift sdc": args.views / f"{cell}_shift.sdc",
     }
     for corner in CORNERS:
-        files[f"{corner} lib"] = args.views / f"{DESIGN}_{corner}.lib"
-        files[f"{corner} spef"] = args.views / f"{DESIGN}_{corner}.spef"
+        files[f"{corner} lib"] = args.views / f"{cell}_{corner}.lib"
+        files[f"{corner} spef"] = args.views / f"{cell}_{corner}.spef"
     absent = [f"{label} ({path})" for label, path in files.items() if not path.is_file() or path.stat().st_size == 0]
     for path in [args.layout, args.sdc, *libs["slow"], *libs["fast"]]:
         if not Path(path).is_file():
             absent.append(str(path))
-    if not checks.expect(not absent, "views and inputs present", ", ".join(absent)):
+    if not checks.expect(not absent, f"views named {cell} and inputs present", ", ".join(absent)):
         print(f"{checks.passed} passed, {checks.failed} failed")
         print("VIEWS CHECK FAIL")
         return 1
@@ -542,17 +568,34 @@ def main():
         checks.fail("LEF readable", str(error))
         lef = None
     if lef:
+        checks.expect(lef["name"] == cell and lef["foreign"] == cell, f"LEF MACRO and FOREIGN {cell}",
+                      f"MACRO {lef['name']}, FOREIGN {lef['foreign']}")
         check_lef(checks, lef, layout)
-    check_gds(checks, files["gds"], layout["masters"])
+    check_gds(checks, files["gds"], layout["masters"], cell)
+
+    # Cell name of the netlists and parasitics
+    for label in ("netlist", "power netlist"):
+        modules = verilog_modules(files[label])
+        checks.expect(modules == [cell], f"{label} module {cell}", f"modules {modules}")
+    for corner in CORNERS:
+        try:
+            name = spef_design(files[f"{corner} spef"])
+        except ValueError as error:
+            checks.fail(f"{corner} SPEF *DESIGN {cell}", f"{files[f'{corner} spef']}: {error}")
+            continue
+        checks.expect(name == cell, f"{corner} SPEF *DESIGN {cell}", f"*DESIGN {name}")
 
     # Liberty views
     views = {}
     for corner in CORNERS:
         try:
-            views[corner], supplies = liberty_view(files[f"{corner} lib"])
+            library_name, cell_name, views[corner], supplies = liberty_view(files[f"{corner} lib"])
         except (ValueError, IndexError) as error:
             checks.fail(f"{corner} Liberty readable", str(error))
             continue
+        checks.expect(library_name == f"{cell}_{corner}" and cell_name == cell,
+                      f"{corner} Liberty library {cell}_{corner} and cell {cell}",
+                      f"library {library_name}, cell {cell_name}")
         checks.expect(supplies == {"VDD": "primary_power", "VSS": "primary_ground"},
                       f"{corner} Liberty supplies VDD and VSS", str(supplies))
         ports = {name for name in layout["pins"] if name not in SUPPLIES}
@@ -579,7 +622,7 @@ def main():
     jobs = []
     for corner in CORNERS:
         spef = Path(os.path.realpath(files[f"{corner} spef"]))
-        reads = [f"read_verilog {{{netlist}}}", f"link_design {DESIGN}", f"read_spef {{{spef}}}"]
+        reads = [f"read_verilog {{{netlist}}}", f"link_design {cell}", f"read_spef {{{spef}}}"]
         out = cache / f"flat_{corner}.tsv"
         script = sta_script(libs[corner], reads, args.sdc, [], out)
         inputs = [netlist, spef, *libs[corner], *[path for path in sdc_inputs if path.is_file()]]
@@ -597,9 +640,9 @@ def main():
         if corner not in views:
             continue
         verilog = args.work / f"wrapper_{corner}.v"
-        verilog.write_text(wrapper_verilog(views[corner]))
+        verilog.write_text(wrapper_verilog(views[corner], cell))
         reads = [f"read_liberty {{{files[f'{corner} lib']}}}", f"read_verilog {{{verilog}}}",
-                 f"link_design {DESIGN}_wrapper"]
+                 f"link_design {cell}_wrapper"]
         # The views were written with the SDC's derates, so the wrapper
         # leaves the block's arcs underated.
         after = ["set_timing_derate -cell_delay -early 1.0 [get_cells u_block]",

@@ -9,6 +9,16 @@ VIEWS_ODB = $(RELEASE_RESULTS)/6_final.odb
 VIEWS_DEF = $(RELEASE_DEF)
 VIEWS_FINAL_GDS = $(RELEASE_GDS)
 
+# Hand-off cell name and mode constraints
+# The database keeps the RTL top's name (views_design), which sign-off
+# reads. A derivative with another outline sets VIEWS_CELL, so that a chip
+# cannot take its layout for a grade's macro of the same design name.
+# VIEWS_SDC_TAG names the grade whose mode SDCs the views carry (empty for
+# the 117.5 MHz grade).
+VIEWS_CELL ?= koyukuk_tfp
+VIEWS_SDC_TAG ?= $(grade_tag)
+VIEWS_FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_func.sdc
+
 views_design = koyukuk_tfp
 views_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 views_sram_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -32,11 +42,11 @@ VIEWS_RC_RULES = $(views_platform)/rcx_patterns.rules
 VIEWS_RC_SLOW = 1.13 1.11
 VIEWS_RC_FAST = 0.87 0.89
 
-VIEWS_ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(views_design),.lef .v _power.v)
-VIEWS_SLOW_FILES = $(addprefix $(VIEWS_DIR)/$(views_design)_slow,.lib .spef)
-VIEWS_FAST_FILES = $(addprefix $(VIEWS_DIR)/$(views_design)_fast,.lib .spef)
-VIEWS_SDC_FILES = $(addprefix $(VIEWS_DIR)/$(views_design)_,func.sdc shift.sdc)
-VIEWS_FILES = $(VIEWS_DIR)/$(views_design).gds $(VIEWS_ABSTRACT_FILES) $(VIEWS_SLOW_FILES) \
+VIEWS_ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL),.lef .v _power.v)
+VIEWS_SLOW_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL)_slow,.lib .spef)
+VIEWS_FAST_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL)_fast,.lib .spef)
+VIEWS_SDC_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL)_,func.sdc shift.sdc)
+VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_CELL).gds $(VIEWS_ABSTRACT_FILES) $(VIEWS_SLOW_FILES) \
 	$(VIEWS_FAST_FILES) $(VIEWS_SDC_FILES)
 
 .PHONY: flow-views flow-views-check flow-views-check-test
@@ -46,7 +56,7 @@ flow-views: $(VIEWS_FILES)
 # Interface constraints of each mode
 # The committed mode SDC with its constraint files put in place of their
 # source lines. The sign-off helper that sets the port budgets stays sourced.
-$(VIEWS_DIR)/$(views_design)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_tag)_%.sdc $(FLOW_SDC_FILES)
+$(VIEWS_DIR)/$(VIEWS_CELL)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_%.sdc $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	awk -v dir=$(FLOW_ROOT)/constraints ' \
 		/^set constraints_dir / { next } \
@@ -62,13 +72,14 @@ $(VIEWS_DIR)/$(views_design)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(grade_
 # The Liberty views are timed without the input drivers: a model counts
 # the clock port's driver into every arc, which the chip's own driver
 # then adds again.
-$(VIEWS_WORK)/liberty.sdc: $(VIEWS_DIR)/$(views_design)_func.sdc
+$(VIEWS_WORK)/liberty.sdc: $(VIEWS_DIR)/$(VIEWS_CELL)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 # One session for each corner, with that corner's libraries alone
 views_session = mkdir -p $(VIEWS_WORK) && \
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(2)" VIEWS_RC_SCALE="$(3)" VIEWS_ABSTRACT=$(4) \
+	VIEWS_DESIGN=$(views_design) VIEWS_CELL=$(VIEWS_CELL) \
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_WORK)/liberty.sdc VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	VIEWS_TECH_LEF=$(views_platform)/lef/sg13g2_tech.lef VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
 	$(VIEWS_PNR) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
@@ -82,15 +93,15 @@ $(VIEWS_SLOW_FILES) $(VIEWS_ABSTRACT_FILES) &: $(views_inputs)
 $(VIEWS_FAST_FILES) &: $(views_inputs)
 	$(call views_session,fast,$(VIEWS_FAST_LIBS),$(VIEWS_RC_FAST),0)
 
-$(VIEWS_DIR)/$(views_design).gds: $(VIEWS_FINAL_GDS) $(FLOW_ROOT)/scripts/views_gds.py
+$(VIEWS_DIR)/$(VIEWS_CELL).gds: $(VIEWS_FINAL_GDS) $(FLOW_ROOT)/scripts/views_gds.py
 	@mkdir -p $(@D)
-	python3 $(FLOW_ROOT)/scripts/views_gds.py --gds $< --top $(views_design) \
+	python3 $(FLOW_ROOT)/scripts/views_gds.py --gds $< --top $(views_design) --cell $(VIEWS_CELL) \
 		--macro-gds $(foreach sram,$(views_srams),$(views_sram_dir)/gds/$(sram).gds) --out $@
 
 # Own check of the views against the layout and the flat timing
 VIEWS_SIGNOFF ?= $(abspath $(SIGNOFF_OUT))
-VIEWS_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) \
-	--sdc $(FUNC_SDC) --signoff $(VIEWS_SIGNOFF) \
+VIEWS_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --cell $(VIEWS_CELL) --views $(VIEWS_DIR) \
+	--def $(VIEWS_DEF) --sdc $(VIEWS_FUNC_SDC) --signoff $(VIEWS_SIGNOFF) \
 	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --threads $(VIEWS_THREADS)
 
 flow-views-check: $(VIEWS_FILES) $(VIEWS_DEF)

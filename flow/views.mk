@@ -108,7 +108,7 @@ flow-views-check: $(VIEWS_FILES) $(VIEWS_DEF)
 	$(VIEWS_CHECK) --work $(VIEWS_WORK)/check
 
 flow-views-check-test: $(VIEWS_FILES) $(VIEWS_DEF)
-	bash $(FLOW_ROOT)/tests/views/test_check_views.sh "$(VIEWS_CHECK)" $(VIEWS_DIR) $(VIEWS_WORK)/check-test \
-		$(VIEWS_WORK)/check
+	bash $(FLOW_ROOT)/tests/views/test_check_views.sh "$(VIEWS_CHECK)" $(VIEWS_CELL) $(VIEWS_DIR) \
+		$(VIEWS_WORK)/check-test $(VIEWS_WORK)/check
 
 include $(FLOW_ROOT)/tools/views.mk

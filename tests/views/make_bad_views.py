@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 """Writes a faulty copy of one view for the views check's test.
 
-    make_bad_views.py KIND VIEWS_DIR OUT_DIR
+    make_bad_views.py KIND CELL VIEWS_DIR OUT_DIR
 
 OUT_DIR gets links to every view and a changed copy of the one that KIND
-names: lef_pin, lef_size, liberty_port or fast_slower.
+names: lef_pin, lef_size, liberty_port, fast_slower or lef_cell. CELL is the
+cell name that the views carry.
 """
 import re
 import sys
 from pathlib import Path
 
-DESIGN = "koyukuk_tfp"
 PORT = "road_valid"
+# Cell names of the grades' macro and of the compact derivative, which
+# lef_cell swaps
+GRADE_CELL = "koyukuk_tfp"
+COMPACT_CELL = "koyukuk_tfp_compact"
 
 
 def group_end(text, start):
@@ -48,6 +52,17 @@ def drop_liberty_pin(text):
     return text[:start] + text[group_end(text, start):]
 
 
+def rename_lef(text, cell):
+    """MACRO, FOREIGN and END of the macro under the other cell name."""
+    other = COMPACT_CELL if cell == GRADE_CELL else GRADE_CELL
+    changed = text
+    for prefix in (r"MACRO ", r"[ \t]+FOREIGN ", r"END "):
+        changed, count = re.subn(rf"^({prefix}){re.escape(cell)}(?=[ ;]|$)", rf"\g<1>{other}", changed, flags=re.M)
+        if count != 1:
+            raise ValueError(f"{count} LEF lines of '{prefix}{cell}', expected one")
+    return changed
+
+
 def slow_down(text):
     """Clock-to-output tables of every output, three times as long.
 
@@ -77,17 +92,17 @@ def slow_down(text):
     return "".join(pieces)
 
 
-KINDS = {
-    "lef_pin": (f"{DESIGN}.lef", drop_lef_pin),
-    "lef_size": (f"{DESIGN}.lef", widen_lef),
-    "liberty_port": (f"{DESIGN}_slow.lib", drop_liberty_pin),
-    "fast_slower": (f"{DESIGN}_fast.lib", slow_down),
-}
-
-
 def main():
-    kind, views, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
-    name, damage = KINDS[kind]
+    kind, cell, views, out = sys.argv[1], sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
+    kinds = {
+        "lef_pin": (".lef", drop_lef_pin),
+        "lef_size": (".lef", widen_lef),
+        "liberty_port": ("_slow.lib", drop_liberty_pin),
+        "fast_slower": ("_fast.lib", slow_down),
+        "lef_cell": (".lef", lambda text: rename_lef(text, cell)),
+    }
+    suffix, damage = kinds[kind]
+    name = cell + suffix
     out.mkdir(parents=True, exist_ok=True)
     for path in views.iterdir():
         if path.is_file():

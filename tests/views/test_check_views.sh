@@ -1,7 +1,7 @@
 #!/bin/bash
 # The views check on the built views, and on faulty copies of them
-#   test_check_views.sh "CHECK COMMAND" VIEWS_DIR WORK_DIR [FLAT_CACHE]
-check=$1 views=$2 work=$3 cache=${4:-$3/flat}
+#   test_check_views.sh "CHECK COMMAND" CELL VIEWS_DIR WORK_DIR [FLAT_CACHE]
+check=$1 cell=$2 views=$3 work=$4 cache=${5:-$4/flat}
 here=$(dirname "$(readlink -f "$0")")
 mkdir -p "$work"
 passed=0 failed=0
@@ -19,13 +19,16 @@ else
     echo "FAIL good views fail: $(grep -m3 '^FAIL' "$work/good.log" | tr '\n' ' ')"; failed=$((failed + 1))
 fi
 
-# Each faulty copy has to fail, and on the fault that was put in
+# Each faulty copy has to fail, and on the fault that was put in. lef_cell
+# gives the LEF the other of the two cell names (the grades' macro and the
+# compact derivative).
 for case in "lef_pin:^FAIL LEF pin road_valid: port of the DEF missing" \
              "lef_size:^FAIL LEF SIZE equals the DEF's die" \
              "liberty_port:^FAIL slow Liberty pin road_valid: port of the DEF missing" \
-             "fast_slower:^FAIL clock to output .*: fast .* ns, slow .* ns"; do
+             "fast_slower:^FAIL clock to output .*: fast .* ns, slow .* ns" \
+             "lef_cell:^FAIL LEF MACRO and FOREIGN $cell: MACRO "; do
     kind=${case%%:*} expected=${case#*:}
-    if ! python3 "$here/make_bad_views.py" "$kind" "$views" "$work/$kind/views" > "$work/$kind.make.log" 2>&1; then
+    if ! python3 "$here/make_bad_views.py" "$kind" "$cell" "$views" "$work/$kind/views" > "$work/$kind.make.log" 2>&1; then
         echo "FAIL $kind: faulty copy not made: $(cat "$work/$kind.make.log")"; failed=$((failed + 1))
         continue
     fi

@@ -13,10 +13,9 @@ VIEWS_FINAL_GDS = $(RELEASE_GDS)
 # The database keeps the RTL top's name (views_design), which sign-off
 # reads. A derivative with another outline sets VIEWS_CELL, so that a chip
 # cannot take its layout for a grade's macro of the same design name.
-# VIEWS_SDC_TAG names the grade whose mode SDCs the views carry (empty for
-# the 117.5 MHz grade).
+# The views carry the layout's own mode SDCs (sdc_tag of flow/flow.mk).
 VIEWS_CELL ?= koyukuk_tfp
-VIEWS_SDC_TAG ?= $(grade_tag)
+VIEWS_SDC_TAG ?= $(sdc_tag)
 VIEWS_FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_func.sdc
 
 views_design = koyukuk_tfp

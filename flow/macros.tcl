@@ -59,6 +59,8 @@ set column_width [expr {$core_width / 5.0}]
 # North edge
 # The road table starts a fifth of the core east of the west edge, or, where
 # ROAD_TABLE_GAP is set, ends that far west of the result buffer.
+# ROAD_TABLE_DROP lowers it from the north edge, to put its pin edge where
+# the global router's grid gives the pins room.
 set road [find_macro {^u_road_loader[./]}]
 set result [find_macro {^u_result_out[./]}]
 set result_x [expr {$core_x1 - [width_of $result]}]
@@ -68,7 +70,8 @@ if {[info exists ::env(ROAD_TABLE_GAP)]} {
 } else {
     set road_x [expr {$core_x0 + $column_width}]
 }
-place $road $road_x [expr {$core_y1 - [height_of $road]}] R0
+set road_drop [expr {[info exists ::env(ROAD_TABLE_DROP)] ? $::env(ROAD_TABLE_DROP) : 0.0}]
+place $road $road_x [expr {$core_y1 - [height_of $road] - $road_drop}] R0
 place $result $result_x $result_y R0
 
 # East edge

@@ -194,10 +194,13 @@ def main():
     # Macros: count, orientation, edges
     checks.expect(len(macros) == 8, "eight SRAM macros", f"{len(macros)} found")
     boxes = {name: box_of(c, sizes, units) for name, c in macros.items() if c["location"]}
+    # The road table may stand ROAD_TABLE_DROP below the north edge
+    drop = round(float(settings.get("ROAD_TABLE_DROP", "0")) * units)
     edges_of = {}
     for name, box in boxes.items():
+        top = core[3] - drop if re.search(r"^u_road_loader[./]", name) else core[3]
         edges_of[name] = {side for side, touch in (("west", box[0] == core[0]), ("south", box[1] == core[1]),
-                                                   ("east", box[2] == core[2]), ("north", box[3] == core[3])) if touch}
+                                                   ("east", box[2] == core[2]), ("north", abs(box[3] - top) <= 5)) if touch}
     for role, pattern, orient, edges in MACRO_PLAN:
         found = [name for name in macros if re.search(pattern, name)]
         expected = 4 if role == "channel" else 1

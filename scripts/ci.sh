@@ -51,6 +51,16 @@ step grade130-pins-test make grade130-pins-test FLOW_THREADS=8
 step grade130-flow-early make grade130-flow-early
 step grade130-flow-equivalence make grade130-flow-equivalence FLOW_THREADS=8
 
+# The compact derivative: its RTL copy, bench, mutants and coverage, and its
+# flow through placement with the same checks
+step compact-rtl make compact-rtl
+step compact-bench make compact-bench
+step compact-mutants make compact-mutants SIGNOFF_CORES=8
+step compact-coverage make compact-coverage SIGNOFF_CORES=4
+step compact-flow-ci make compact-flow-ci FLOW_THREADS=8
+step compact-flow-early make compact-flow-early
+step compact-flow-equivalence make compact-flow-equivalence FLOW_THREADS=8
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

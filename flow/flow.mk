@@ -184,6 +184,16 @@ flow-hold-correlation: $(ORFS_RESULTS)/5_1_grt.odb $(FINAL_DEF)
 	python3 $(FLOW_ROOT)/scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --corners fast --near 0.3 \
 		| tee $(HOLD_CORRELATION_DIR)/summary.txt
 
+# Placement density and route-guide usage of the placed and globally routed
+# design, for the run records (scripts/layout_maps.py)
+MAPS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)
+.PHONY: flow-maps
+flow-maps: $(PLACED_DEF) $(ORFS_RESULTS)/5_1_grt.odb
+	@mkdir -p $(FLOW_BUILD)/maps
+	python3 $(FLOW_ROOT)/scripts/layout_maps.py --def $(PLACED_DEF) --lefs $(MAPS_LEFS) \
+		--route-def $(ORFS_RESULTS)/5_1_grt.def --guide $(ORFS_RESULTS)/route.guide --out $(FLOW_BUILD)/maps/layout
+
 # Picture of the routed design
 flow-route-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/routed.png \

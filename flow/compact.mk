@@ -30,7 +30,7 @@ compact-rtl: $(COMPACT_DESIGN)
 compact-%: compact-rtl
 	$(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) GRADE=compact SDC_GRADE= DESIGN_JSON=$(COMPACT_DESIGN) \
 		SIGNOFF_NAME=koyukuk_tfp_compact BENCH_RTL= RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base \
-		VIEWS_CELL=koyukuk_tfp_compact $*
+		VIEWS_CELL=koyukuk_tfp_compact OWN_UTILIZATION_ARGS="--target 60 --minimum 59.8" $*
 
 # The derivative's sign-off, as make signoff for the 117.5 MHz grade
 signoff-compact: compact-signoff

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--target", type=float, default=46.0, help="percent at the floorplan")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points")
+    parser.add_argument("--minimum", type=float, help="percent that the figure must reach as well")
     args = parser.parse_args()
 
     try:
@@ -118,6 +119,10 @@ def main():
     in_band = abs(utilization - args.target) <= args.tolerance
     print(f"{'PASS' if in_band else 'FAIL'} utilization {utilization:.2f}% "
           f"(floorplan {args.target:g}%, within {args.tolerance:g} points)")
+    if args.minimum is not None:
+        reached = utilization >= args.minimum
+        in_band = in_band and reached
+        print(f"{'PASS' if reached else 'FAIL'} utilization {utilization:.2f}% at least {args.minimum:g}%")
     return 0 if in_band and not problems else 1
 
 

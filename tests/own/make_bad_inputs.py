@@ -6,6 +6,7 @@
     make_bad_inputs.py lost_reset NETLIST OUT
     make_bad_inputs.py bypassed_gates NETLIST OUT
     make_bad_inputs.py small_core DEF OUT
+    make_bad_inputs.py tall_core DEF OUT
 """
 import re
 import sys
@@ -104,7 +105,26 @@ def small_core(path, out):
     print(f"rows above y = {limit} removed")
 
 
+def tall_core(path, out):
+    # Four more rows above the top one, so the core grows by about 1% and
+    # utilization falls by as much, within the floorplan's band
+    text = open(path).read()
+    rows = [line for line in text.splitlines() if line.startswith("ROW ")]
+    top = max(rows, key=lambda line: int(line.split()[4]))
+    fields = top.split()
+    pitch = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1)) * 378 // 100
+    added = []
+    for step in range(1, 5):
+        copy = list(fields)
+        copy[1] = f"{fields[1]}_tall{step}"
+        copy[4] = str(int(fields[4]) + step * pitch)
+        added.append(" ".join(copy) + "\n")
+    index = text.index(top) + len(top) + 1
+    open(out, "w").write(text[:index] + "".join(added) + text[index:])
+    print(f"four rows added above y = {fields[4]}")
+
+
 if __name__ == "__main__":
     kind, arguments = sys.argv[1], sys.argv[2:]
     {"swapped_flops": swapped_flops, "broken_link": broken_link, "lost_reset": lost_reset,
-     "bypassed_gates": bypassed_gates, "small_core": small_core}[kind](*arguments)
+     "bypassed_gates": bypassed_gates, "small_core": small_core, "tall_core": tall_core}[kind](*arguments)

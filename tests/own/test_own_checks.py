@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--minimum-case", action="store_true",
+                        help="also a core 1% taller, for a utilization check with a minimum")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     out = os.path.abspath(args.out)
@@ -37,6 +39,8 @@ def main():
         ("bypassed_gates", [args.netlist], "own-gated", "OWN_NETLIST", "gated-flop share"),
         ("small_core", [args.def_path], "own-utilization", "OWN_DEF", "utilization"),
     ]
+    if args.minimum_case:
+        cases.append(("tall_core", [args.def_path], "own-utilization", "OWN_DEF", "at least"))
     passed = failed = 0
     for kind, inputs, target, variable, expected in cases:
         suffix = ".def" if variable == "OWN_DEF" else ".v"

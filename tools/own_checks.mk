@@ -12,6 +12,7 @@ OWN_CHAINS ?= $(ORFS_RESULTS)/scan_chains.tsv
 OWN_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 OWN_KNOWN_NETLIST ?= $(OWN_SYNTH_NETLIST)
 OWN_SPEF ?=
+OWN_UTILIZATION_ARGS ?=
 
 # Gate-level simulation in four states, from X, without cell delays
 own_simulate = poppy sim --top $(1) --timescale 1ns/1ps -nospecify --threads $(OWN_THREADS) \
@@ -64,10 +65,10 @@ own-gated:
 	python3 scripts/gated_share.py --netlist $(OWN_NETLIST) --lefs $(own_lefs)
 
 own-utilization:
-	python3 scripts/utilization.py --def $(OWN_DEF) --lefs $(own_lefs)
+	python3 scripts/utilization.py --def $(OWN_DEF) --lefs $(own_lefs) $(OWN_UTILIZATION_ARGS)
 
 # Each check on faulty copies of its inputs, through the targets above
 own-tests:
 	python3 tests/own/test_own_checks.py --make "$(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))" \
 		--netlist $(OWN_NETLIST) --synth-netlist $(OWN_SYNTH_NETLIST) --def $(OWN_DEF) --chains $(OWN_CHAINS) \
-		--out $(OWN_DIR)/tests
+		--out $(OWN_DIR)/tests $(if $(findstring --minimum,$(OWN_UTILIZATION_ARGS)),--minimum-case)

@@ -31,10 +31,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_post_compact.tcl
 export PLACE_DENSITY = 0.60
 
 # Hold margin
-# On the first routed layout the global-route estimate read hold at most
-# 0.095 ns better than the sign-off's extraction (SRAM data inputs, fast
-# corner), so the margin keeps 0.12 ns.
-export HOLD_SLACK_MARGIN = 0.12
+# The global-route estimate read hold better than the sign-off's extraction
+# by up to 0.095 ns on the first routed layout and 0.142 ns on the fourth
+# (SRAM data inputs, fast corner), so the margin covers the larger.
+export HOLD_SLACK_MARGIN = 0.15
 
 # cfg_clk tree delay (cts_post.tcl)
 # The first tree clocked the clk registers at 1.556 ns and the cfg_clk

@@ -59,3 +59,23 @@ koyukuk_tfp_130,setup_slack_ns,0.409428
 koyukuk_tfp_130,synth_cells,46154
 koyukuk_tfp_130,timed_endpoints,40770
 koyukuk_tfp_130,wire_length_um,3.29163e+06
+koyukuk_tfp_compact,bench_fit_latency_cycles,28
+koyukuk_tfp_compact,bench_idle_end_ns,87967.9
+koyukuk_tfp_compact,bench_idle_start_ns,84904.3
+koyukuk_tfp_compact,bench_load_end_ns,96269.4
+koyukuk_tfp_compact,bench_load_start_ns,88108.3
+koyukuk_tfp_compact,bench_road_interval_cycles,16
+koyukuk_tfp_compact,bench_strips_per_cycle,4
+koyukuk_tfp_compact,cell_area_um2,959620
+koyukuk_tfp_compact,core_area_um2,2.58724e+06
+koyukuk_tfp_compact,die_area_um2,2.66072e+06
+koyukuk_tfp_compact,excepted_endpoints,4576
+koyukuk_tfp_compact,exceptions,6
+koyukuk_tfp_compact,hold_slack_ns,0.114547
+koyukuk_tfp_compact,max_delays_ns,20
+koyukuk_tfp_compact,period_ns,8.51
+koyukuk_tfp_compact,power_mw,62.5867
+koyukuk_tfp_compact,setup_slack_ns,0.88438
+koyukuk_tfp_compact,synth_cells,46321
+koyukuk_tfp_compact,timed_endpoints,40754
+koyukuk_tfp_compact,wire_length_um,2.88551e+06

@@ -8,7 +8,8 @@ through it and reported faults that they could show. A second reading of the
 plan against the requirements later added the cases S1 to S5, and the work
 on requests that meet (release 1.2) the cases S6 to S8. The plan of the
 130 MHz grade (specification, "The 130 MHz grade") was reviewed the same
-way and gave G1 to G5. This table keeps
+way and gave G1 to G5, and the plan of the compact derivative
+(specification, "The compact derivative") D1 to D5. This table keeps
 the result. The test or run named in the last column is the one that must
 show the fault fixed. At the first full pass (RTL frozen at commit 7d759f2)
 every bench run named here passes, the fit lane's latency assertion holds
@@ -257,3 +258,57 @@ at the SRAM pins at +0.063 ns at the fast corner.
        for the 117.5 MHz grade, and the integration notes already tell the
        chip that its own drop comes on top.
      - the grade's sign-off ``ir`` check
+   * - D1
+     - The outline script rounds the core to sites and rows from each
+       build's cell area. Release 1.2's netlist is larger than the frozen
+       one, and one more site column gives 361 rows and a die of
+       2,670,000.3 um2, over the derivative's limit.
+     - serious
+     - The specification fixes the core at 1,906.56 x 1,360.80 um, and the
+       flow reads those figures; the outline script only reports its own
+       figure (1,911.36 x 1,364.58 um for release 1.2's netlist).
+     - the sign-off's die-area goal and the utilization check on the
+       derivative's layout; the floorplan check's die item
+   * - D2
+     - Placement binds, not routing: the 40 um halos leave the cells about
+       58% of the rows, against 39% in the grades, and Metal2 and Metal4
+       carry about a fifth of their tracks since the scan chains follow the
+       placement.
+     - serious
+     - Halos, density and padding are chosen from the derivative's own
+       placement and global route; the straps keep 2.2 um every 90 um.
+     - the derivative's placement and global-route record (run record
+       "The compact derivative", runs 1 and 4: density, per-layer usage,
+       overflow 0)
+   * - D3
+     - The hold margin and the ``cfg_clk`` root delay cell of the grades do
+       not carry over, since the estimate's optimism and the tree depend on
+       the layout.
+     - serious
+     - The derivative measures the estimate-to-extraction hold gap and its
+       clock tree on its first routed layout and sets the margin and the
+       delay cell from them.
+     - the hold correlation of run 1 (run record "The compact
+       derivative") and the derivative's sign-off hold slack in both modes
+       at every corner
+   * - D4
+     - The macro script puts the road table a fifth of the core from the
+       west edge, 37.9 um from the result buffer, less than one halo, and
+       the floorplan check requires that fifth.
+     - minor
+     - The road table ends one halo west of the result buffer; the macro
+       script and the floorplan check take that place from the same
+       settings.
+     - the derivative's floorplan check, seen to fail on a road table moved
+       by 20 um (``make compact-floorplan-check-test``), and its first
+       floorplan picture
+   * - D5
+     - With the RTL unchanged, the derivative's views would carry the
+       grades' cell name ``koyukuk_tfp``, so a chip could take its smaller
+       layout for the grades' macro.
+     - minor
+     - The derivative's hand-off views carry the cell name
+       ``koyukuk_tfp_compact`` and file names of their own, and the
+       integration notes give its size.
+     - the derivative's views check, which reads that name and fails on a
+       LEF with the other one (``make compact-flow-views-check-test``)

@@ -312,6 +312,86 @@ check here or in the kit shows that the SRAMs cycle at that rate, so this
 stays open for the grade until the kit gives the SRAMs a minimum cycle
 time.
 
+The compact derivative
+======================
+
+The compact derivative, ``koyukuk_tfp_compact``, is the 117.5 MHz grade's
+function in a smaller block of 1,926.72 x 1,380.96 um (2,660,723 um2, 23%
+less than the grades). It has the same ports, clocks, modes, port budgets,
+register map and behaviour as the 117.5 MHz grade. It is a macro of its
+own, not a drop-in for the grades: its size, pin places and straps differ,
+so a chip is planned for one or the other.
+
+Views. ``make compact-views`` writes the views into
+``build/compact/views/`` under the cell name ``koyukuk_tfp_compact``: the
+GDS top cell, the LEF macro, both Liberty libraries
+(``koyukuk_tfp_compact_slow`` and ``_fast``) and their cell, the module of
+both netlists and the SPEF design all carry that name, and every file is
+named after it (``koyukuk_tfp_compact.lef``,
+``koyukuk_tfp_compact_slow.lib`` and so on). The SDC views are the
+117.5 MHz grade's constraints. Inside, the layout keeps the RTL's module
+name ``koyukuk_tfp``, which only the views rename. ``make
+compact-flow-views-check`` checks the name in every view, and its test
+fails it on a LEF that carries the grades' name.
+
+Pins. The 300 signal pins are on the grades' edges and layers (Metal2 on
+the north and south edges, Metal3 on the east and west), at places of
+their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um, from the die's lower left)
+   * - West
+     - ``strip0_*`` to ``strip3_*``, 104, channel 0 at the top
+     - y 94.08 to 1,135.68
+   * - North
+     - ``road_*``, 34
+     - x 249.12 to 388.32
+   * - East
+     - ``result_*``, 34
+     - y 1,091.58 to 1,160.88
+   * - South
+     - ``axi_*``, ``scan_*``, ``clk``, ``cfg_clk``, ``rst_n``,
+       ``cfg_rst_n``, 128
+     - x 11.52 to 858.72
+
+Supplies. The grid is the grades': 22 VDD and 22 VSS straps on TopMetal1,
+2.2 um wide every 90 um (VDD at x = 24.48 + 90k um, VSS at 20.08 + 90k um),
+with a gap over the coordinate table. The sign-off's IR-drop check feeds
+them where the chip's TopMetal2 straps cross, every 180 um from y = 90 um:
+161 points on each supply.
+
+Clocks. The clocks, uncertainty, modes and port budgets are the 117.5 MHz
+grade's, and so are the external delays of the table above. The tree is
+shorter, because the block is smaller. The insertion delays of the
+derivative's Liberty views, read as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max
+     - Fast, min to max
+   * - ``clk``
+     - 1.01 to 1.64 ns
+     - 0.43 to 0.71 ns
+   * - ``cfg_clk``
+     - 1.73 to 1.78 ns
+     - 0.70 to 0.72 ns
+
+The ``cfg_clk`` root has the 117.5 MHz grade's delay cell, which clocks the
+``cfg_clk`` registers about 0.2 ns after the ``clk`` registers at the slow
+corner (specification, "The compact derivative").
+
+Power. In the derivative's recording run the sign-off's power at full load
+was 62.6 mW (typical corner, 117.5 MHz), of which 9.4 mW in the SRAMs; the
+standard cells at full load took 38.8 mW and 2.21 mW when idle (5.7%), and
+95.5% of the flops are behind clock gates. The block's own static drop was
+0.15% (1.75 mV) with the feed points above.
+
 Not checked at this level
 =========================
 

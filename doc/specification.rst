@@ -712,3 +712,83 @@ compares the grade's abstract LEF with the 117.5 MHz grade's: the size,
 every pin's name, direction, layer and rectangles, and the supply straps on
 TopMetal1. Antenna figures and obstructions follow the inside of the layout
 and are not compared.
+
+The compact derivative
+======================
+
+The compact derivative is the 117.5 MHz grade in a smaller outline, for a
+chip that has less room for the block. It has the same function, clocks,
+modes and port budgets: the RTL is release 1.2's, unchanged, and the
+constraints are the 117.5 MHz grade's own files. It is laid out from
+synthesis as a macro of its own (``make compact-flow-gds``, settings in
+``flow/config_compact.mk``), signed off as ``koyukuk_tfp_compact``, and its
+hand-off views carry that cell name. It is not a drop-in for the two grades.
+
+Outline
+-------
+
+Utilization is defined as for the grades (section "Floorplan") and is 60%.
+Release 1.2's netlist (46,321 cells) has 906,683 um2 of standard cells after
+scan replacement, and the SRAMs take 659,082 um2. The frozen netlist, with
+898,983 um2 of cells, gives a core of 2,596,800 um2 at 60%, which at 1.4 to
+1 is 1,906.56 x 1,360.80 um (3,972 sites by 360 rows of 3.78 um). With the
+10.08 um margin the die is 1,926.72 x 1,380.96 um, 2,660,723 um2, 23% less
+than the grades' 3,467,263 um2. These figures are fixed. The outline script
+reads them from the settings and only reports what release 1.2's netlist
+would give on its own (1,911.36 x 1,364.58 um), because one more site
+column of width would add a row and take the die to 2,670,000.3 um2, over
+the limit of 2,670,000 um2. On the fixed core release 1.2's netlist comes
+to 60.4%.
+
+The rows start on the row grid, so they span 11.34 to 1,368.36 um in y:
+359 whole rows, the same snap that costs the grades one row of their 412.
+The utilization checks measure on those rows.
+
+Floorplan
+---------
+
+The edges and the topology are the grades'. The four 256x16 channel tables
+stand unturned on the west edge, one in each band of 340.2 um. The road
+table and the result buffer share the north edge, the coordinate table
+stands on the east edge below the result buffer with the result pins
+between them, and the matrix table lies on the south edge two halos short of
+the coordinate table. The north edge is the tight one: the channel tables
+(236.8 um), the road table (784.48 um) and the result buffer (702.83 um)
+take 1,724.11 of its 1,906.56 um. The grades place the road table a fifth of
+the core from the west edge, which here would leave 37.9 um between it and
+the result buffer, less than one halo. So the road table ends one halo
+(40 um) west of the result buffer (``ROAD_TABLE_GAP``), which leaves
+142.45 um between it and the channel column for the road pins.
+
+The road table also stands 1.8 um below the north edge
+(``ROAD_TABLE_DROP``). Flush with the edge, its pin edge lay 3.42 um above
+a line of the global router's 7.2 um grid, and its address and control
+pins, which stand 0.51 um apart in the middle of that edge, overflowed the
+grid edge below them by one track. Lowered, the pin edge lies 1.62 um above
+a grid line, as in the grades. The floorplan check takes the road table's
+place from the same settings, and fails on a road table moved by 20 um
+(``make compact-floorplan-check-test``).
+
+Every SRAM keeps a 40 um halo. The cells take 57.7% of the rows outside the
+halos (39% in the grades), and the placer's target density of 0.60 leaves
+room for the clock trees, hold cells and repairs that come after placement
+(18,400 um2 on the first layout, 24,100 um2 on the release layout, which
+takes the cells to 59.2% of those rows). Pins sit on the grades' edges, placed by the same script,
+which stops on a signal port that no edge takes. The power grid is the
+grades': TopMetal1 straps of 2.2 um every 90 um, with their gap over the
+coordinate table, which the grid script finds by the table's place.
+
+Timing
+------
+
+The periods and budgets are the 117.5 MHz grade's. The registers behind the
+SRAM outputs are placed at the SRAM pins, as in the 130 MHz grade. The hold
+margin of the flow's repair is 0.15 ns. It covers the largest gap between
+the global-route estimate and the sign-off's extraction that we measured on
+the derivative's layouts, 0.095 ns on the first and 0.142 ns on the fourth,
+both at SRAM data inputs. One ``sg13g2_dlygate4sd3_1`` at the ``cfg_clk`` root clocks the
+``cfg_clk`` registers 0.16 ns after the ``clk`` registers on the first
+layout (0.20 ns on the release layout), and the shorter cell would have left them
+about 0.18 ns before (0.15 ns), so the two are about even. We kept the
+longer cell, with which the crossings between the two clocks meet hold with
+the margin above.

@@ -332,3 +332,63 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; SIGNOFF PASS koyukuk_tfp_130, 30 checks; drop-in check passes
+   * - :doc:`compact`, run 1 (83d7ee7)
+     - 2480e5d + ``eco/``
+     - 6
+     - GDS, sign-off timing
+     - +0.871
+     - 0.00
+     - +0.293 / +0.070
+     - 0
+     - 0 (router)
+     - the 117.5 MHz grade's settings on the fixed core; placer raised density to 0.58; 51,984 placed; hold gap 0.095 ns
+   * - :doc:`compact`, run 2
+     - 2480e5d + ``eco/``
+     - 6
+     - global route
+     - +0.924 (estimate)
+     - 0.00
+     - +0.295 / +0.114 (estimate)
+     - 1
+     - not routed
+     - density 0.60; one track over at the road table's control pins; the gate stopped it
+   * - :doc:`compact`, run 3
+     - 2480e5d + ``eco/``
+     - 6
+     - global route
+     - not read
+     - not read
+     - not read
+     - 1
+     - not routed
+     - Metal2 reserve 0.30: the edge's capacity unchanged; dropped
+   * - :doc:`compact`, run 4 (342c5da)
+     - 2480e5d + ``eco/``
+     - 6
+     - GDS, whole sign-off up to the extra DRC rules
+     - +0.842
+     - 0.00
+     - +0.210 / +0.099
+     - 0
+     - 0 (router)
+     - road table 1.8 um lower; 51,858 placed; hold gap 0.142 ns at the road table's data inputs
+   * - :doc:`compact`, run 5 (b273502)
+     - 2480e5d + ``eco/``
+     - 6
+     - GDS, global route
+     - +0.907 (estimate)
+     - 0.00
+     - +0.315 / +0.147 (estimate)
+     - 0
+     - 0 (router)
+     - hold margin 0.15 ns; 933 hold cells at the tree; 52,893 placed; hold gap 0.142 ns, covered
+   * - :doc:`compact`, run 5, recording run of b273502
+     - 2480e5d + ``eco/``
+     - 6
+     - sign-off, ``--record``
+     - +0.884
+     - 0.00
+     - +0.325 / +0.115
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS koyukuk_tfp_compact, 29 checks; 52,893 placed; 62.6 mW; utilization 60.16%

@@ -221,6 +221,12 @@ floorplan-check-test: $(PLACED_DEF)
 	bash $(FLOW_ROOT)/tests/flow/test_check_floorplan.sh $(PLACED_DEF) \
 		"$(FLOOR_CONFIG)" $(ORFS_RESULTS)/scan_chains.tsv $(CHECK_DIR)/bad
 
+# The pin script on the macro-placed floorplan, and with a port that no edge
+# takes (tests/flow/test_pins.sh)
+.PHONY: flow-pins-test
+flow-pins-test: $(ORFS_RESULTS)/3_place.odb
+	bash $(FLOW_ROOT)/tests/flow/test_pins.sh $(PNR_EXE) $(ORFS_RESULTS)/2_2_floorplan_macro.odb $(FLOW_BUILD)/pins_test
+
 # Sign-off's early checks on the placed DEF
 flow-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) $(if $(GRADE),,-D variant=base) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

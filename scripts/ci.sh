@@ -51,13 +51,14 @@ step grade130-pins-test make grade130-pins-test FLOW_THREADS=8
 step grade130-flow-early make grade130-flow-early
 step grade130-flow-equivalence make grade130-flow-equivalence FLOW_THREADS=8
 
-# The compact derivative: its RTL copy, bench, mutants and coverage, and its
-# flow through placement with the same checks
+# The compact derivative: its RTL copy, bench, mutants and coverage, its
+# flow through placement with the same checks, and the test of the pin script
 step compact-rtl make compact-rtl
 step compact-bench make compact-bench
 step compact-mutants make compact-mutants SIGNOFF_CORES=8
 step compact-coverage make compact-coverage SIGNOFF_CORES=4
 step compact-flow-ci make compact-flow-ci FLOW_THREADS=8
+step compact-pins-test make compact-flow-pins-test
 step compact-flow-early make compact-flow-early
 step compact-flow-equivalence make compact-flow-equivalence FLOW_THREADS=8
 

@@ -32,7 +32,15 @@ what the cells need here, so the placer raised it:
    [INFO GPL-1004] Minimum Feasible Density        0.5769 (cell_area / free_area)
 
 So the cells fill 57.7% of the rows outside the halos, against 38.9% in
-the 117.5 MHz grade. The global route still had room everywhere:
+the 117.5 MHz grade.
+
+.. image:: images/compact-run1-placed.png
+   :width: 480
+   :alt: placed layout of run 1
+
+*Run 1 after placement (``make compact-flow-picture``): the road pins
+enter between the channel column and the road table, the result pins
+between the result buffer and the coordinate table.* The global route still had room everywhere:
 
 .. list-table:: Global route, router's usage of each layer's resource
    :header-rows: 1

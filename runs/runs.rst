@@ -392,3 +392,13 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck with the extra rules)
      - SIGNOFF PASS koyukuk_tfp_compact, 29 checks; 52,893 placed; 62.6 mW; utilization 60.16%
+   * - :doc:`release-1.4` (b089bbd)
+     - 2480e5d + ``eco/`` (+ ``grade130/``)
+     - 6
+     - sign-off, ``--release``, three configurations
+     - +0.515 / +0.409 / +0.884
+     - 0.00
+     - +0.063 / +0.133 / +0.115 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; final DEFs byte for byte

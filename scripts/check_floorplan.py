@@ -200,7 +200,7 @@ def main():
     for name, box in boxes.items():
         top = core[3] - drop if re.search(r"^u_road_loader[./]", name) else core[3]
         edges_of[name] = {side for side, touch in (("west", box[0] == core[0]), ("south", box[1] == core[1]),
-                                                   ("east", box[2] == core[2]), ("north", abs(box[3] - top) <= 5)) if touch}
+                                                   ("east", box[2] == core[2]), ("north", box[3] == top)) if touch}
     for role, pattern, orient, edges in MACRO_PLAN:
         found = [name for name in macros if re.search(pattern, name)]
         expected = 4 if role == "channel" else 1

@@ -8,11 +8,11 @@ import argparse
 import math
 import os
 import re
-import struct
 import sys
-import zlib
 
 import numpy as np
+
+from congestion_map import write_png
 
 ROAD_TABLE = "u_road_loader"
 CHANNEL_TABLES = ("u_channel0", "u_channel1", "u_channel2", "u_channel3")
@@ -521,21 +521,6 @@ def colour(values, ramp):
     return np.stack(channels, axis=-1).astype(np.uint8)
 
 
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
 class Canvas:
     def __init__(self, die, pixel):
         self.die = die
@@ -596,7 +581,8 @@ def finish(canvas, layout, regions, path, ramp, ticks):
     for region in regions.values():
         canvas.outline(region, OUTLINE_COLOUR)
     canvas.outline(layout["core"], (90, 90, 90), 1)
-    write_png(path, canvas.with_scale(ramp, ticks))
+    image = canvas.with_scale(ramp, ticks)
+    write_png(path, image.tobytes(), image.shape[1], image.shape[0])
 
 
 def density_png(layout, regions, density, pixel, path):

@@ -15,11 +15,7 @@ COMPACT_FILE_LIST = $(COMPACT_BUILD)/rtl_files.f
 
 # Patched copy of the RTL, rewritten only when a source or patch changes
 $(COMPACT_SOURCE)/patched: $(RTL_FILES) $(COMPACT_PATCHES)
-	rm -rf $(COMPACT_SOURCE) && mkdir -p $(COMPACT_SOURCE)
-	cp -r rtl $(COMPACT_SOURCE)/
-	for patch in $(COMPACT_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -d $(COMPACT_SOURCE) < $$patch || exit 1; \
-	done
+	$(call patched_rtl,$(COMPACT_SOURCE),$(COMPACT_PATCHES))
 	touch $@
 
 $(COMPACT_DESIGN): design.json $(COMPACT_SOURCE)/patched scripts/eco_design.py

@@ -31,11 +31,7 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 # Patched copy of the RTL, with a file list and a design description of
 # its own for the sign-off
 $(ECO_RTL_STAMP): $(RTL_FILES) $(ECO_PATCHES)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(FLOW_ROOT)/rtl $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
+	$(call patched_rtl,$(ECO_SOURCE),$(ECO_PATCHES))
 	touch $@
 
 $(ECO_DESIGN) $(ECO_FILE_LIST) &: $(FLOW_ROOT)/design.json $(ECO_RTL_STAMP)

@@ -52,6 +52,16 @@ $(RTL_FILE_LIST): FORCE
 
 FORCE:
 
+# Copy of rtl/ with patches applied in order, for the ECO and the grades:
+# $(call patched_rtl,FOLDER,PATCHES)
+define patched_rtl
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(FLOW_ROOT)/rtl $(1)/
+	for patch in $(2); do \
+		patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+endef
+
 flow-synth: $(SYNTH_NETLIST)
 
 # Placement

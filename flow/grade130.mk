@@ -18,11 +18,7 @@ GRADE130_PERIOD_NS = 7.69
 
 # Patched copy of the RTL, rewritten only when a source or patch changes
 $(GRADE130_SOURCE)/patched: $(RTL_FILES) $(GRADE130_PATCHES)
-	rm -rf $(GRADE130_SOURCE) && mkdir -p $(GRADE130_SOURCE)
-	cp -r rtl $(GRADE130_SOURCE)/
-	for patch in $(GRADE130_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -d $(GRADE130_SOURCE) < $$patch || exit 1; \
-	done
+	$(call patched_rtl,$(GRADE130_SOURCE),$(GRADE130_PATCHES))
 	touch $@
 
 $(GRADE130_DESIGN): design.json $(GRADE130_SOURCE)/patched scripts/eco_design.py

@@ -9,9 +9,7 @@ cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS := \
 	$(sram_models)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(sram_models)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(sram_models)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-	$(sram_models)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(sram_models)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(foreach sram,$(SRAM_MACROS),$(sram_models)/$(sram).v) \
 	$(cell_models)/sg13g2_udp.v \
 	$(cell_models)/sg13g2_stdcell.v
 SIM_RTL = $(shell cat rtl/file_list.txt)

@@ -30,7 +30,7 @@ EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_BUILD))/equivalence
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET_S ?= 900
 EQUIVALENCE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach sram,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+	$(foreach sram,$(SRAM_MACROS),\
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 flow-equivalence: $(PLACED_DEF) $(SYNTH_NETLIST)

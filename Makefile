@@ -4,15 +4,19 @@ BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
-# GRADE names a grade other than the 117.5 MHz one (flow/grade130.mk and
-# flow/compact.mk run this makefile again in the grade's build folder with
-# GRADE=130 or GRADE=compact)
+# GRADE names a configuration other than the 117.5 MHz grade
+# (flow/grade130.mk, flow/compact.mk and flow/banked.mk run this makefile
+# again in a build folder of their own with GRADE=130, compact or banked)
 GRADE ?=
 export GRADE
 grade_tag := $(if $(GRADE),_$(GRADE))
 DESIGN_JSON ?= design.json
+# The SRAM macros that the design instantiates (the banked grade adds its
+# 256x64 bank)
+SRAM_MACROS ?= RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_MACROS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SIGNOFF_CONFIG := signoff/koyukuk_tfp$(grade_tag).toml
+SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 # The sign-off's name for the release layout, and its report folder
 SIGNOFF_NAME ?= koyukuk_tfp-eco
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
@@ -49,6 +53,8 @@ help:
 	@echo "make signoff-130  the 130 MHz grade's sign-off, own checks, views and drop-in check"
 	@echo "make compact-X    target X for the compact derivative, in build/compact"
 	@echo "make signoff-compact  the compact derivative's sign-off, own checks and views"
+	@echo "make banked-X     target X for the banked 130 MHz grade, in build/banked"
+	@echo "make signoff-banked  the banked grade's sign-off, own checks, views and drop-in check"
 
 # The sign-off configuration's default variant is the ECO of release 1.2,
 # whose RTL is the patched copy that eco-rtl makes
@@ -96,4 +102,5 @@ include tools/own_checks.mk
 ifeq ($(GRADE),)
 include flow/grade130.mk
 include flow/compact.mk
+include flow/banked.mk
 endif

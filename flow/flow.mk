@@ -21,7 +21,8 @@ FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outlin
 	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
 	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl) \
 	$(if $(GRADE),$(wildcard $(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl \
-		pins$(grade_tag).tcl)) $(FLOW_ROOT)/flow/sram_registers.tcl $(GRADE_PIN_TABLE))
+		pins$(grade_tag).tcl)) $(FLOW_ROOT)/flow/sram_registers.tcl $(GRADE_PIN_TABLE)) \
+	$(GRADE_FLOW_SCRIPTS) $(GRADE_STRAP_TABLE)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl
 ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fastroute.tcl global_route_pre.tcl global_route_post.tcl \
@@ -53,13 +54,15 @@ $(RTL_FILE_LIST): FORCE
 FORCE:
 
 # Copy of rtl/ with patches applied in order, for the ECO and the grades:
-# $(call patched_rtl,FOLDER,PATCHES)
+# $(call patched_rtl,FOLDER,PATCHES[,FILES]), where FILES are new sources
+# that go into the copy's rtl/ after the patches
 define patched_rtl
 	rm -rf $(1) && mkdir -p $(1)
 	cp -r $(FLOW_ROOT)/rtl $(1)/
 	for patch in $(2); do \
 		patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
 	done
+	$(if $(3),cp $(3) $(1)/rtl/)
 endef
 
 flow-synth: $(SYNTH_NETLIST)
@@ -217,8 +220,11 @@ $(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/checks/place_checks
 		CHECK_DIR=$(CHECK_DIR) FLOW_SDC=$(FLOW_SDC) > $(CHECK_DIR)/place_checks.log 2>&1 \
 		|| (tail -30 $(CHECK_DIR)/place_checks.log; exit 1)
 
+# SRAM macros of the design (the banked grade has eleven)
+FLOW_MACRO_COUNT ?= 8
+
 flow-checks: $(PLACED_DEF)
-	python3 $(FLOW_ROOT)/scripts/check_place_reports.py $(CHECK_DIR)
+	python3 $(FLOW_ROOT)/scripts/check_place_reports.py $(CHECK_DIR) $(FLOW_MACRO_COUNT)
 
 # The layout settings, a grade's own over the common ones
 FLOOR_CONFIG = $(FLOW_ROOT)/flow/config.mk $(wildcard $(FLOW_ROOT)/flow/config$(grade_tag).mk)

@@ -21,7 +21,7 @@ VIEWS_FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_func.sdc
 views_design = koyukuk_tfp
 views_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
 views_sram_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-views_srams = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+views_srams = $(SRAM_MACROS)
 
 # Libraries of each corner
 # The kit has its SRAMs' fast views at -55 C only.

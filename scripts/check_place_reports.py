@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Judges the placed design's reports: constraints, macros, supplies, timing."""
+"""Judges the placed design's reports: constraints, macros, supplies, timing.
+
+    check_place_reports.py CHECK_DIR [MACRO_COUNT]
+"""
 import re
 import sys
 from pathlib import Path
@@ -15,6 +18,7 @@ def read(folder, name, failures):
 
 def main():
     folder = Path(sys.argv[1])
+    macro_count = int(sys.argv[2]) if len(sys.argv) > 2 else 8
     failures = []
 
     # Constraints that match nothing, read from the markers in the log
@@ -39,8 +43,8 @@ def main():
     macros = read(folder, "macros.rpt", failures)
     if macros is not None:
         lines = [line for line in macros.splitlines() if line.strip()]
-        if len(lines) != 8:
-            failures.append(f"macros.rpt: {len(lines)} macros, expected 8")
+        if len(lines) != macro_count:
+            failures.append(f"macros.rpt: {len(lines)} macros, expected {macro_count}")
         failures += [f"macro {line}" for line in lines if not line.endswith(" legal")]
 
     # Supplies

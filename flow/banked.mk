@@ -1,0 +1,66 @@
+# The banked 130 MHz grade (koyukuk_tfp_130_banked)
+# The 130 MHz grade's RTL (release 1.2's RTL with grade130/*.patch) with its
+# three 512x64 tables each built from two 256x64 banks
+# (banked/sram_512x64_banked.sv, banked/*.patch), laid out as a drop-in for
+# the two grades (flow/config_banked.mk). It runs this same makefile in a
+# build folder of its own with GRADE=banked and the 130 MHz grade's
+# constraints; any target runs for it as banked-TARGET, for example
+# banked-flow-gds or banked-signoff.
+
+BANKED_BUILD = $(BUILD)/banked
+BANKED_SOURCE = $(BANKED_BUILD)/source
+BANKED_PATCHES = $(GRADE130_PATCHES) $(sort $(wildcard banked/*.patch))
+BANKED_FILES = $(sort $(wildcard banked/*.sv))
+BANKED_DESIGN = $(BANKED_BUILD)/design.json
+BANKED_FILE_LIST = $(BANKED_BUILD)/rtl_files.f
+BANKED_SRAMS = $(SRAM_MACROS) RM_IHPSG13_1P_256x64_c2_bm_bist
+BANKED_FLOW_SCRIPTS = $(addprefix $(abspath flow)/,global_place_post_130.tcl pins_130.tcl macros_banked.tcl \
+	macro_channels.tcl pdn_banked.tcl)
+
+.PHONY: banked-rtl banked-straps signoff-banked
+
+# Patched copy of the RTL, rewritten only when a source or patch changes
+$(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES)
+	$(call patched_rtl,$(BANKED_SOURCE),$(BANKED_PATCHES),$(BANKED_FILES))
+	touch $@
+
+$(BANKED_DESIGN): design.json $(BANKED_SOURCE)/patched scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(BANKED_SOURCE) $@ $(BANKED_FILE_LIST) \
+		--clock clk=$(GRADE130_PERIOD_NS) --clock cfg_clk=15.38 --sdc constraints/koyukuk_tfp_130_func.sdc \
+		$(foreach file,$(BANKED_FILES),--add rtl/$(notdir $(file))) --macro RM_IHPSG13_1P_256x64_c2_bm_bist
+
+banked-rtl: $(BANKED_DESIGN)
+
+# TopMetal1 supply straps of the 117.5 MHz grade, from its placed design
+# as the pin table (flow/grade130.mk), which the grade's power grid repeats
+# (pdn_banked.tcl)
+BANKED_STRAPS = $(BANKED_BUILD)/straps_117.tcl
+$(BANKED_STRAPS): $(PLACED_DEF) scripts/strap_table.py
+	@mkdir -p $(@D)
+	python3 scripts/strap_table.py --def $(PLACED_DEF) --tcl $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+banked-straps: $(BANKED_STRAPS)
+
+banked-%: banked-rtl grade130-pins banked-straps
+	$(MAKE) --no-print-directory BUILD=$(BANKED_BUILD) GRADE=banked SDC_GRADE=130 DESIGN_JSON=$(BANKED_DESIGN) \
+		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130_banked \
+		SIGNOFF_CONFIG=signoff/koyukuk_tfp_130_banked.toml SRAM_MACROS="$(BANKED_SRAMS)" GRADE_FLOW_SCRIPTS="$(BANKED_FLOW_SCRIPTS)" FLOW_MACRO_COUNT=11 BENCH_RTL= \
+		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base GRADE_PIN_TABLE=$(abspath $(GRADE130_PINS)) \
+		GRADE_STRAP_TABLE=$(abspath $(BANKED_STRAPS)) $*
+
+# The grade's sign-off, as make signoff for the 117.5 MHz grade, and the
+# drop-in check against the 117.5 MHz grade's LEF
+signoff-banked:
+	@status=0; \
+	$(MAKE) --no-print-directory banked-signoff || status=1; \
+	$(MAKE) --no-print-directory dropin-check-banked dropin-check-banked-test || status=1; \
+	exit $$status
+
+.PHONY: dropin-check-banked dropin-check-banked-test
+dropin-check-banked: views banked-views
+	python3 scripts/check_dropin.py --reference $(BUILD)/views/koyukuk_tfp.lef \
+		--lef $(BANKED_BUILD)/views/koyukuk_tfp_130_banked.lef
+
+dropin-check-banked-test: views
+	bash tests/views/test_check_dropin.sh $(BUILD)/views/koyukuk_tfp.lef $(BANKED_BUILD)/dropin_test

@@ -1,0 +1,44 @@
+# Layout settings of the banked 130 MHz grade, over flow/config.mk
+# Outline, pins and power grid are those of the 117.5 MHz grade, so that
+# the grade drops into its place on the chip.
+
+# The 130 MHz grade's constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/koyukuk_tfp_130_flow.sdc
+
+# Pins where the 117.5 MHz grade has them (pins_130.tcl); the table
+# GRADE_PIN_TABLE comes from flow/grade130.mk
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/pins_130.tcl
+export GRADE_PIN_TABLE
+
+# SRAM output registers at their pins (sram_registers.tcl), before the scan
+# chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_post_130.tcl
+
+# Repair, as in the 130 MHz grade until this layout's own figures
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.17
+export CFG_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# Floorplan
+# The core is the 117.5 MHz grade's. Its eleven SRAMs fill 49.3% of it with
+# the logic at the floorplan (specification, "The banked 130 MHz grade").
+export FLOORPLAN_UTILIZATION = 49.3
+
+# Macros
+# Each 512x64 table is a stack of two banks with a channel between them
+# (macros_banked.tcl). The channel holds five rows between the halos for the
+# tables' read registers, their bank selects and the banks' tie cells.
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros_banked.tcl
+export STACK_CHANNEL_ROWS = 5
+export BANK_FACING = channel
+
+# TopMetal1 straps' gap of the two grades, which the result buffer stands in
+export STRAP_GAP_X0 = 1998.98
+export STRAP_GAP_Y0 = 461.83
+export STRAP_GAP_Y1 = 1329.59
+
+# Power grid
+# The grades' grid, with the 117.5 MHz grade's TopMetal1 straps exactly
+# (pdn_banked.tcl); GRADE_STRAP_TABLE comes from flow/banked.mk
+export PDN_TCL = $(FLOW_SETTINGS)/pdn_banked.tcl
+export GRADE_STRAP_TABLE

@@ -90,58 +90,6 @@ set matrix [find_macro {^u_fit_lane[./].*matrix}]
 set matrix_x [expr {$coordinate_x - 2 * $halo - [width_of $matrix]}]
 place $matrix $matrix_x $core_y0 MX
 
-# Halos
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-}
-set halo_dbu [expr {round($halo * $dbu)}]
-foreach inst $macros {
-    $inst setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-    $inst setPlacementStatus FIRM
-}
-
-# Channel blockages
-# A gap narrower than channel_limit between two macros, or between a macro
-# and the core edge, gets a soft placement blockage. The placer then leaves
-# the channel to buffers, and the router is not squeezed at its mouth.
-set channel_limit [expr {$::env(MACRO_CHANNEL_LIMIT) * $dbu}]
-set edges [list \
-    [list [$core xMin] [$core yMin] [$core xMin] [$core yMax]] \
-    [list [$core xMax] [$core yMin] [$core xMax] [$core yMax]] \
-    [list [$core xMin] [$core yMin] [$core xMax] [$core yMin]] \
-    [list [$core xMin] [$core yMax] [$core xMax] [$core yMax]]]
-set boxes [lmap inst $macros {
-    set box [$inst getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
-set channel_count 0
-foreach a $boxes {
-    foreach b [concat $boxes $edges] {
-        lassign $a ax0 ay0 ax1 ay1
-        lassign $b bx0 by0 bx1 by1
-        set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-        set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-        if {$overlap_x > 0 && $by0 >= $ay1 && $by0 - $ay1 > 0 && $by0 - $ay1 < $channel_limit} {
-            set blockage [odb::dbBlockage_create $block [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
-        } elseif {$overlap_y > 0 && $bx0 >= $ax1 && $bx0 - $ax1 > 0 && $bx0 - $ax1 < $channel_limit} {
-            set blockage [odb::dbBlockage_create $block $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
-        } elseif {$overlap_x > 0 && $ay0 >= $by1 && $ay0 - $by1 > 0 && $ay0 - $by1 < $channel_limit && [lsearch -exact $edges $b] >= 0} {
-            set blockage [odb::dbBlockage_create $block [expr {max($ax0, $bx0)}] $by1 [expr {min($ax1, $bx1)}] $ay0]
-        } elseif {$overlap_y > 0 && $ax0 >= $bx1 && $ax0 - $bx1 > 0 && $ax0 - $bx1 < $channel_limit && [lsearch -exact $edges $b] >= 0} {
-            set blockage [odb::dbBlockage_create $block $bx1 [expr {max($ay0, $by0)}] $ax0 [expr {min($ay1, $by1)}]]
-        } else {
-            continue
-        }
-        $blockage setSoft
-        incr channel_count
-    }
-}
-
-foreach inst $macros {
-    set box [$inst getBBox]
-    puts [format "macro %-40s %-6s at %9.2f %9.2f to %9.2f %9.2f" [$inst getName] [$inst getOrient] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-puts "channel blockages: $channel_count"
+# Halos and channel blockages
+source $::env(FLOW_SETTINGS)/macro_channels.tcl
+macro_halos_and_channels

@@ -27,11 +27,10 @@ proc ports {patterns} {
         }
     }
     if {![llength $names]} { utl::error FLW 3 "no port matches $patterns" }
-    lappend ::pins_with_place {*}$names
     return [lsort -dictionary $names]
 }
 
-set ::pins_with_place {}
+set ports_with_edge {}
 
 # West: each strip stream below its channel SRAM
 for {set channel 0} {$channel < 4} {incr channel} {
@@ -42,31 +41,35 @@ for {set channel 0} {$channel < 4} {incr channel} {
     } else {
         set bottom [$core yMin]
     }
-    set_io_pin_constraint -pin_names [ports "strip${channel}_*"] \
-        -region left:[micron $bottom]-[micron $y0]
+    set strip_ports [ports "strip${channel}_*"]
+    set_io_pin_constraint -pin_names $strip_ports -region left:[micron $bottom]-[micron $y0]
+    lappend ports_with_edge {*}$strip_ports
 }
 
 # North: road stream between the channel column and the road table
 set column_edge [lindex [macro_box {^u_channel0[./]}] 2]
 set road_edge [lindex [macro_box {^u_road_loader[./]}] 0]
-set_io_pin_constraint -pin_names [ports {road_*}] \
-    -region top:[micron $column_edge]-[micron $road_edge]
+set road_ports [ports {road_*}]
+set_io_pin_constraint -pin_names $road_ports -region top:[micron $column_edge]-[micron $road_edge]
+lappend ports_with_edge {*}$road_ports
 
 # East: result stream between the result buffer and the coordinate table
 set result_bottom [lindex [macro_box {^u_result_out[./]}] 1]
 set coordinate_top [lindex [macro_box {^u_fit_lane[./].*coord}] 3]
-set_io_pin_constraint -pin_names [ports {result_*}] \
-    -region right:[micron $coordinate_top]-[micron $result_bottom]
+set result_ports [ports {result_*}]
+set_io_pin_constraint -pin_names $result_ports -region right:[micron $coordinate_top]-[micron $result_bottom]
+lappend ports_with_edge {*}$result_ports
 
 # South: configuration, scan, clocks and resets west of the matrix table
 set matrix_edge [lindex [macro_box {^u_fit_lane[./].*matrix}] 0]
-set_io_pin_constraint -pin_names [ports {axi_* scan_* clk cfg_clk rst_n cfg_rst_n}] \
-    -region bottom:[micron [$core xMin]]-[micron $matrix_edge]
+set south_ports [ports {axi_* scan_* clk cfg_clk rst_n cfg_rst_n}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:[micron [$core xMin]]-[micron $matrix_edge]
+lappend ports_with_edge {*}$south_ports
 
 # Every signal port must have its edge, or the pin placer would put it anywhere
 set without_place {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $::pins_with_place} {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $ports_with_edge} {
         lappend without_place [$bterm getName]
     }
 }

@@ -93,6 +93,9 @@ foreach entry $::sram_clock_pins {
         if {$parity} continue
         set driver [net_driver $net]
         if {$driver eq ""} continue
+        # a driver at the fanout limit takes no SRAM (four banks share the
+        # fit lane's tree in the banked grade)
+        if {[llength [$net getITerms]] - 1 >= $::env(TREE_FANOUT)} continue
         set time [clock_arrival [sta_pin $driver]]
         if {$time eq ""} continue
         lassign [$driver getAvgXY] found x y

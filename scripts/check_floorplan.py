@@ -4,6 +4,8 @@
     check_floorplan.py --def placed.def --config flow/config.mk [GRADE.mk] --chains scan_chains.tsv
 
 A grade's settings file, given after flow/config.mk, overrides its settings.
+A setting that names a make variable of neither file (SRAM_MACROS) takes it
+from the environment.
 
 Utilization counts standard cells (no fill or decap) and macros over the core,
 which is the bounding box of the rows. It may lie within UTILIZATION_TOLERANCE
@@ -35,6 +37,18 @@ MACRO_PLAN = [
     ("coordinate table", r"^u_fit_lane[./].*coord", "E", {"east"}),
     ("matrix table", r"^u_fit_lane[./].*matrix", "FS", {"south"}),
 ]
+# The banked grade: each 512x64 table a stack of two banks, bank 0 on the
+# core edge; bank 1 is mirrored when both face the stack channel
+BANKED_PLAN = [
+    ("channel", r"^u_channel(\d)[./]", "N", {"west"}),
+    ("road bank 0", r"^u_road_loader[./]u_table_ram[./]u_bank0$", "N", {"north"}),
+    ("road bank 1", r"^u_road_loader[./]u_table_ram[./]u_bank1$", ("FS", "N"), set()),
+    ("coordinate bank 0", r"^u_fit_lane[./]u_coord_ram[./]u_bank0$", "N", {"north"}),
+    ("coordinate bank 1", r"^u_fit_lane[./]u_coord_ram[./]u_bank1$", ("FS", "N"), set()),
+    ("matrix bank 0", r"^u_fit_lane[./]u_matrix_ram[./]u_bank0$", "FS", {"south", "east"}),
+    ("matrix bank 1", r"^u_fit_lane[./]u_matrix_ram[./]u_bank1$", ("N", "FS"), {"east"}),
+    ("result buffer", r"^u_result_out[./]", "E", {"east"}),
+]
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -46,7 +60,8 @@ def read_settings(paths):
             if match:
                 settings[match.group(1)] = match.group(2)
     for name, value in settings.items():
-        settings[name] = re.sub(r"\$\((\w+)\)", lambda m: settings.get(m.group(1), m.group(0)), value)
+        settings[name] = re.sub(r"\$\((\w+)\)", lambda m: settings.get(m.group(1), os.environ.get(m.group(1), m.group(0))),
+                                value)
     return settings
 
 
@@ -139,6 +154,46 @@ def gap(a, b):
     return (dx * dx + dy * dy) ** 0.5
 
 
+def check_banked_places(checks, settings, roles, boxes, core, column, units):
+    """The stacks, the result buffer in the straps' gap, and the channels' rows."""
+    if not all(len(found) == 1 for found in roles.values() if found is not roles["channel"]):
+        return
+    box = {role: boxes[found[0]] for role, found in roles.items() if role != "channel" and found}
+    halo = float(settings["MACRO_HALO"]) * units
+    row = round(3.78 * units)
+    rows = int(settings["STACK_CHANNEL_ROWS"])
+    tolerance = 0.01 * units
+
+    # Banks of a stack one above the other, the channel between their halos
+    # holding the set number of whole rows, with less than a row to spare
+    for table, edge in (("road", "north"), ("coordinate", "north"), ("matrix", "south")):
+        outer, inner = box[f"{table} bank 0"], box[f"{table} bank 1"]
+        checks.expect(outer[0] == inner[0] and outer[2] == inner[2], f"{table} banks stacked",
+                      f"x {outer[0] / units:.2f} and {inner[0] / units:.2f}")
+        channel = outer[1] - inner[3] if edge == "north" else inner[1] - outer[3]
+        room = channel - 2 * halo
+        checks.expect(rows * row <= room < (rows + 1) * row + tolerance,
+                      f"{table} stack channel holds {rows} rows between the halos",
+                      f"{channel / units:.2f} um between the banks")
+    road, coordinate = box["road bank 0"], box["coordinate bank 0"]
+    checks.expect(abs(road[0] - column) <= 0.01 * units, "road stack a fifth of the core east of the west edge",
+                  f"at {road[0] / units:.2f} um")
+    checks.expect(abs(core[2] - coordinate[2] - halo) <= tolerance, "coordinate stack one halo short of the east edge",
+                  f"ends at {coordinate[2] / units:.2f} um")
+    checks.expect(coordinate[0] - road[2] >= 2 * halo, "road and coordinate stacks two halos apart")
+
+    # Result buffer in the straps' gap, clear of both stacks beside it
+    result = box["result buffer"]
+    gap_x0 = float(settings["STRAP_GAP_X0"]) * units
+    gap_y0, gap_y1 = float(settings["STRAP_GAP_Y0"]) * units, float(settings["STRAP_GAP_Y1"]) * units
+    checks.expect(result[0] >= gap_x0 and abs(result[1] - gap_y0) <= tolerance and result[3] <= gap_y1,
+                  "result buffer in the straps' gap, flush with its lower end",
+                  f"{result[0] / units:.2f},{result[1] / units:.2f} to {result[2] / units:.2f},{result[3] / units:.2f}")
+    checks.expect(result[3] + halo <= box["coordinate bank 1"][1], "coordinate stack above the result buffer's halo",
+                  f"stack from {box['coordinate bank 1'][1] / units:.2f} um, buffer to {result[3] / units:.2f} um")
+    checks.expect(result[1] - box["matrix bank 1"][3] >= 2 * halo, "result buffer two halos above the matrix stack")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -192,7 +247,14 @@ def main():
                   f"core aspect {aspect}", f"{core_width / core_height:.3f}")
 
     # Macros: count, orientation, edges
-    checks.expect(len(macros) == 8, "eight SRAM macros", f"{len(macros)} found")
+    banked = "BANK_FACING" in settings
+    plan = MACRO_PLAN
+    if banked:
+        facing = settings["BANK_FACING"]
+        plan = [(role, pattern, orient[0 if facing == "channel" else 1] if isinstance(orient, tuple) else orient, edges)
+                for role, pattern, orient, edges in BANKED_PLAN]
+    expected_macros = 11 if banked else 8
+    checks.expect(len(macros) == expected_macros, f"{expected_macros} SRAM macros", f"{len(macros)} found")
     boxes = {name: box_of(c, sizes, units) for name, c in macros.items() if c["location"]}
     # The road table may stand ROAD_TABLE_DROP below the north edge
     drop = round(float(settings.get("ROAD_TABLE_DROP", "0")) * units)
@@ -201,14 +263,15 @@ def main():
         top = core[3] - drop if re.search(r"^u_road_loader[./]", name) else core[3]
         edges_of[name] = {side for side, touch in (("west", box[0] == core[0]), ("south", box[1] == core[1]),
                                                    ("east", box[2] == core[2]), ("north", box[3] == top)) if touch}
-    for role, pattern, orient, edges in MACRO_PLAN:
+    for role, pattern, orient, edges in plan:
         found = [name for name in macros if re.search(pattern, name)]
         expected = 4 if role == "channel" else 1
         checks.expect(len(found) == expected, f"{role}: {expected} found", f"{len(found)}")
         for name in found:
             checks.expect(macros[name]["orient"] == orient, f"{name} orientation {orient}", macros[name]["orient"])
-            checks.expect(edges <= edges_of.get(name, set()), f"{name} flush with the {' and '.join(sorted(edges))} edge",
-                          f"touches {sorted(edges_of.get(name, set()))}")
+            if edges:
+                checks.expect(edges <= edges_of.get(name, set()), f"{name} flush with the {' and '.join(sorted(edges))} edge",
+                              f"touches {sorted(edges_of.get(name, set()))}")
 
     # Plan order: channels top to bottom in the west fifth, road table east of them
     channels = sorted((int(re.search(r"u_channel(\d)", n).group(1)), n) for n in macros if re.search(r"^u_channel\d", n))
@@ -216,8 +279,10 @@ def main():
     checks.expect(tops == sorted(tops, reverse=True), "channel 0 at the top, then 1 to 3")
     column = core[0] + (core[2] - core[0]) / 5
     checks.expect(all(boxes[name][2] <= column for _, name in channels), "channel SRAMs in the west fifth")
-    roles = {role: [n for n in macros if re.search(pattern, n)] for role, pattern, _, _ in MACRO_PLAN}
-    if roles["road table"] and roles["coordinate table"] and roles["matrix table"] and roles["result buffer"]:
+    roles = {role: [n for n in macros if re.search(pattern, n)] for role, pattern, _, _ in plan}
+    if banked:
+        check_banked_places(checks, settings, roles, boxes, core, column, units)
+    elif roles["road table"] and roles["coordinate table"] and roles["matrix table"] and roles["result buffer"]:
         road, coord = boxes[roles["road table"][0]], boxes[roles["coordinate table"][0]]
         matrix, result = boxes[roles["matrix table"][0]], boxes[roles["result buffer"][0]]
         channel_edge = max(boxes[name][2] for _, name in channels)

@@ -2,7 +2,9 @@
 """Writes a faulty copy of a placed DEF: make_bad_def.py KIND GOOD.def BAD.def
 
 KIND is rotated_macro (the coordinate table unturned), moved_macro (the
-road table 20 um west of its place), wrong_side_pin
+road table 20 um west of its place), rotated_bank (the banked grade's
+second coordinate bank unmirrored), moved_bank (its second road bank 20 um
+lower), wrong_side_pin
 (strip0_valid moved to the east edge), cell_in_halo (a flop moved next to
 a channel SRAM) or scattered_flops (the places of the scan flops shuffled,
 so that each chain jumps across the core).
@@ -20,6 +22,12 @@ def main():
     elif kind == "moved_macro":
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         pattern = r"(- u_road_loader\S* \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) N )"
+        text, count = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) - 20 * units}{m.group(3)}", text)
+    elif kind == "rotated_bank":
+        text, count = re.subn(r"(- u_fit_lane\S*coord_ram\S*u_bank1 \S+ \+ FIXED \( -?\d+ -?\d+ \)) FS ", r"\1 N ", text)
+    elif kind == "moved_bank":
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        pattern = r"(- u_road_loader\S*u_bank1 \S+ \+ FIXED \( -?\d+ )(-?\d+)( \) \S+ )"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) - 20 * units}{m.group(3)}", text)
     elif kind == "wrong_side_pin":
         die_x = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (\d+) (\d+) \)", text).group(1)

@@ -13,9 +13,14 @@ else
     echo "FAIL placed design fails: $(grep -m3 '^FAIL' "$work/good.log" | tr '\n' ' ')"; failed=$((failed + 1))
 fi
 
-# Each faulty copy has to fail, and on the fault that was put in
-for case in "rotated_macro:coord_ram.u_macro orientation E" \
-            "moved_macro:road table in its planned place" \
+# Each faulty copy has to fail, and on the fault that was put in. The
+# banked grade (BANK_FACING set) has stacks of banks in place of the tables.
+if grep -q "BANK_FACING" $config; then
+    macro_cases=("rotated_bank:coord_ram.u_bank1 orientation FS" "moved_bank:road stack channel holds")
+else
+    macro_cases=("rotated_macro:coord_ram.u_macro orientation E" "moved_macro:road table in its planned place")
+fi
+for case in "${macro_cases[@]}" \
             "wrong_side_pin:pins on their planned sides" \
             "cell_in_halo:no standard cell within 40 um" \
             "scattered_flops:scan hops within one band"; do

@@ -197,6 +197,21 @@ flow-hold-correlation: $(ORFS_RESULTS)/5_1_grt.odb $(FINAL_DEF)
 	python3 $(FLOW_ROOT)/scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --corners fast --near 0.3 \
 		| tee $(HOLD_CORRELATION_DIR)/summary.txt
 
+# Read paths of every SRAM at the slow corner (scripts/sram_reads.tcl), at
+# placement, at global route, or on the final layout with the sign-off's
+# parasitics: make flow-sram-reads SRAM_STAGE=place|grt|final
+SRAM_STAGE ?= place
+sram_stage_odb = $(ORFS_RESULTS)/$(if $(filter place,$(1)),3_place,$(if $(filter grt,$(1)),5_1_grt,6_final)).odb
+.PHONY: flow-sram-reads
+flow-sram-reads: $(call sram_stage_odb,$(SRAM_STAGE))
+	@mkdir -p $(FLOW_BUILD)/sram_reads
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/sram_reads.tcl RUN_LOG_NAME_STEM=sram_reads_$(SRAM_STAGE) \
+		SRAM_STAGE=$(SRAM_STAGE) SRAM_OUT_DIR=$(FLOW_BUILD)/sram_reads/$(SRAM_STAGE) \
+		SRAM_SPEF_slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+		SRAM_SPEF_fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+		> $(FLOW_BUILD)/sram_reads/$(SRAM_STAGE).log 2>&1 || (tail -20 $(FLOW_BUILD)/sram_reads/$(SRAM_STAGE).log; exit 1)
+	cat $(FLOW_BUILD)/sram_reads/$(SRAM_STAGE)/summary.txt
+
 # Placement density and route-guide usage of the placed and globally routed
 # design, for the run records (scripts/layout_maps.py)
 MAPS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -15,6 +15,9 @@ VIEWS_FINAL_GDS = $(RELEASE_GDS)
 # cannot take its layout for a grade's macro of the same design name.
 # The views carry the layout's own mode SDCs (sdc_tag of flow/flow.mk).
 VIEWS_CELL ?= koyukuk_tfp
+# File names of the views: the cell's, or a configuration's own where it
+# keeps the grades' cell name (the banked grade)
+VIEWS_NAME ?= $(VIEWS_CELL)
 VIEWS_SDC_TAG ?= $(sdc_tag)
 VIEWS_FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_func.sdc
 
@@ -41,11 +44,11 @@ VIEWS_RC_RULES = $(views_platform)/rcx_patterns.rules
 VIEWS_RC_SLOW = 1.13 1.11
 VIEWS_RC_FAST = 0.87 0.89
 
-VIEWS_ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL),.lef .v _power.v)
-VIEWS_SLOW_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL)_slow,.lib .spef)
-VIEWS_FAST_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL)_fast,.lib .spef)
-VIEWS_SDC_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_CELL)_,func.sdc shift.sdc)
-VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_CELL).gds $(VIEWS_ABSTRACT_FILES) $(VIEWS_SLOW_FILES) \
+VIEWS_ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.lef .v _power.v)
+VIEWS_SLOW_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME)_slow,.lib .spef)
+VIEWS_FAST_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME)_fast,.lib .spef)
+VIEWS_SDC_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME)_,func.sdc shift.sdc)
+VIEWS_FILES = $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_ABSTRACT_FILES) $(VIEWS_SLOW_FILES) \
 	$(VIEWS_FAST_FILES) $(VIEWS_SDC_FILES)
 
 .PHONY: flow-views flow-views-check flow-views-check-test
@@ -55,7 +58,7 @@ flow-views: $(VIEWS_FILES)
 # Interface constraints of each mode
 # The committed mode SDC with its constraint files put in place of their
 # source lines. The sign-off helper that sets the port budgets stays sourced.
-$(VIEWS_DIR)/$(VIEWS_CELL)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_%.sdc $(FLOW_SDC_FILES)
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SDC_TAG)_%.sdc $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	awk -v dir=$(FLOW_ROOT)/constraints ' \
 		/^set constraints_dir / { next } \
@@ -71,14 +74,14 @@ $(VIEWS_DIR)/$(VIEWS_CELL)_%.sdc: $(FLOW_ROOT)/constraints/koyukuk_tfp$(VIEWS_SD
 # The Liberty views are timed without the input drivers: a model counts
 # the clock port's driver into every arc, which the chip's own driver
 # then adds again.
-$(VIEWS_WORK)/liberty.sdc: $(VIEWS_DIR)/$(VIEWS_CELL)_func.sdc
+$(VIEWS_WORK)/liberty.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 # One session for each corner, with that corner's libraries alone
 views_session = mkdir -p $(VIEWS_WORK) && \
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(2)" VIEWS_RC_SCALE="$(3)" VIEWS_ABSTRACT=$(4) \
-	VIEWS_DESIGN=$(views_design) VIEWS_CELL=$(VIEWS_CELL) \
+	VIEWS_DESIGN=$(views_design) VIEWS_CELL=$(VIEWS_CELL) VIEWS_NAME=$(VIEWS_NAME) \
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_WORK)/liberty.sdc VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	VIEWS_TECH_LEF=$(views_platform)/lef/sg13g2_tech.lef VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
 	$(VIEWS_PNR) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
@@ -92,14 +95,14 @@ $(VIEWS_SLOW_FILES) $(VIEWS_ABSTRACT_FILES) &: $(views_inputs)
 $(VIEWS_FAST_FILES) &: $(views_inputs)
 	$(call views_session,fast,$(VIEWS_FAST_LIBS),$(VIEWS_RC_FAST),0)
 
-$(VIEWS_DIR)/$(VIEWS_CELL).gds: $(VIEWS_FINAL_GDS) $(FLOW_ROOT)/scripts/views_gds.py
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_FINAL_GDS) $(FLOW_ROOT)/scripts/views_gds.py
 	@mkdir -p $(@D)
 	python3 $(FLOW_ROOT)/scripts/views_gds.py --gds $< --top $(views_design) --cell $(VIEWS_CELL) \
 		--macro-gds $(foreach sram,$(views_srams),$(views_sram_dir)/gds/$(sram).gds) --out $@
 
 # Own check of the views against the layout and the flat timing
 VIEWS_SIGNOFF ?= $(abspath $(SIGNOFF_OUT))
-VIEWS_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --cell $(VIEWS_CELL) --views $(VIEWS_DIR) \
+VIEWS_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --cell $(VIEWS_CELL) --name $(VIEWS_NAME) --views $(VIEWS_DIR) \
 	--def $(VIEWS_DEF) --sdc $(VIEWS_FUNC_SDC) --signoff $(VIEWS_SIGNOFF) \
 	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --threads $(VIEWS_THREADS)
 
@@ -107,7 +110,7 @@ flow-views-check: $(VIEWS_FILES) $(VIEWS_DEF)
 	$(VIEWS_CHECK) --work $(VIEWS_WORK)/check
 
 flow-views-check-test: $(VIEWS_FILES) $(VIEWS_DEF)
-	bash $(FLOW_ROOT)/tests/views/test_check_views.sh "$(VIEWS_CHECK)" $(VIEWS_CELL) $(VIEWS_DIR) \
+	bash $(FLOW_ROOT)/tests/views/test_check_views.sh "$(VIEWS_CHECK)" $(VIEWS_CELL) $(VIEWS_NAME) $(VIEWS_DIR) \
 		$(VIEWS_WORK)/check-test $(VIEWS_WORK)/check
 
 include $(FLOW_ROOT)/tools/views.mk

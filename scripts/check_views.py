@@ -4,7 +4,8 @@
     check_views.py --cell koyukuk_tfp --views build/views --def 6_final.def --sdc constraints/koyukuk_tfp_func.sdc
                    --signoff build/signoff/koyukuk_tfp --slow-libs LIB ... --fast-libs LIB ... --work DIR
 
-Every view must carry the cell name (--cell) and be named after it. The LEF
+Every view must carry the cell name (--cell) and be named after it, or
+after --name where a configuration keeps the cell name of another. The LEF
 must match the DEF's die and ports, each Liberty view must hold every port
 with the arcs that the flat timing of the functional SDC calls for, and the
 fast view must be faster than the slow one at every output. Last, the
@@ -517,6 +518,7 @@ def interface(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--cell", default="koyukuk_tfp", help="cell name that every view carries")
+    parser.add_argument("--name", help="file name of the views (default: the cell name)")
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--def", dest="layout", required=True, type=Path)
     parser.add_argument("--sdc", required=True, type=Path, help="functional-mode SDC with the port budgets")
@@ -540,22 +542,23 @@ def main():
     cache.mkdir(parents=True, exist_ok=True)
     libs = {"slow": args.slow_libs, "fast": args.fast_libs}
     cell = args.cell
+    stem = args.name or cell
     files = {
-        "gds": args.views / f"{cell}.gds",
-        "lef": args.views / f"{cell}.lef",
-        "netlist": args.views / f"{cell}.v",
-        "power netlist": args.views / f"{cell}_power.v",
-        "func sdc": args.views / f"{cell}_func.sdc",
-        "shift sdc": args.views / f"{cell}_shift.sdc",
+        "gds": args.views / f"{stem}.gds",
+        "lef": args.views / f"{stem}.lef",
+        "netlist": args.views / f"{stem}.v",
+        "power netlist": args.views / f"{stem}_power.v",
+        "func sdc": args.views / f"{stem}_func.sdc",
+        "shift sdc": args.views / f"{stem}_shift.sdc",
     }
     for corner in CORNERS:
-        files[f"{corner} lib"] = args.views / f"{cell}_{corner}.lib"
-        files[f"{corner} spef"] = args.views / f"{cell}_{corner}.spef"
+        files[f"{corner} lib"] = args.views / f"{stem}_{corner}.lib"
+        files[f"{corner} spef"] = args.views / f"{stem}_{corner}.spef"
     absent = [f"{label} ({path})" for label, path in files.items() if not path.is_file() or path.stat().st_size == 0]
     for path in [args.layout, args.sdc, *libs["slow"], *libs["fast"]]:
         if not Path(path).is_file():
             absent.append(str(path))
-    if not checks.expect(not absent, f"views named {cell} and inputs present", ", ".join(absent)):
+    if not checks.expect(not absent, f"views named {stem} and inputs present", ", ".join(absent)):
         print(f"{checks.passed} passed, {checks.failed} failed")
         print("VIEWS CHECK FAIL")
         return 1

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Writes a faulty copy of one view for the views check's test.
 
-    make_bad_views.py KIND CELL VIEWS_DIR OUT_DIR
+    make_bad_views.py KIND CELL VIEWS_DIR OUT_DIR [NAME]
 
 OUT_DIR gets links to every view and a changed copy of the one that KIND
 names: lef_pin, lef_size, liberty_port, fast_slower or lef_cell. CELL is the
-cell name that the views carry.
+cell name that the views carry, NAME their file name (default CELL).
 """
 import re
 import sys
@@ -94,6 +94,7 @@ def slow_down(text):
 
 def main():
     kind, cell, views, out = sys.argv[1], sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
+    stem = sys.argv[5] if len(sys.argv) > 5 else cell
     kinds = {
         "lef_pin": (".lef", drop_lef_pin),
         "lef_size": (".lef", widen_lef),
@@ -102,7 +103,7 @@ def main():
         "lef_cell": (".lef", lambda text: rename_lef(text, cell)),
     }
     suffix, damage = kinds[kind]
-    name = cell + suffix
+    name = stem + suffix
     out.mkdir(parents=True, exist_ok=True)
     for path in views.iterdir():
         if path.is_file():

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The views check on the built views, and on faulty copies of them
-#   test_check_views.sh "CHECK COMMAND" CELL VIEWS_DIR WORK_DIR [FLAT_CACHE]
-check=$1 cell=$2 views=$3 work=$4 cache=${5:-$4/flat}
+#   test_check_views.sh "CHECK COMMAND" CELL NAME VIEWS_DIR WORK_DIR [FLAT_CACHE]
+# NAME is the views' file name, which is CELL but for the banked grade.
+check=$1 cell=$2 name=$3 views=$4 work=$5 cache=${6:-$5/flat}
 here=$(dirname "$(readlink -f "$0")")
 mkdir -p "$work"
 passed=0 failed=0
@@ -28,7 +29,7 @@ for case in "lef_pin:^FAIL LEF pin road_valid: port of the DEF missing" \
              "fast_slower:^FAIL clock to output .*: fast .* ns, slow .* ns" \
              "lef_cell:^FAIL LEF MACRO and FOREIGN $cell: MACRO "; do
     kind=${case%%:*} expected=${case#*:}
-    if ! python3 "$here/make_bad_views.py" "$kind" "$cell" "$views" "$work/$kind/views" > "$work/$kind.make.log" 2>&1; then
+    if ! python3 "$here/make_bad_views.py" "$kind" "$cell" "$views" "$work/$kind/views" "$name" > "$work/$kind.make.log" 2>&1; then
         echo "FAIL $kind: faulty copy not made: $(cat "$work/$kind.make.log")"; failed=$((failed + 1))
         continue
     fi

@@ -112,10 +112,11 @@ class Scene:
 
     def __init__(self, rng, width=160, road_seeds=12, spread=0.03, msets=(0, 1), beam=(0.0, 0.0),
                  half_widths=(10, 10, 10, 10), track_spread=(0.002, 20.0), wide_seeds=0, extreme_sets=False,
-                 spread_roads=False):
+                 spread_roads=False, first_road=0):
         self.rng = rng
         # An odd stride puts the seeds' road entries all over the table, so that every index bit toggles
-        self.addresses = [(17 + 331 * index) % 512 if spread_roads else index for index in range(road_seeds)]
+        self.addresses = [(17 + 331 * index) % 512 if spread_roads else first_road + index
+                          for index in range(road_seeds)]
         self.beam = beam
         self.msets = msets
         self.half_widths = half_widths
@@ -1815,6 +1816,135 @@ def case_registers():
     return case
 
 
+def table_run(case, kind, first, values, read=False):
+    """Consecutive entries from first on, written or read through TBL_ADDR's increment, which wraps at 511."""
+    case.write(TBL_SEL, kind)
+    case.write(TBL_ADDR, first)
+    for offset, value in enumerate(values):
+        if read:
+            case.read(TBL_DATA_LO, value & 0xFFFFFFFF)
+            case.read(TBL_DATA_HI, value >> 32)
+        else:
+            case.write(TBL_DATA_LO, value & 0xFFFFFFFF)
+            case.write(TBL_DATA_HI, value >> 32)
+        if (first + offset) % 512 == 511:
+            case.read(TBL_ADDR, 0)
+    case.read(TBL_ADDR, (first + len(values)) % 512)
+
+
+def case_bank_reset():
+    case = Case("bank_reset", 1313)
+
+    # Road seeds at 250 to 261 and matrix sets 15 and 16 (entries 240 to 271)
+    # straddle the two halves of their tables. Layers 0 and 1 take their
+    # coordinates from the first half and layers 2 and 3 from the second, at
+    # the same offsets, and filler entries 250 to 261 join the two halves.
+    scene = Scene(case.rng, width=160, road_seeds=12, msets=(15, 16), first_road=250)
+    tables = scene.tables
+    for address in range(250, 262):
+        assert address not in tables.memories[model.COORD_TABLE]
+        tables.write(model.COORD_TABLE, address, case.rng.getrandbits(64))
+    settings = Settings(fit=FitSettings(chi2_thr=200))
+    case.tables_changes[0] = [(0, tables)]
+    case.settings_changes[0] = [(0, settings)]
+    case.load_tables(0, tables)
+    case.op(OP_LOAD, 0)
+
+    # Runs of eight entries from 508 on wrap to 0. Their bank-1 entries
+    # share offsets with entries 252 to 259, which the load above wrote.
+    wrapped = {}
+    for kind in (model.ROAD_TABLE, model.COORD_TABLE, model.MATRIX_TABLE):
+        addresses = [(508 + offset) % 512 for offset in range(8)]
+        wrapped[kind] = [case.rng.getrandbits(64) for _ in addresses]
+        for address, value in zip(addresses, wrapped[kind]):
+            assert address not in tables.memories[kind]
+            tables.write(kind, address, value)
+        table_run(case, kind, 508, wrapped[kind])
+    case.op(OP_READBACK, 0)
+    for kind in wrapped:
+        table_run(case, kind, 508, wrapped[kind], read=True)
+
+    # events on both halves of the three tables
+    configure(case, 0, settings)
+    for tag, roads in enumerate(([0, 6, 5, 11], [7, 1, 10, 4], [3, 9, 8, 2])):
+        event = make_event(scene, tag, 4, noise=8, roads=roads, sets={0: 15, 1: 16, 2: 16, 3: 15})
+        case.remember(event)
+        case.add_event(event)
+    case.send()
+    case.wait_events()
+    case.checkpoint()
+
+    # Core reset while road words of the second half are taken and the lane
+    # fits with set 16, as in the core_reset run's traffic. The first road
+    # word after it, taken at R3, reads the second half again.
+    upper = list(range(6, 12))
+    case.next_phase()
+    for tag in range(3, 8):
+        event = make_event(scene, tag, 3, noise=40, roads=case.rng.sample(upper, 3), sets={0: 16, 1: 16, 2: 16})
+        case.remember(event)
+        case.add_event(event)
+    case.op(OP_STALL, 600)
+    case.send()
+    case.next_phase()
+    case.op(OP_CORE_RESET, 6, case.phase, RESET_IN_TRAFFIC | RESET_FIRST_WORDS | RESET_FIRST_ACCESS)
+    case.core_reset()
+    for tag in (0, 1):
+        event = make_event(scene, tag, 3, noise=12, roads=case.rng.sample(upper, 3), sets={0: 16, 1: 15, 2: 16})
+        case.remember(event)
+        case.add_event(event)
+    case.wait_events()
+    case.checkpoint()
+
+    # Core resets while second-half road and matrix entries are written. The
+    # write that the reset cuts is repeated at once, so the first table
+    # access after each reset goes to the same entry.
+    case.write(CTRL, 0)
+    case.wait_idle()
+    new_tables = tables.copy()
+    roads = Tables()
+    for seed in upper:
+        entry = geometry.road_entry(scene.seeds[seed], (13, 13, 13, 13))
+        roads.write(model.ROAD_TABLE, scene.address_of(seed), entry)
+        new_tables.write(model.ROAD_TABLE, scene.address_of(seed), entry)
+    matrix = Tables()
+    for index, word in enumerate(geometry.matrix_words(18, geometry.MatrixReport({}, []))):
+        matrix.write(model.MATRIX_TABLE, 256 + index, word)
+        new_tables.write(model.MATRIX_TABLE, 256 + index, word)
+    case.load_tables(1, roads)
+    case.op(OP_LOAD_RESET, 1, 2, 8)
+    case.core_reset()
+    case.load_tables(2, matrix)
+    case.op(OP_LOAD_RESET, 2, 5, 8)
+    case.core_reset()
+    case.set_tables(new_tables)
+
+    # A matrix read refused during a reset, and the same entry read right after it
+    address = 263
+    case.write(TBL_SEL, model.MATRIX_TABLE)
+    case.write(TBL_ADDR, address)
+    case.op(OP_CORE_RESET, 6, 0, RESET_TABLE_READ)
+    case.core_reset()
+    value = new_tables.memories[model.MATRIX_TABLE][address]
+    case.read(TBL_DATA_LO, value & 0xFFFFFFFF)
+    case.read(TBL_DATA_HI, value >> 32)
+    case.read(TBL_ADDR, address + 1)
+    case.load_tables(3, new_tables)
+    case.op(OP_READBACK, 3)
+
+    # events with the rewritten entries
+    case.write(CTRL, 1)
+    case.next_phase()
+    for tag, roads in enumerate(([6, 0, 11], [8, 2, 7, 9]), start=2):
+        event = make_event(scene, tag, len(roads), noise=8, roads=roads, sets={0: 16, 1: 15, 2: 16, 3: 16})
+        case.remember(event)
+        case.add_event(event)
+    case.send()
+    case.wait_events()
+    case.checkpoint()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -1828,6 +1958,7 @@ CASES = {
     "random": lambda: case_random("random", 1001),
     "random2": lambda: case_random("random2", 2002, events=24),
     "registers": case_registers,
+    "bank_reset": case_bank_reset,
 }
 
 

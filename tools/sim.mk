@@ -66,3 +66,17 @@ vsim: $(addprefix vsim-,$(BENCH_RUNS))
 vsim-%: $(VERILATOR_BENCH)
 	-$(VERILATOR_BENCH) $(call bench_args,$*) > $(SIM_DIR)/verilator/$*.log 2>&1
 	$(call bench_verdict,$(SIM_DIR)/verilator/$*.log,$*)
+
+# Poppy runs with the modules of MONITOR_FILES bound into the testbench, on
+# the RTL of MONITOR_RTL. The check that reads the logs also judges each
+# run's verdict.
+
+MONITOR_DIR ?= $(SIM_DIR)/monitor
+MONITOR_RTL ?= $(SIM_RTL)
+MONITOR_FILES ?=
+
+monitor-%:
+	@mkdir -p $(MONITOR_DIR)
+	-poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) \
+		--cache $(MONITOR_DIR)/cache $(SIM_MODELS) $(MONITOR_RTL) $(BENCH_FILES) $(MONITOR_FILES) \
+		$(call bench_args,$*) > $(MONITOR_DIR)/$*.log 2>&1

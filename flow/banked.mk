@@ -31,6 +31,23 @@ $(BANKED_DESIGN): design.json $(BANKED_SOURCE)/patched scripts/eco_design.py
 
 banked-rtl: $(BANKED_DESIGN)
 
+# Bank coverage: the twelve bench runs and bank_reset on the grade's RTL,
+# with a monitor bound into the testbench. Every bank of the three tables
+# must be written and read (scripts/bank_counts.py).
+BANK_COVERAGE_DIR = $(BANKED_BUILD)/bank_coverage
+BANK_COVERAGE_RUNS = $(BENCH_RUNS) bank_reset
+
+.PHONY: banked-bank-coverage banked-bank-coverage-test
+banked-bank-coverage: banked-rtl
+	rm -f $(BANK_COVERAGE_DIR)/*.log
+	$(MAKE) --no-print-directory $(addprefix monitor-,$(BANK_COVERAGE_RUNS)) MONITOR_DIR=$(BANK_COVERAGE_DIR) \
+		MONITOR_RTL="$(shell cat $(BANKED_FILE_LIST))" MONITOR_FILES=tests/banked/bank_monitor.sv \
+		SRAM_MACROS="$(BANKED_SRAMS)" PERIOD_NS=$(GRADE130_PERIOD_NS)
+	python3 scripts/bank_counts.py $(foreach run,$(BANK_COVERAGE_RUNS),$(BANK_COVERAGE_DIR)/$(run).log)
+
+banked-bank-coverage-test: banked-bank-coverage
+	bash tests/banked/test_bank_counts.sh $(BANK_COVERAGE_DIR) $(BANKED_BUILD)/bank_coverage_test
+
 # TopMetal1 supply straps of the 117.5 MHz grade, from its placed design
 # as the pin table (flow/grade130.mk), which the grade's power grid repeats
 # (pdn_banked.tcl)

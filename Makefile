@@ -55,6 +55,7 @@ help:
 	@echo "make signoff-compact  the compact derivative's sign-off, own checks and views"
 	@echo "make banked-X     target X for the banked 130 MHz grade, in build/banked"
 	@echo "make signoff-banked  the banked grade's sign-off, own checks, views and drop-in check"
+	@echo "make banked-bank-coverage  writes and reads of each SRAM bank of the banked grade over the bench runs"
 
 # The sign-off configuration's default variant is the ECO of release 1.2,
 # whose RTL is the patched copy that eco-rtl makes

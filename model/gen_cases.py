@@ -1850,8 +1850,9 @@ def case_bank_reset():
     case.load_tables(0, tables)
     case.op(OP_LOAD, 0)
 
-    # Runs of eight entries from 508 on wrap to 0. Their bank-1 entries
-    # share offsets with entries 252 to 259, which the load above wrote.
+    # Runs of eight entries from 508 on wrap to 0. Entries 508 to 511 and 0
+    # to 3 share their bank offsets with entries 252 to 255 and 256 to 259 of
+    # the other bank, which the load above wrote.
     wrapped = {}
     for kind in (model.ROAD_TABLE, model.COORD_TABLE, model.MATRIX_TABLE):
         addresses = [(508 + offset) % 512 for offset in range(8)]
@@ -1876,7 +1877,7 @@ def case_bank_reset():
 
     # Core reset while road words of the second half are taken and the lane
     # fits with set 16, as in the core_reset run's traffic. The first road
-    # word after it, taken at R3, reads the second half again.
+    # word after it is offered at R3 and reads the second half again.
     upper = list(range(6, 12))
     case.next_phase()
     for tag in range(3, 8):
@@ -1906,6 +1907,7 @@ def case_bank_reset():
         entry = geometry.road_entry(scene.seeds[seed], (13, 13, 13, 13))
         roads.write(model.ROAD_TABLE, scene.address_of(seed), entry)
         new_tables.write(model.ROAD_TABLE, scene.address_of(seed), entry)
+    # set 16 gets the matrices of another resolution set
     matrix = Tables()
     for index, word in enumerate(geometry.matrix_words(18, geometry.MatrixReport({}, []))):
         matrix.write(model.MATRIX_TABLE, 256 + index, word)

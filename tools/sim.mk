@@ -80,3 +80,13 @@ monitor-%:
 	-poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) \
 		--cache $(MONITOR_DIR)/cache $(SIM_MODELS) $(MONITOR_RTL) $(BENCH_FILES) $(MONITOR_FILES) \
 		$(call bench_args,$*) > $(MONITOR_DIR)/$*.log 2>&1
+
+# Poppy run of a small testbench of its own (UNIT_TOP, UNIT_FILES, with
+# UNIT_ARGS), one log
+
+UNIT_LOG ?= $(SIM_DIR)/unit/$(UNIT_TOP).log
+
+unit-sim:
+	@mkdir -p $(dir $(UNIT_LOG))
+	-poppy sim --top $(UNIT_TOP) --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) \
+		--cache $(dir $(UNIT_LOG))cache $(SIM_MODELS) $(UNIT_FILES) $(UNIT_ARGS) > $(UNIT_LOG) 2>&1

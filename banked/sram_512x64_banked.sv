@@ -1,9 +1,9 @@
 // 512x64 table of two 256x64 SRAM banks (banked 130 MHz grade)
 // Address bit 8 selects the bank, and only that bank is enabled for a read
 // or a write. The bank of the last read is registered with the read alone,
-// so the read data stays the addressed bank's through later writes and idle
-// cycles, as the 512x64 macro holds its output. Read latency and write
-// behaviour are those of sram_512x64.
+// so the read data stays the addressed bank's through later writes, idle
+// cycles and scan_mode, as the 512x64 macro holds its output. Read latency
+// and write behaviour are those of sram_512x64.
 module sram_512x64_banked (
   input  logic        clk,
   input  logic        scan_mode,
@@ -26,7 +26,7 @@ module sram_512x64_banked (
   // Bank of the last read. It has no reset: the macros keep their output
   // through a reset as well, and the first read after it sets the bank.
   always_ff @(posedge clk) begin
-    if (enable & ~write) begin
+    if (enable & ~write & ~scan_mode) begin
       read_bank_q <= addr[8];
     end
   end

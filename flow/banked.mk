@@ -15,9 +15,9 @@ BANKED_DESIGN = $(BANKED_BUILD)/design.json
 BANKED_FILE_LIST = $(BANKED_BUILD)/rtl_files.f
 BANKED_SRAMS = $(SRAM_MACROS) RM_IHPSG13_1P_256x64_c2_bm_bist
 BANKED_FLOW_SCRIPTS = $(addprefix $(abspath flow)/,global_place_post_130.tcl pins_130.tcl macros_banked.tcl \
-	macro_channels.tcl pdn_banked.tcl)
+	macro_channels.tcl pdn_banked.tcl) $(abspath $(BANKED_LEFS))
 
-.PHONY: banked-rtl banked-straps signoff-banked
+.PHONY: banked-rtl banked-straps banked-lefs signoff-banked
 
 # Patched copy of the RTL, rewritten only when a source or patch changes
 $(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES)
@@ -36,6 +36,24 @@ banked-rtl: $(BANKED_DESIGN)
 # must be written and read (scripts/bank_counts.py).
 BANK_COVERAGE_DIR = $(BANKED_BUILD)/bank_coverage
 BANK_COVERAGE_RUNS = $(BENCH_RUNS) bank_reset
+
+# The banked table against the 512x64 wrapper, cycle by cycle, on random
+# traffic with three seeds (tests/banked/table_tb.sv)
+BANKED_TABLE_DIR = $(BANKED_BUILD)/table_test
+BANKED_TABLE_FILES = $(BANKED_SOURCE)/rtl/sram_512x64.sv $(BANKED_SOURCE)/rtl/sram_512x64_banked.sv tests/banked/table_tb.sv
+
+.PHONY: banked-table-test
+banked-table-test: banked-rtl
+	@status=0; for seed in 1 2 3; do \
+		log=$(BANKED_TABLE_DIR)/seed$$seed.log; \
+		$(MAKE) --no-print-directory unit-sim UNIT_TOP=banked_table_tb UNIT_FILES="$(BANKED_TABLE_FILES)" \
+			UNIT_ARGS=+seed=$$seed UNIT_LOG=$$log SRAM_MACROS="$(BANKED_SRAMS)" > /dev/null; \
+		if grep -q '^TABLE PASS' $$log && ! grep -q '^TABLE FAIL\|%Error\|%Fatal' $$log; then \
+			echo "PASS seed $$seed: $$(grep -m1 '^TABLE PASS' $$log)"; \
+		else \
+			echo "FAIL seed $$seed: $$(grep -m1 '^TABLE FAIL\|^TABLE ERROR\|%Error\|%Fatal' $$log || tail -n 1 $$log)"; status=1; \
+		fi; \
+	done; exit $$status
 
 .PHONY: banked-bank-coverage banked-bank-coverage-test
 banked-bank-coverage: banked-rtl
@@ -59,12 +77,25 @@ $(BANKED_STRAPS): $(PLACED_DEF) scripts/strap_table.py
 
 banked-straps: $(BANKED_STRAPS)
 
-banked-%: banked-rtl grade130-pins banked-straps
+# The SRAMs' LEF views as the flow reads them: run-time copies whose Metal2
+# pins run on to the obstruction as their metal does in the GDS
+# (scripts/sram_lef.py)
+BANKED_LEF_DIR = $(BANKED_BUILD)/lef
+BANKED_LEFS = $(foreach sram,$(BANKED_SRAMS),$(BANKED_LEF_DIR)/$(sram).lef)
+sram_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(BANKED_LEF_DIR)/%.lef: $(sram_kit)/lef/%.lef $(sram_kit)/gds/%.gds scripts/sram_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_lef.py --lef $(sram_kit)/lef/$*.lef --gds $(sram_kit)/gds/$*.gds --out $@
+
+banked-lefs: $(BANKED_LEFS)
+
+banked-%: banked-rtl grade130-pins banked-straps banked-lefs
 	$(MAKE) --no-print-directory BUILD=$(BANKED_BUILD) GRADE=banked SDC_GRADE=130 DESIGN_JSON=$(BANKED_DESIGN) \
 		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130_banked \
-		SIGNOFF_CONFIG=signoff/koyukuk_tfp_130_banked.toml SRAM_MACROS="$(BANKED_SRAMS)" GRADE_FLOW_SCRIPTS="$(BANKED_FLOW_SCRIPTS)" FLOW_MACRO_COUNT=11 BENCH_RTL= \
+		SIGNOFF_CONFIG=signoff/koyukuk_tfp_130_banked.toml SRAM_MACROS="$(BANKED_SRAMS)" GRADE_FLOW_SCRIPTS="$(BANKED_FLOW_SCRIPTS)" FLOW_MACRO_COUNT=11 VIEWS_NAME=koyukuk_tfp_130_banked \
+		OWN_UTILIZATION_ARGS="--target 49.3 --minimum 49.3" BENCH_RTL= \
 		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base GRADE_PIN_TABLE=$(abspath $(GRADE130_PINS)) \
-		GRADE_STRAP_TABLE=$(abspath $(BANKED_STRAPS)) $*
+		GRADE_STRAP_TABLE=$(abspath $(BANKED_STRAPS)) SRAM_LEF_DIR=$(abspath $(BANKED_LEF_DIR)) $*
 
 # The grade's sign-off, as make signoff for the 117.5 MHz grade, and the
 # drop-in check against the 117.5 MHz grade's LEF

@@ -5,6 +5,15 @@
 # The 130 MHz grade's constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/koyukuk_tfp_130_flow.sdc
 
+# SRAM views
+# The router reads copies of the SRAMs' LEF views whose Metal2 pins run on
+# to the obstruction, 0.52 um into the macro, as the metal does in the GDS
+# (scripts/sram_lef.py). With the kit's views, which draw 0.26 um of pin and
+# obstruct Metal2 from 0.52 um, the result buffer's turned pins got a wire
+# end 0.04 um from that hidden metal, a Metal2 notch at sign-off (run 1).
+# SRAM_LEF_DIR comes from flow/banked.mk.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_LEF_DIR)/$(sram).lef)
+
 # Pins where the 117.5 MHz grade has them (pins_130.tcl); the table
 # GRADE_PIN_TABLE comes from flow/grade130.mk
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/pins_130.tcl
@@ -14,9 +23,19 @@ export GRADE_PIN_TABLE
 # chains are stitched
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_post_130.tcl
 
-# Repair, as in the 130 MHz grade until this layout's own figures
+# Repair
+# Setup keeps the 130 MHz grade's margin.
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.17
+# The global-route estimate read hold up to 0.118 ns better than the
+# sign-off's extraction on the grade's first layout (SRAM data and enable
+# inputs, fast corner), so the margin covers that.
+export HOLD_SLACK_MARGIN = 0.13
+
+# cfg_clk tree delay (cts_post.tcl)
+# On the first tree the clk registers were clocked at 1.458 ns and the
+# cfg_clk registers at 0.964 ns (slow corner). One sg13g2_dlygate4sd1_1
+# put them 0.077 ns after the clk registers; sg13g2_dlygate4sd3_1 (0.91 ns)
+# would leave them about 0.42 ns after, so the shorter cell stays.
 export CFG_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 
 # Floorplan

@@ -85,7 +85,8 @@ BANKED_LEFS = $(foreach sram,$(BANKED_SRAMS),$(BANKED_LEF_DIR)/$(sram).lef)
 sram_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 $(BANKED_LEF_DIR)/%.lef: $(sram_kit)/lef/%.lef $(sram_kit)/gds/%.gds scripts/sram_lef.py
 	@mkdir -p $(@D)
-	python3 scripts/sram_lef.py --lef $(sram_kit)/lef/$*.lef --gds $(sram_kit)/gds/$*.gds --out $@
+	python3 scripts/sram_lef.py --lef $(sram_kit)/lef/$*.lef --gds $(sram_kit)/gds/$*.gds --out $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 banked-lefs: $(BANKED_LEFS)
 

@@ -51,8 +51,10 @@ def main():
     if cell is None:
         sys.exit(f"FAIL {args.gds}: no cell {macro.group(1)}")
     number, datatype = (int(value) for value in args.gds_layer.split("/"))
-    metal = db.Region(cell.begin_shapes_rec(layout.find_layer(number, datatype))).merged()
     scale = round(1 / layout.dbu)
+    # Only the strip along the pin edge matters, and merging the whole layer is slow
+    edge = db.Box(cell.bbox().left, cell.bbox().bottom, cell.bbox().right, round(floor * scale) + 1)
+    metal = db.Region(cell.begin_shapes_rec_touching(layout.find_layer(number, datatype), edge)).merged()
 
     extended = 0
 

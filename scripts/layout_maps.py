@@ -16,6 +16,9 @@ from congestion_map import write_png
 
 ROAD_TABLE = "u_road_loader"
 CHANNEL_TABLES = ("u_channel0", "u_channel1", "u_channel2", "u_channel3")
+# Tables that the banked grade builds from two stacked banks
+STACKED_TABLES = [("road", "u_road_loader.u_table_ram"), ("coordinate", "u_fit_lane.u_coord_ram"),
+                  ("matrix", "u_fit_lane.u_matrix_ram")]
 BUS_ENTRY_DEPTH = 150.0
 WEST_COLUMN_MARGIN = 100.0
 THRESHOLDS = (0.7, 0.8, 0.9)
@@ -259,8 +262,9 @@ def read_component(words, layout, masters, path, number):
 def find_regions(layout, default_halo):
     macros = layout["macros"]
     road = [macro for macro in macros if macro["name"].startswith(ROAD_TABLE)]
-    if len(road) != 1:
-        raise InputError(f"{layout['path']}: {len(road)} macros named {ROAD_TABLE}*, expected one road table")
+    if len(road) not in (1, 2):
+        raise InputError(f"{layout['path']}: {len(road)} macros named {ROAD_TABLE}*, expected one road table "
+                         f"or a stack of two banks")
     channels = []
     for prefix in CHANNEL_TABLES:
         found = [macro for macro in macros if macro["name"].startswith(prefix + ".")]
@@ -269,19 +273,29 @@ def find_regions(layout, default_halo):
         channels.append(found[0])
 
     core = layout["core"]
-    table = road[0]["box"]
+    table = (min(macro["box"][0] for macro in road), min(macro["box"][1] for macro in road),
+             max(macro["box"][2] for macro in road), max(macro["box"][3] for macro in road))
     bus_entry = clip((table[0], table[1] - BUS_ENTRY_DEPTH, table[2], table[1]), core)
     west_edge = max(channel["box"][2] for channel in channels)
     west_column = clip((core[0], core[1], west_edge + WEST_COLUMN_MARGIN, core[3]), core)
     if bus_entry is None or west_column is None:
         raise InputError(f"{layout['path']}: a named region falls outside the core")
+    regions = {"road array bus entry": bus_entry, "west column": west_column}
+
+    # The channel between the two banks of each stacked table (banked grade)
+    for name, prefix in STACKED_TABLES:
+        banks = sorted((macro["box"] for macro in macros if macro["name"].startswith(prefix + ".")),
+                       key=lambda box: box[1])
+        if len(banks) == 2:
+            lower, upper = banks
+            regions[f"{name} stack channel"] = (min(lower[0], upper[0]), lower[3], max(lower[2], upper[2]), upper[1])
 
     keep_out = []
     for macro in macros:
         x0, y0, x1, y1 = macro["box"]
         left, bottom, right, top = macro["halo"] or (default_halo,) * 4
         keep_out.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
-    return {"road array bus entry": bus_entry, "west column": west_column}, keep_out
+    return regions, keep_out
 
 
 def clip(box, limit):

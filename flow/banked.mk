@@ -15,9 +15,9 @@ BANKED_DESIGN = $(BANKED_BUILD)/design.json
 BANKED_FILE_LIST = $(BANKED_BUILD)/rtl_files.f
 BANKED_SRAMS = $(SRAM_MACROS) RM_IHPSG13_1P_256x64_c2_bm_bist
 BANKED_FLOW_SCRIPTS = $(addprefix $(abspath flow)/,global_place_post_130.tcl pins_130.tcl macros_banked.tcl \
-	macro_channels.tcl pdn_banked.tcl) $(abspath $(BANKED_LEFS))
+	macro_channels.tcl pdn_banked.tcl)
 
-.PHONY: banked-rtl banked-straps banked-lefs signoff-banked
+.PHONY: banked-rtl banked-straps signoff-banked
 
 # Patched copy of the RTL, rewritten only when a source or patch changes
 $(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES)
@@ -77,26 +77,13 @@ $(BANKED_STRAPS): $(PLACED_DEF) scripts/strap_table.py
 
 banked-straps: $(BANKED_STRAPS)
 
-# The SRAMs' LEF views as the flow reads them: run-time copies whose Metal2
-# pins run on to the obstruction as their metal does in the GDS
-# (scripts/sram_lef.py)
-BANKED_LEF_DIR = $(BANKED_BUILD)/lef
-BANKED_LEFS = $(foreach sram,$(BANKED_SRAMS),$(BANKED_LEF_DIR)/$(sram).lef)
-sram_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-$(BANKED_LEF_DIR)/%.lef: $(sram_kit)/lef/%.lef $(sram_kit)/gds/%.gds scripts/sram_lef.py
-	@mkdir -p $(@D)
-	python3 scripts/sram_lef.py --lef $(sram_kit)/lef/$*.lef --gds $(sram_kit)/gds/$*.gds --out $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-banked-lefs: $(BANKED_LEFS)
-
-banked-%: banked-rtl grade130-pins banked-straps banked-lefs
+banked-%: banked-rtl grade130-pins banked-straps
 	$(MAKE) --no-print-directory BUILD=$(BANKED_BUILD) GRADE=banked SDC_GRADE=130 DESIGN_JSON=$(BANKED_DESIGN) \
 		PERIOD_NS=$(GRADE130_PERIOD_NS) SIGNOFF_NAME=koyukuk_tfp_130_banked \
 		SIGNOFF_CONFIG=signoff/koyukuk_tfp_130_banked.toml SRAM_MACROS="$(BANKED_SRAMS)" GRADE_FLOW_SCRIPTS="$(BANKED_FLOW_SCRIPTS)" FLOW_MACRO_COUNT=11 VIEWS_NAME=koyukuk_tfp_130_banked \
 		OWN_UTILIZATION_ARGS="--target 49.3 --minimum 49.3" BENCH_RTL= \
 		RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base GRADE_PIN_TABLE=$(abspath $(GRADE130_PINS)) \
-		GRADE_STRAP_TABLE=$(abspath $(BANKED_STRAPS)) SRAM_LEF_DIR=$(abspath $(BANKED_LEF_DIR)) $*
+		GRADE_STRAP_TABLE=$(abspath $(BANKED_STRAPS)) $*
 
 # The grade's sign-off, as make signoff for the 117.5 MHz grade, and the
 # drop-in check against the 117.5 MHz grade's LEF

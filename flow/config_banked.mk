@@ -5,15 +5,6 @@
 # The 130 MHz grade's constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/koyukuk_tfp_130_flow.sdc
 
-# SRAM views
-# The router reads copies of the SRAMs' LEF views whose Metal2 pins run on
-# to the obstruction, 0.52 um into the macro, as the metal does in the GDS
-# (scripts/sram_lef.py). With the kit's views, which draw 0.26 um of pin and
-# obstruct Metal2 from 0.52 um, the result buffer's turned pins got a wire
-# end 0.04 um from that hidden metal, a Metal2 notch at sign-off (run 1).
-# SRAM_LEF_DIR comes from flow/banked.mk.
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_LEF_DIR)/$(sram).lef)
-
 # Pins where the 117.5 MHz grade has them (pins_130.tcl); the table
 # GRADE_PIN_TABLE comes from flow/grade130.mk
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/pins_130.tcl

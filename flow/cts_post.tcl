@@ -190,16 +190,27 @@ if {[info exists ::env(CFG_CLOCK_DELAY_CELL)] && $::env(CFG_CLOCK_DELAY_CELL) ne
     set step $::env(CFG_CLOCK_DELAY_MIN_GAP)
     while {$added < $::env(CFG_CLOCK_DELAY_MAX) && $core_mean - $config_mean > $step / 2.0} {
         set net [clock_root_net cfg_clk]
-        insert_buffer -net [$net getName] -buffer_cell $::env(CFG_CLOCK_DELAY_CELL) \
-            -buffer_name cfg_clock_delay -net_name cfg_clock_delay
+        set delay_cell [insert_buffer -net [$net getName] -buffer_cell $::env(CFG_CLOCK_DELAY_CELL) \
+            -buffer_name cfg_clock_delay -net_name cfg_clock_delay]
         detailed_placement
         estimate_parasitics -placement
         set later [mean_register_arrival cfg_clk]
         set step [expr {$later - $config_mean}]
+        if {$step < 0.01} { utl::error FLW 24 "a delay cell at the cfg_clk root moved its registers by $step ns" }
+        # A cell that leaves the trees further apart than they were comes out
+        # again: its delay grows with the root's load, and on one banked
+        # layout it put the cfg_clk registers 0.50 ns late to close 0.34.
+        if {abs($core_mean - $later) > abs($core_mean - $config_mean)} {
+            puts [format "clock trees: a delay cell would put the cfg_clk registers at %.3f ns (+%.3f), left out" \
+                $later $step]
+            remove_buffers [$delay_cell getName]
+            detailed_placement
+            estimate_parasitics -placement
+            break
+        }
         set config_mean $later
         incr added
         puts [format "clock trees: delay cell %d, cfg_clk registers at %.3f ns (+%.3f)" $added $config_mean $step]
-        if {$step < 0.01} { utl::error FLW 24 "a delay cell at the cfg_clk root moved its registers by $step ns" }
     }
     puts "clock trees: $added delay cells at the cfg_clk root"
 }

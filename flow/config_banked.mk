@@ -14,6 +14,13 @@ export GRADE_PIN_TABLE
 # chains are stitched
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_post_130.tcl
 
+# Tie cells (ties.tcl)
+# Neighbouring tied pins of the turned result buffer take different tie
+# nets. Where two shared one, the router joined them with a jog between the
+# pins that ended 0.04 um from pin metal that the kit's LEF view does not
+# draw, a Metal2 notch at sign-off (runs 1 and 3).
+export TIE_ALTERNATE_MACROS = ^u_result_out[./]u_buffer_ram
+
 # Repair
 # Setup keeps the 130 MHz grade's margin.
 export SETUP_SLACK_MARGIN = 0.3
@@ -23,10 +30,11 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.13
 
 # cfg_clk tree delay (cts_post.tcl)
-# On the first tree the clk registers were clocked at 1.458 ns and the
-# cfg_clk registers at 0.964 ns (slow corner). One sg13g2_dlygate4sd1_1
-# put them 0.077 ns after the clk registers; sg13g2_dlygate4sd3_1 (0.91 ns)
-# would leave them about 0.42 ns after, so the shorter cell stays.
+# On the first tree one sg13g2_dlygate4sd1_1 put the cfg_clk registers
+# 0.077 ns after the clk registers, where sg13g2_dlygate4sd3_1 (0.91 ns)
+# would leave them about 0.42 ns after. On later trees the cell's delay grew
+# with the root's load (0.84 to 0.86 ns), and the flow leaves it out where
+# it would part the trees further.
 export CFG_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 
 # Floorplan

@@ -47,27 +47,62 @@ proc tie_share::share {cell port fanout span_um} {
     }
     set keyed [lsort -integer -index 0 $keyed]
 
+    # Pins of the macros that TIE_ALTERNATE_MACROS names are dealt by their
+    # place along the macro's edge into two streams in turn, so that no two
+    # neighbouring tied pins of one kind share a net. Between two pins of
+    # one net the router runs a jog inside the macro's outline, where the
+    # LEF view hides 0.26 um of each pin's metal, and on the banked grade's
+    # turned result buffer such jogs left Metal2 notches.
+    set streams [list $keyed]
+    if {[info exists ::env(TIE_ALTERNATE_MACROS)] && $::env(TIE_ALTERNATE_MACROS) ne ""} {
+        set plain {}
+        set edge {}
+        foreach item $keyed {
+            if {[regexp $::env(TIE_ALTERNATE_MACROS) [[[lindex $item 1] getInst] getName]]} {
+                lappend edge $item
+            } else {
+                lappend plain $item
+            }
+        }
+        if {[llength $edge]} {
+            set xs [lmap item $edge {lindex $item 2}]
+            set ys [lmap item $edge {lindex $item 3}]
+            set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >=
+                             [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 3 : 2}]
+            set even {}
+            set odd {}
+            set rank 0
+            foreach item [lsort -integer -index $along $edge] {
+                if {$rank % 2} { lappend odd $item } else { lappend even $item }
+                incr rank
+            }
+            set streams [list $plain [lsort -integer -index 0 $even] [lsort -integer -index 0 $odd]]
+        }
+    }
+
     # runs along the curve within the fanout and the box
     set runs {}
-    set run {}
-    foreach item $keyed {
-        lassign $item key iterm x y
-        if {[llength $run]} {
-            set nxmin [expr {min($xmin, $x)}]
-            set nxmax [expr {max($xmax, $x)}]
-            set nymin [expr {min($ymin, $y)}]
-            set nymax [expr {max($ymax, $y)}]
-            if {[llength $run] < $fanout && ($nxmax - $nxmin) + ($nymax - $nymin) <= $span} {
-                lappend run $item
-                lassign [list $nxmin $nxmax $nymin $nymax] xmin xmax ymin ymax
-                continue
+    foreach stream $streams {
+        set run {}
+        foreach item $stream {
+            lassign $item key iterm x y
+            if {[llength $run]} {
+                set nxmin [expr {min($xmin, $x)}]
+                set nxmax [expr {max($xmax, $x)}]
+                set nymin [expr {min($ymin, $y)}]
+                set nymax [expr {max($ymax, $y)}]
+                if {[llength $run] < $fanout && ($nxmax - $nxmin) + ($nymax - $nymin) <= $span} {
+                    lappend run $item
+                    lassign [list $nxmin $nxmax $nymin $nymax] xmin xmax ymin ymax
+                    continue
+                }
+                lappend runs $run
             }
-            lappend runs $run
+            set run [list $item]
+            lassign [list $x $x $y $y] xmin xmax ymin ymax
         }
-        set run [list $item]
-        lassign [list $x $x $y $y] xmin xmax ymin ymax
+        if {[llength $run]} { lappend runs $run }
     }
-    if {[llength $run]} { lappend runs $run }
 
     set index 0
     foreach run $runs {

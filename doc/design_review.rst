@@ -9,7 +9,9 @@ plan against the requirements later added the cases S1 to S5, and the work
 on requests that meet (release 1.2) the cases S6 to S8. The plan of the
 130 MHz grade (specification, "The 130 MHz grade") was reviewed the same
 way and gave G1 to G5, and the plan of the compact derivative
-(specification, "The compact derivative") D1 to D5. This table keeps
+(specification, "The compact derivative") D1 to D5, and the plan of the
+banked 130 MHz grade (specification, "The banked 130 MHz grade") B1 to B5.
+This table keeps
 the result. The test or run named in the last column is the one that must
 show the fault fixed. At the first full pass (RTL frozen at commit 7d759f2)
 every bench run named here passes, the fit lane's latency assertion holds
@@ -312,3 +314,61 @@ at the SRAM pins at +0.063 ns at the fast corner.
        integration notes give its size.
      - the derivative's views check, which reads that name and fails on a
        LEF with the other one (``make compact-flow-views-check-test``)
+   * - B1
+     - The channel between two stacked banks was sized from the 140 nets
+       that leave it. The flow keeps cells 40 um from an SRAM and places
+       the read registers just outside the halo, so a channel under 91.34
+       um holds no register and no tie, and the registers land past the
+       channel's end, far from some data pins.
+     - serious
+     - The channel is at least two halos and three rows, and is sized from
+       the cells that it holds (five rows, 102.66 um); the banks face the
+       channel, chosen from the read paths of both facings at placement.
+     - the grade's floorplan check (no cell in a halo, five rows in each
+       channel) and the read slack of every bank at the slow corner (run
+       record "The banked 130 MHz grade", ``make banked-flow-sram-reads``)
+   * - B2
+     - A second standing coordinate bank cuts more straps and fails the
+       drop-in, no edge has room for two banks side by side, and the south
+       edge east of the AXI pins is shorter than two matrix banks.
+     - serious
+     - The coordinate stack moves to the north edge beside the road stack,
+       the result buffer stands in the straps' gap on the east edge, and
+       the matrix stack lies in the south-east corner; the specification
+       gives the arithmetic of every edge.
+     - the drop-in check on the grade's LEF (``make dropin-check-banked``),
+       the floorplan check with its test on a moved and an unmirrored bank
+       (``make banked-floorplan-check-test``), and the IR check read at the
+       cut straps
+   * - B3
+     - About 49% utilization fails both utilization checks, which expect
+       46%.
+     - minor
+     - The specification derives 49.3% (49.32%) and the configuration's
+       checks hold it to that figure as target and minimum.
+     - the own utilization check and the CI floorplan check of the grade
+   * - B4
+     - No test reaches the second bank under a reset or a scan shift: the
+       locked scan bench reads back addresses 0x011 and 0x0AB, and the
+       locked core-reset case writes neither the road nor the matrix table
+       above 255.
+     - minor
+     - The scan check's enable probes watch every SRAM enable of the
+       netlist, the second banks' among them; a bench run of the
+       configuration's own resets the core in mid-access on the second
+       bank of the road and matrix tables and accesses it in the first
+       cycle after; faults of the bank select are planted. The locked
+       files stay as they are.
+     - the own scan check on the grade's final netlist, the grade's own
+       bench run, and the configuration's ``[[fault]]`` entries
+   * - B5
+     - Three statements were wrong: 5.39 ns is 70.2% of 7.69 ns, not within
+       70%; the straps' gap runs from y = 461.83 to 1,329.59 um and x from
+       1,998.98 um; and cells under cut straps are fed through the Metal1
+       rails from the next strap pair.
+     - minor
+     - The specification states the figures as measured (5.39 ns from the
+       Liberty table is 70.2%) and the IR check is read at the cut straps.
+     - the specification, "The banked 130 MHz grade", and the sign-off's
+       IR results read at the two places (run record "The banked 130 MHz
+       grade")

@@ -792,3 +792,243 @@ layout (0.20 ns on the release layout), and the shorter cell would have left the
 about 0.18 ns before (0.15 ns), so the two are about even. We kept the
 longer cell, with which the crossings between the two clocks meet hold with
 the margin above.
+
+The banked 130 MHz grade
+========================
+
+The 130 MHz grade reads its road, coordinate and matrix tables at 84% to 85%
+of its 7.69 ns cycle, and the kit states no minimum cycle time for these
+SRAMs. The banked grade is a second layout of the 130 MHz grade in which
+each of those 512x64 tables is built from two 256x64 banks, whose access
+takes a smaller share of the cycle than the 117.5 MHz grade's tables take of
+theirs. Function, register map, interface, clocks, port budgets and cycle
+figures are the 130 MHz grade's, and so are the die, the 300 signal pins and
+the 56 TopMetal1 supply straps, so the grade drops into the same place on
+the chip. It is signed off as ``koyukuk_tfp_130_banked``
+(``signoff/koyukuk_tfp_130_banked.toml``) with the 130 MHz grade's
+constraint files. ``make banked-flow-gds`` builds it in ``build/banked``
+and ``make signoff-banked`` signs it off.
+
+SRAM access
+-----------
+
+The table gives each SRAM's clock-to-data time at the slow corner from the
+kit's Liberty views, at the sharpest clock edge of the tables and over
+their range of output loads, and its share of 7.69 ns. The sign-off adds
+its 5% derate and the layout's own slews on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Instances
+     - Clock to data (ns)
+     - Share of 7.69 ns
+   * - channel tables
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 4
+     - 4.99 to 5.13
+     - 64.9% to 66.7%
+   * - road, coordinate and matrix banks
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 6
+     - 5.15 to 5.29
+     - 67.0% to 68.8%
+   * - result buffer
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - 5.25 to 5.39
+     - 68.3% to 70.2%
+   * - the 130 MHz grade's 512x64 tables
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - (3)
+     - 6.42 to 6.56
+     - 83.4% to 85.3%
+
+The result buffer is now the slowest SRAM of the block, just over 70% of
+the cycle. The kit still gives no minimum cycle time for any of these
+macros, so that item stays open for every grade. What the banked grade
+states is the margin: every SRAM access takes at most 70.2% of the cycle,
+against 75% to 77% for the 117.5 MHz grade's tables at 8.51 ns.
+
+Banked table
+------------
+
+``banked/sram_512x64_banked.sv`` has the ports of ``sram_512x64``, and the
+grade's RTL is the 130 MHz grade's with the three table instances changed
+to it (``banked/banked_tables.patch``, applied to a copy by ``make
+banked-rtl`` after ``eco/`` and ``grade130/``). Address bit 8 selects the
+bank, so layers 2 and 3 of the coordinate table and matrix sets 16 to 31
+live in bank 1. Cycle by cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Bank 0 (addresses 0 to 255)
+     - Bank 1 (addresses 256 to 511)
+     - Bank register
+   * - read of an address with bit 8 low
+     - enabled, reads
+     - idle
+     - loads 0 at the edge
+   * - read of an address with bit 8 high
+     - idle
+     - enabled, reads
+     - loads 1 at the edge
+   * - write
+     - enabled if bit 8 is low
+     - enabled if bit 8 is high
+     - holds
+   * - idle
+     - idle
+     - idle
+     - holds
+   * - ``scan_mode`` high
+     - enable held low
+     - enable held low
+     - scan flop
+
+The read data is bank 1's output when the bank register is 1 and bank 0's
+otherwise, so in the cycle after a read it is the addressed word, exactly
+when the 512x64 macro's output would have it. A macro keeps its output
+through writes and idle cycles, and the units rely on that: because the bank
+register changes only on a read, the selected output is still that of the
+last read after any number of writes to either bank. The indirect table
+access over AXI4-Lite is unchanged: TBL_ADDR runs from 255 to 256 into bank
+1 and wraps from 511 to 0 into bank 0, and each access enables only the
+bank that it addresses.
+
+The bank register has no reset, like the macros' output latches. A core
+reset alone in the middle of an access leaves it and both banks' outputs as
+they were, as the 512x64 macro keeps its output, and the first access after
+the reset, to either bank, behaves as in the 130 MHz grade: an access cut
+by the reset ends as the interface describes ("Table access"), and the next
+read loads the bank register with its own bank. The configuration reset
+does not reach the bank register or the banks either. Both banks of a table
+hang on their unit's clock-gate branch.
+
+Floorplan
+---------
+
+Two banks side by side would take 1,569 um of an edge, which no edge has
+beside its pins and other SRAMs, so each table's banks are stacked, bank 0
+flush with a core edge. The flow keeps every cell 40 um from an SRAM, and
+the read registers stand just outside the halo, so the channel between two
+banks is at least 91.34 um (two halos and three rows) and a stack is at
+least 328.90 um deep. The inner bank cannot be crossed on Metal1 to Metal4,
+so whatever enters or leaves a channel goes round one end of the inner bank.
+
+Both banks face the channel (bank 1 is mirrored), and the select and the 64
+read registers of the table stand in it. We chose that from the read paths
+of the first placed design. With bank 1 facing the logic beyond the stack
+instead, the registers stand at bank 1's pins and bank 0's data goes round
+bank 1, which cost bank 0 about 0.7 ns of read slack at placement (run
+record "The banked 130 MHz grade"). The cost of facing the channel is on the
+path after the registers, which now leaves the channel round the inner bank.
+
+Each channel holds about 300 cells, 6,150 um2 on the first placed design:
+the 64 read registers, the select gates, the buffers of the bank register
+and the tie cells of both banks' bit-mask, BIST and delay pins (206 a bank). At
+the placement density of 0.45 they need 17.4 um of rows over the channel's
+784.48 um, so the channel holds five whole rows (18.90 um) between the
+halos. Rows lie on a 3.78 um grid from 11.34 um, so the channel is 102.66
+um wide and each stack 340.22 um deep.
+
+The core is the grades' (x from 10.08 to 2,187.84 um, rows from 11.34 to
+1,564.92 um), and every place comes from the core, the macros' sizes and the
+halo (``flow/macros_banked.tcl``):
+
+* North edge (2,177.76 um). The channel column takes x = 10.08 to 246.88 um,
+  the road pins 246.88 to 445.63 um, and the road stack starts a fifth of
+  the core from the west edge, at 445.63 um, as the grades' road table does,
+  and ends at 1,230.11 um. The coordinate stack ends one halo short of the
+  east edge (1,363.36 to 2,147.84 um), so the result pins keep a corridor
+  of 40 um beside it. 133.25 um lie between the two stacks. Both stacks
+  reach down to y = 1,224.70 um.
+* East edge. The result buffer is turned so that its pins face west and
+  stands in the straps' gap (x from 1,998.98 um, y from 461.83 to
+  1,329.59 um), flush with its lower end: x = 2,050.87 to 2,187.84 um, y =
+  461.83 to 1,164.66 um. Its halo ends at 1,204.66 um, so the coordinate
+  stack could be up to 360.26 um deep. It is 340.22 um, and 60.04 um lie
+  between the buffer and the stack.
+* South edge. The matrix stack stands in the south-east corner, x = 1,403.36
+  to 2,187.84 um, up to y = 351.56 um, east of the AXI, scan, clock and
+  reset pins (x up to 1,132.02 um). 110.27 um lie between it and the result
+  buffer.
+
+The road array keeps the middle of the core, and the fit lane has the space
+between the coordinate stack, the result buffer and the matrix stack. The
+channels between stacked banks, between the two north stacks, beside the
+result buffer and the result pins' corridor get soft placement blockages by
+the same rule as every narrow channel (``flow/macro_channels.tcl``), so
+global placement leaves them to the registers that are placed there on
+purpose, to ties and to buffers. The floorplan check takes every bound from
+the same settings and fails on a bank moved by 20 um or unmirrored (``make
+banked-floorplan-check-test``).
+
+Power grid
+----------
+
+The grid is the grades', and its TopMetal1 straps are made exactly the 117.5
+MHz grade's. The grid builder ends and cuts each strap by the macros near
+it, and this grade's macros differ, so it would cut the straps round the
+result buffer short of the grades' gap, leave the first strap pair of the
+gap whole and end seven straps 0.41 um off at the core's edges. The flow
+reads the 117.5 MHz grade's strap rectangles from its placed design
+(``scripts/strap_table.py``) and sets every strap to them after the grid is
+built, removing the via stacks under each part that goes
+(``flow/pdn_banked.tcl``). The drop-in check compares the result with the
+117.5 MHz grade's LEF.
+
+The cut straps pass over the coordinate stack's inner bank from y = 1,224.70
+to 1,329.59 um. The cells west of the result buffer, between x = 1,915 and
+2,010 um, take their supply through the Metal1 rails from the strap pair at
+x = 1,910 to 1,915 um. The IR check is read at both places.
+
+Utilization
+-----------
+
+Utilization is defined as for the grades (section "Floorplan"). The grade's
+netlist has 900,746 um2 of standard cells after scan replacement, and the
+eleven SRAMs take 767,858 um2, 108,776 um2 more than the grades' eight.
+On the fixed core of 3,383,324 um2 that is 49.3% (49.32%), against 46.0% in
+the 130 MHz grade. The flow's floorplan target and the own utilization
+check hold the grade to 49.3%, as its target and its minimum.
+
+Timing, hold and clocks
+-----------------------
+
+The periods, uncertainties, derates and port budgets are the 130 MHz
+grade's, read from its constraint files. A bank's read floor is its
+clock-to-data with the 5% derate, the register's setup of about 0.31 ns and
+the 0.25 ns uncertainty: 5.97 to 6.11 ns. That leaves 1.58 to 1.72 ns at
+7.69 ns for the select and the wire from the bank, plus the SRAM clock's
+lead over the unit's registers. Each SRAM clock pin is hung on its unit's
+tree ahead of the registers, as in the other configurations, and both banks
+of a table hang on the same branch. The flow hangs no SRAM clock on a tree
+net whose driver is already at the fanout limit of 8, because the fit
+lane's four banks would otherwise all go on its root buffer.
+
+The hold margin of the flow's repair is 0.13 ns. It covers the largest gap
+between the global-route estimate and the sign-off's extraction that we
+measured on the grade's first layout (0.118 ns, at SRAM data and enable
+inputs). The ``cfg_clk`` tree gets a delay cell at its root only when the
+cell brings its registers nearer to the ``clk`` registers. On the release
+layout the ``cfg_clk`` registers are clocked 0.208 ns before the ``clk``
+registers, and ``sg13g2_dlygate4sd1_1`` would have put them 0.648 ns after,
+so the tree has no delay cell (run record "The banked 130 MHz grade").
+
+What stays open
+---------------
+
+The kit gives no minimum cycle time for any of the eleven SRAMs, so no
+check shows that they cycle at 130 MHz. The banked grade takes at most
+70.2% of the cycle for an access, where the 130 MHz grade takes 85.3%.
+
+The grade's own bench run ``bank_reset`` reaches the second bank of each
+table under core resets, but the sign-off's design description holds at
+most twelve bench runs, and those are the locked runs. The run therefore
+stands as an extra bench of the sign-off configuration, which the mutant
+and coverage checks count in every run but a release.

@@ -6,7 +6,7 @@ set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 set cell $::env(VIEWS_CELL)
-set name $::env(VIEWS_NAME)
+set file_stem $::env(VIEWS_NAME)
 
 foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
@@ -46,7 +46,7 @@ extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
 write_spef $work/${corner}_nominal.spef
 
 lassign $::env(VIEWS_RC_SCALE) res_scale cap_scale
-set spef $out/${name}_${corner}.spef
+set spef $out/${file_stem}_${corner}.spef
 set nominal [open $work/${corner}_nominal.spef]
 set scaled [open $spef w]
 set named 0
@@ -76,7 +76,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${cell}_${corner} -cell_name $cell $out/${name}_${corner}.lib
+write_timing_model -library_name ${cell}_${corner} -cell_name $cell $out/${file_stem}_${corner}.lib
 
 # Copy of a file written under the design's name, with the cell's name on
 # the lines that begin with one of the prefixes. Each prefix must match
@@ -99,7 +99,7 @@ proc copy_renamed {source target design cell prefixes} {
 
 if {$::env(VIEWS_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $work/$design.lef
-    copy_renamed $work/$design.lef $out/$name.lef $design $cell {{MACRO } {[ \t]+FOREIGN } {END }}
+    copy_renamed $work/$design.lef $out/$file_stem.lef $design $cell {{MACRO } {[ \t]+FOREIGN } {END }}
 
     # Cells without a signal pin (fill, taps, decaps) are left out of the
     # plain netlist. The netlist with supplies keeps every cell.
@@ -114,7 +114,7 @@ if {$::env(VIEWS_ABSTRACT)} {
         }
     }
     write_verilog -remove_cells $physical $work/$design.v
-    copy_renamed $work/$design.v $out/$name.v $design $cell {{module }}
+    copy_renamed $work/$design.v $out/$file_stem.v $design $cell {{module }}
     write_verilog -include_pwr_gnd $work/${design}_power.v
-    copy_renamed $work/${design}_power.v $out/${name}_power.v $design $cell {{module }}
+    copy_renamed $work/${design}_power.v $out/${file_stem}_power.v $design $cell {{module }}
 }

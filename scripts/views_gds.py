@@ -2,7 +2,8 @@
 """Final GDS for hand-off, with the SRAM layouts in it.
 
 The flow's merge normally holds them already, and the file is then copied.
-A macro cell that is missing or empty is filled from the macro's own GDS.
+A macro cell that the layout places but that is empty is filled from the
+macro's own GDS.
 With --cell, the top cell takes the hand-off name and the macros keep theirs.
 """
 import argparse
@@ -35,7 +36,10 @@ def main():
     if tops != [args.top]:
         sys.exit(f"FAIL {args.gds}: top cells {tops}, expected {args.top}")
 
+    # Only the macros that the layout places; the banked grade lists the
+    # 512x64 SRAM, whose wrapper is in its sources but not in its layout
     macros = {path.rsplit("/", 1)[-1].removesuffix(".gds"): path for path in args.macro_gds}
+    macros = {name: path for name, path in macros.items() if layout.cell(name) is not None}
     missing = [name for name in macros if empty(layout, name)]
     if not missing and cell == args.top:
         shutil.copyfile(args.gds, args.out)

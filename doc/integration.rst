@@ -392,6 +392,92 @@ standard cells at full load took 38.8 mW and 2.21 mW when idle (5.7%), and
 95.5% of the flops are behind clock gates. The block's own static drop was
 0.15% (1.75 mV) with the feed points above.
 
+The banked 130 MHz grade
+========================
+
+The banked grade replaces the 130 MHz grade's layout with no change at the
+chip: it has the same LEF view, constraints, interface, clocks, port
+budgets and feed points, and its three 512x64 tables are each two 256x64
+banks inside the block (specification, "The banked 130 MHz grade"). The
+chip uses one of the three drop-in layouts, never two.
+
+Views. ``make banked-views`` writes the grade's views into
+``build/banked/views/`` under file names of their own
+(``koyukuk_tfp_130_banked.lef``, ``koyukuk_tfp_130_banked_slow.lib`` and
+so on), with the grades' cell name ``koyukuk_tfp`` inside every view. The
+LEF view is interchangeable with the two grades': the drop-in check
+(``make dropin-check-banked``) finds the same size, the same 300 signal
+pins on the same layers and rectangles, and the same 28 VDD and 28 VSS
+straps on TopMetal1 with their gap. The GDS, netlists, Liberty, SPEF and
+SDC views belong to the grade, so a chip that takes this layout takes its
+Liberty and GDS with it. ``make banked-flow-views-check`` passed with a
+tolerance of 154 ps (2% of 7.69 ns); the largest difference was 82 ps, at
+the road stream's setup check at the slow corner.
+
+SRAMs. Every SRAM of the grade takes at most 70.2% of the 7.69 ns cycle
+for an access at the slow corner, where the 130 MHz grade's 512x64 tables
+take 83.4% to 85.3%. Read slack from each SRAM to its first registers at
+the slow corner, timed on the final netlists with the sign-off's
+parasitics (``make banked-flow-sram-reads SRAM_STAGE=final`` and the same
+script on the 130 MHz grade's release layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock to data, share of 7.69 ns
+     - Banked grade
+     - 130 MHz grade
+   * - road table
+     - 5.15 to 5.29 ns, 67.0% to 68.8% (a bank); 6.42 to 6.56 ns, 83.4% to 85.3% (512x64)
+     - +1.468 ns (bank 0), +1.523 ns (bank 1)
+     - +0.428 ns
+   * - coordinate table
+     - as the road table
+     - +1.745 ns (bank 0), +1.754 ns (bank 1)
+     - +0.662 ns
+   * - matrix table
+     - as the road table
+     - +1.709 ns (bank 0), +1.768 ns (bank 1)
+     - +0.761 ns
+   * - result buffer
+     - 5.25 to 5.39 ns, 68.3% to 70.2%
+     - +1.486 ns
+     - +1.537 ns
+   * - channel tables
+     - 4.99 to 5.13 ns, 64.9% to 66.7%
+     - +1.934 to +1.975 ns
+     - +1.930 to +2.007 ns
+
+Clocks. The periods, uncertainties and the scan shift are the 130 MHz
+grade's. The insertion delays of the grade's Liberty views, read as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max
+     - Fast, min to max
+   * - ``clk``
+     - 1.06 to 1.73 ns
+     - 0.45 to 0.75 ns
+   * - ``cfg_clk``
+     - 1.77 to 1.85 ns
+     - 0.68 to 0.71 ns
+
+The ``cfg_clk`` root has one ``sg13g2_dlygate4sd1_1``, which clocks the
+``cfg_clk`` registers about 0.27 ns after the ``clk`` registers at the slow
+corner on the placement estimate.
+
+Power. In the grade's sign-off run the power at full load was 69.8 mW
+(typical corner, 130 MHz), against 70.2 mW for the 130 MHz grade, of
+which 9.7 mW in the SRAMs; the standard cells at full load took 40.2 mW and
+2.56 mW when idle (6.4%), and 95.5% of the flops are behind clock gates.
+
+Open item. As for the 130 MHz grade, the kit gives the SRAMs no minimum
+cycle time, so no check shows that they cycle at 130 MHz; the banked grade
+leaves every SRAM at most 70.2% of the cycle for its access.
+
 Not checked at this level
 =========================
 

@@ -6,7 +6,9 @@ Koyukuk-TFP is a hard macro of 2,197.92 x 1,577.52 um with its own power
 straps on TopMetal1. This page gives what the chip must provide around it
 and what it may rely on. Every figure here comes from the views that
 ``make views`` and ``make grade130-views`` wrote in the release runs of
-release 1.3 (see the README), and from those runs' sign-off.
+release 1.3, which release 1.5's rebuilt byte for byte, and for the banked
+grade from its release layout (see the README), and from those runs'
+sign-off.
 
 Views
 =====

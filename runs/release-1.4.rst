@@ -83,7 +83,10 @@ The derivative, ``make signoff-compact SIGNOFF_FLAGS=--release``::
     SIGNOFF PASS koyukuk_tfp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The derivative has no ``frozen`` check, since it is a layout of its own,
-and nothing of any configuration stands on the pending list.
+and no row of the pending list names it. The list held two rows, both of
+the 117.5 MHz grade: ``added-cells`` and
+``koyukuk_tfp-base:bench:run/test=counters`` (this sentence first said that
+nothing stood on the list; corrected in release 1.5's record).
 
 Own checks and views
 ====================

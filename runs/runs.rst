@@ -402,3 +402,53 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; final DEFs byte for byte
+   * - :doc:`banked`, placement, both facings (0c62c98)
+     - 2480e5d + ``eco/`` + ``grade130/`` + ``banked/``
+     - 6
+     - placement, SRAM read paths
+     - road bank 0 +1.289 / +0.579 (ideal clocks)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - banks facing the channel against bank 1 facing the logic; the channel facing kept
+   * - :doc:`banked`, run 1 (0c62c98, 80152e4)
+     - as above
+     - 6
+     - GDS, sign-off ``--release``
+     - +0.767
+     - 0.00
+     - +0.389 / +0.085
+     - 0
+     - 1 M2.b notch at the result buffer (kit deck)
+     - 11 loads on the fit lane's root clock buffer mended; mutants 25 of 30 without ``bank_reset``; hold gap 0.118 ns
+   * - :doc:`banked`, run 2 (2b46e8e)
+     - as above
+     - 6
+     - GDS, sign-off ``--release``
+     - +0.849
+     - 0.00
+     - +0.078 (fast)
+     - 0
+     - 0 (kit deck); router check 311 and one antenna net on the kit's views
+     - SRAM LEF copies with pins to 0.52 um; dropped
+   * - :doc:`banked`, run 3 (180f59a)
+     - as above
+     - 6
+     - GDS, sign-off ``--release``
+     - +1.187
+     - 0.00
+     - +0.059 (fast)
+     - 0
+     - 2 M2.b notches at the result buffer (kit deck)
+     - no ``cfg_clk`` delay cell; same-net neighbours of the turned buffer found as the cause
+   * - :doc:`banked`, run 4 (5865143)
+     - as above
+     - 6
+     - GDS, sign-off ``--release``
+     - +0.819
+     - 0.00
+     - +0.306 / +0.069
+     - 0
+     - 0 (router and kit deck)
+     - alternate tie nets at the result buffer; 52,985 placed; 69.8 mW; utilization 49.32%; mutants 25 of 30 at a release

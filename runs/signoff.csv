@@ -59,6 +59,26 @@ koyukuk_tfp_130,setup_slack_ns,0.409428
 koyukuk_tfp_130,synth_cells,46154
 koyukuk_tfp_130,timed_endpoints,40770
 koyukuk_tfp_130,wire_length_um,3.29163e+06
+koyukuk_tfp_130_banked,bench_fit_latency_cycles,28
+koyukuk_tfp_130_banked,bench_idle_end_ns,79491.5
+koyukuk_tfp_130_banked,bench_idle_start_ns,76723.1
+koyukuk_tfp_130_banked,bench_load_end_ns,86993.1
+koyukuk_tfp_130_banked,bench_load_start_ns,79618.4
+koyukuk_tfp_130_banked,bench_road_interval_cycles,16
+koyukuk_tfp_130_banked,bench_strips_per_cycle,4
+koyukuk_tfp_130_banked,cell_area_um2,963069
+koyukuk_tfp_130_banked,core_area_um2,3.38332e+06
+koyukuk_tfp_130_banked,die_area_um2,3.46726e+06
+koyukuk_tfp_130_banked,excepted_endpoints,4586
+koyukuk_tfp_130_banked,exceptions,6
+koyukuk_tfp_130_banked,hold_slack_ns,0.069282
+koyukuk_tfp_130_banked,max_delays_ns,20
+koyukuk_tfp_130_banked,period_ns,7.69
+koyukuk_tfp_130_banked,power_mw,69.8445
+koyukuk_tfp_130_banked,setup_slack_ns,0.818985
+koyukuk_tfp_130_banked,synth_cells,46465
+koyukuk_tfp_130_banked,timed_endpoints,41012
+koyukuk_tfp_130_banked,wire_length_um,3.60721e+06
 koyukuk_tfp_compact,bench_fit_latency_cycles,28
 koyukuk_tfp_compact,bench_idle_end_ns,87967.9
 koyukuk_tfp_compact,bench_idle_start_ns,84904.3

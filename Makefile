@@ -82,12 +82,16 @@ views: flow-views
 # IR-drop feed points of the configuration are those of this layout, then
 # scan shift on the final netlist and utilization on the placed design, the
 # rest on the final netlist and its parasitics, and last the hand-off views
-# with their check
+# with their check. The sign-off runs without this makefile's variables: a
+# [[fault]] is built by make at the top of a copy of the project, which a
+# configuration's settings in the environment and in MAKEFLAGS (GRADE, BUILD
+# and the rest) would send to the configuration's own rules.
 signoff: $(RELEASE_LAYOUT) flow-checks
 	@mkdir -p $(HOME)
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE -u SRAM_MACROS \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory own-utilization || status=1; \
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \

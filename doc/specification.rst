@@ -1015,10 +1015,12 @@ The hold margin of the flow's repair is 0.13 ns. It covers the largest gap
 between the global-route estimate and the sign-off's extraction that we
 measured on the grade's first layout (0.118 ns, at SRAM data and enable
 inputs). The ``cfg_clk`` tree gets a delay cell at its root only when the
-cell brings its registers nearer to the ``clk`` registers. On the release
-layout the ``cfg_clk`` registers are clocked 0.208 ns before the ``clk``
-registers, and ``sg13g2_dlygate4sd1_1`` would have put them 0.648 ns after,
-so the tree has no delay cell (run record "The banked 130 MHz grade").
+cell brings its registers nearer to the ``clk`` registers, because the
+cell's delay grows with the load of the tree's root. On the release layout
+the ``cfg_clk`` registers were 0.401 ns before the ``clk`` registers, and
+one ``sg13g2_dlygate4sd1_1`` put them 0.271 ns after, so it stays; on the
+layout before, it would have put them 0.648 ns after where they were 0.208
+ns before, and was left out (run record "The banked 130 MHz grade").
 
 What stays open
 ---------------

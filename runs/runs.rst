@@ -452,3 +452,13 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - alternate tie nets at the result buffer; 52,985 placed; 69.8 mW; utilization 49.32%; mutants 25 of 30 at a release
+   * - :doc:`release-1.5` (a69b8ad)
+     - 2480e5d + ``eco/`` (+ ``grade130/``, + ``banked/``)
+     - 6
+     - sign-off, ``--release``, four configurations
+     - +0.515 / +0.409 / +0.884 / +0.819
+     - 0.00
+     - +0.063 / +0.133 / +0.115 / +0.069 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; SIGNOFF FAIL koyukuk_tfp_130_banked, 30 passed, failed: mutants (pending); final DEFs byte for byte

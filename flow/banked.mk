@@ -31,12 +31,6 @@ $(BANKED_DESIGN): design.json $(BANKED_SOURCE)/patched scripts/eco_design.py
 
 banked-rtl: $(BANKED_DESIGN)
 
-# Bank coverage: the twelve bench runs and bank_reset on the grade's RTL,
-# with a monitor bound into the testbench. Every bank of the three tables
-# must be written and read (scripts/bank_counts.py).
-BANK_COVERAGE_DIR = $(BANKED_BUILD)/bank_coverage
-BANK_COVERAGE_RUNS = $(BENCH_RUNS) bank_reset
-
 # The banked table against the 512x64 wrapper, cycle by cycle, on random
 # traffic with three seeds (tests/banked/table_tb.sv)
 BANKED_TABLE_DIR = $(BANKED_BUILD)/table_test
@@ -54,6 +48,12 @@ banked-table-test: banked-rtl
 			echo "FAIL seed $$seed: $$(grep -m1 '^TABLE FAIL\|^TABLE ERROR\|%Error\|%Fatal' $$log || tail -n 1 $$log)"; status=1; \
 		fi; \
 	done; exit $$status
+
+# Bank coverage: the twelve bench runs and bank_reset on the grade's RTL,
+# with a monitor bound into the testbench. Every bank of the three tables
+# must be written and read (scripts/bank_counts.py).
+BANK_COVERAGE_DIR = $(BANKED_BUILD)/bank_coverage
+BANK_COVERAGE_RUNS = $(BENCH_RUNS) bank_reset
 
 .PHONY: banked-bank-coverage banked-bank-coverage-test
 banked-bank-coverage: banked-rtl

@@ -15,7 +15,7 @@ BANKED_DESIGN = $(BANKED_BUILD)/design.json
 BANKED_FILE_LIST = $(BANKED_BUILD)/rtl_files.f
 BANKED_SRAMS = $(SRAM_MACROS) RM_IHPSG13_1P_256x64_c2_bm_bist
 BANKED_FLOW_SCRIPTS = $(addprefix $(abspath flow)/,global_place_post_130.tcl pins_130.tcl macros_banked.tcl \
-	macro_channels.tcl pdn_banked.tcl)
+	pdn_banked.tcl)
 
 .PHONY: banked-rtl banked-straps signoff-banked
 

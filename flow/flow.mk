@@ -18,7 +18,7 @@ FUNC_SDC = $(FLOW_ROOT)/constraints/koyukuk_tfp$(sdc_tag)_func.sdc
 SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 FLOW_SDC_FILES = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outline.tcl scan_cells.tcl \
-	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl macro_channels.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
+	scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl macro_places.tcl macro_channels.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl \
 	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl) \
 	$(if $(GRADE),$(wildcard $(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl \
 		pins$(grade_tag).tcl)) $(FLOW_ROOT)/flow/sram_registers.tcl $(GRADE_PIN_TABLE)) \

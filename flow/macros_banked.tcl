@@ -12,52 +12,15 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set core_height [expr {$core_y1 - $core_y0}]
 set halo $::env(MACRO_HALO)
 
-set first_row [lindex [$block getRows] 0]
-set row_y0 [expr {[lindex [$first_row getOrigin] 1] / double($dbu)}]
-set row_height [expr {[[$first_row getSite] getHeight] / double($dbu)}]
-foreach row [$block getRows] {
-    set row_y0 [expr {min($row_y0, [lindex [$row getOrigin] 1] / double($dbu))}]
-}
+# Row grid, for whole rows in the stack channels
+set row_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] {expr {[lindex [$row getOrigin] 1] / double($dbu)}}]]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
-proc find_macro {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 1 "macro pattern '$pattern' matches [llength $found] instances, not one"
-    }
-    return [lindex $found 0]
-}
-
-proc width_of {inst} {
-    return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc height_of {inst} {
-    return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-# Places on the manufacturing grid, where via arrays onto the supply bars are legal
-proc place {inst x y orientation} {
-    set grid 0.005
-    set x [expr {round($x / $grid) * $grid}]
-    set y [expr {round($y / $grid) * $grid}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-}
-
-# Channel column
-set band_height [expr {$core_height / 4.0}]
-for {set channel 0} {$channel < 4} {incr channel} {
-    set sram [find_macro "^u_channel${channel}\[./\]"]
-    set y [expr {$core_y1 - $channel * $band_height - [height_of $sram]}]
-    place $sram $core_x0 $y R0
-}
+# Macros by role, and the channel column
+source $::env(FLOW_SETTINGS)/macro_places.tcl
+place_channel_column
 set column_width [expr {($core_x1 - $core_x0) / 5.0}]
 
 # Bank stacks

@@ -82,19 +82,18 @@ views: flow-views
 # IR-drop feed points of the configuration are those of this layout, then
 # scan shift on the final netlist and utilization on the placed design, the
 # rest on the final netlist and its parasitics, and last the hand-off views
-# with their check. The sign-off runs without the variables that a
-# configuration's rules give this makefile: a [[fault]] is built by make at
-# the top of a copy of the project, and GRADE, BUILD and the rest, which
-# make passes on in the environment and in MAKEFLAGS, would send it to the
-# configuration's own rules and folder.
-CONFIGURATION_VARIABLES = BUILD GRADE SDC_GRADE DESIGN_JSON PERIOD_NS SIGNOFF_NAME SIGNOFF_CONFIG \
-	SRAM_MACROS BENCH_RTL RELEASE_LAYOUT RELEASE_VARIANT GRADE_PIN_TABLE GRADE_STRAP_TABLE \
-	GRADE_FLOW_SCRIPTS FLOW_MACRO_COUNT VIEWS_NAME VIEWS_CELL OWN_UTILIZATION_ARGS
+# with their check. The sign-off runs without the variables given on this
+# make's command line, which the configurations' rules use (GRADE, BUILD and
+# the rest): a [[fault]] is built by make at the top of a copy of the
+# project, and make passes them on in the environment and in MAKEFLAGS,
+# where they would send it to the configuration's rules and folder. Their
+# names are the words of MAKEOVERRIDES up to an equals sign.
+COMMAND_LINE_VARIABLES = $(foreach word,$(MAKEOVERRIDES),$(if $(findstring =,$(word)),$(firstword $(subst =, ,$(word)))))
 signoff: $(RELEASE_LAYOUT) flow-checks
 	@mkdir -p $(HOME)
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach variable,$(CONFIGURATION_VARIABLES),-u $(variable)) \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach variable,$(COMMAND_LINE_VARIABLES),-u $(variable)) \
 		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory own-utilization || status=1; \

@@ -5,20 +5,12 @@
 # run target; writes HOLD_OUT_DIR/CORNER.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] load_stage.tcl]
 set stage $::env(HOLD_STAGE)
-if {$stage eq "grt"} {
-    load_design 5_1_grt.odb 5_1_grt.sdc
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-} elseif {$stage eq "final"} {
-    load_design 6_final.odb 6_final.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(HOLD_SPEF_$corner)
-    }
-} else {
+if {$stage ni {grt final}} {
     utl::error FLW 60 "HOLD_STAGE is $stage, not grt or final"
 }
+load_stage $stage HOLD_SPEF
 file mkdir $::env(HOLD_OUT_DIR)
 foreach corner $::env(CORNERS) {
     with_output_to_variable text {

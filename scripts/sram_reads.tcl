@@ -6,23 +6,8 @@
 # SRAM_OUT_DIR/summary.txt and SRAM_OUT_DIR/paths.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(SRAM_STAGE)
-if {$stage eq "place"} {
-    load_design 3_place.odb 3_place.sdc
-    estimate_parasitics -placement
-} elseif {$stage eq "grt"} {
-    load_design 5_1_grt.odb 5_1_grt.sdc
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-} elseif {$stage eq "final"} {
-    load_design 6_final.odb 6_final.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(SRAM_SPEF_$corner)
-    }
-} else {
-    utl::error FLW 61 "SRAM_STAGE is $stage, not place, grt or final"
-}
+source [file join [file dirname [info script]] load_stage.tcl]
+load_stage $::env(SRAM_STAGE) SRAM_SPEF
 
 set srams {}
 foreach cell [get_cells -hierarchical *] {

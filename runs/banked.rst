@@ -102,6 +102,14 @@ channel's signals pass the end of the bank.
    * - Metal5
      - 14.22%
 
+.. image:: images/banked-run1-routed.png
+   :width: 480
+   :alt: routed layout of run 1
+
+*Run 1 routed (its final DEF, drawn by ``scripts/picture.tcl``): the
+road and coordinate stacks on the north edge, the turned result buffer in
+the straps' gap, the matrix stack in the south-east corner.*
+
 The global-route gate stopped the first attempt: the fit lane's clock-gate
 branch has the coordinate and matrix stacks' four banks, and the flow hung
 all four SRAM clocks on the branch's root net, whose buffer then drove 11
@@ -180,6 +188,7 @@ two checks:
            fail nets: 1 nets break an antenna rule: net16810 on Metal4 at u_road_loader.u_table_ram.u_bank1/A_DIN[59] (ratio 209.95, at most 200.00)
    FAIL  routing      5 of 6 items passed, 381 s
            fail rules/Metal_Spacing/Metal2: 311 in .../routing/violations.txt: _000136_ and inst:u_fit_lane.u_matrix_ram.u_bank1 at 1414.080 233.250 um, ...
+   SIGNOFF FAIL koyukuk_tfp_130_banked (not signed off): 27 passed; failed: mutants, routing, antenna, record; not applicable: frozen, rebuilt, levels
 
 Seeing pin metal to 0.52 um, the router ended 311 wires in the stretch
 from 0.26 to 0.52 um, which the kit's views leave to no pin and obstruct
@@ -331,6 +340,49 @@ trees, 1,126 ties, 286 port buffers, 3,355 by design-rule repair, 1,440 by
 timing repair and 17 antenna diodes, with 3,459 of synthesis's cells
 removed; 52,985 cells are placed. Setup at global route read +0.879 ns and
 hold +0.121 ns (fast corner), so detailed routing went ahead.
+
+Worst paths
+===========
+
+Worst setup and hold path of each mode and corner in the sign-off's
+``slack`` check, run 1 and run 4 (the release layout; its release run
+reads the same). Runs 2 and 3 kept only the worst figures of their
+sign-off, setup +0.849 and +1.187 ns, hold +0.078 and +0.059 ns; their
+report folders were overwritten by the next run.
+
+.. code-block:: text
+
+   run 1
+   setup func  slow_1p08V_125C   0.7665 ns, road_valid to u_road_loader.accepting_q$_DFF_PN0_/D
+   hold  func  slow_1p08V_125C   0.38949 ns, u_fit_lane.table_wdata_q[35]$_DFFE_PP_/Q to u_fit_lane.u_coord_ram.u_bank0/A_DIN[35]
+   setup func  fast_1p32V_m40C   2.2572 ns, road_valid to u_road_loader.accepting_q$_DFF_PN0_/D
+   hold  func  fast_1p32V_m40C   0.085348 ns, u_fit_lane.table_wdata_q[7]$_DFFE_PP_/Q to u_road_loader.stage1_mset_q[0]$_DFF_P_/SCD
+   setup shift slow_1p08V_125C   15.455 ns, rst_n to u_rst_sync_core.stage1_q$_DFF_P_/D
+   hold  shift slow_1p08V_125C   0.43747 ns, u_channel3.head_valid_q$_DFFE_PN0P_/Q to u_channel3.enable_q$_DFF_PN1_/SCD
+   setup shift fast_1p32V_m40C   15.782 ns, rst_n to u_rst_sync_core.stage1_q$_DFF_P_/D
+   hold  shift fast_1p32V_m40C   0.085346 ns, u_fit_lane.table_wdata_q[7]$_DFFE_PP_/Q to u_road_loader.stage1_mset_q[0]$_DFF_P_/SCD
+
+   run 4
+   setup func  slow_1p08V_125C   0.81898 ns, u_fit_lane.coord_tbl_rdata[19]$_DFF_P_/Q to u_fit_lane.u_multiplier_b.high_digit_q[9]$_DFF_P_/D
+   hold  func  slow_1p08V_125C   0.30605 ns, u_road_loader.ram_wdata_q[5]$_DFFE_PP_/Q to u_road_loader.u_table_ram.u_bank0/A_DIN[5]
+   setup func  fast_1p32V_m40C   2.2784 ns, road_data[28] to u_road_loader.accepting_q$_DFF_PN0_/D
+   hold  func  fast_1p32V_m40C   0.069284 ns, u_road_array.rd_hit[3]$_DFFE_PN0P_/Q to u_fit_lane.early_q[39]$_DFFE_PP_/SCD
+   setup shift slow_1p08V_125C   15.535 ns, cfg_rst_n to u_rst_sync_cfg.stage1_q$_DFF_P_/D
+   hold  shift slow_1p08V_125C   0.35202 ns, u_core_status.ack_rdata[41]$_DFFE_PP_/Q to u_cfg_regs.table_high_q[9]$_DFFE_PN0P_/D
+   setup shift fast_1p32V_m40C   15.817 ns, cfg_rst_n to u_rst_sync_cfg.stage1_q$_DFF_P_/D
+   hold  shift fast_1p32V_m40C   0.069282 ns, u_road_array.rd_hit[3]$_DFFE_PN0P_/Q to u_fit_lane.early_q[39]$_DFFE_PP_/SCD
+
+In run 4 the setup path runs from a coordinate read register in the
+stack's channel to the multiplier's input register: the wire round the end
+of the inner bank lands in the stage after the read, as the plan expected.
+Its routed picture is the README's (``doc/images/routed-banked.png``).
+
+Run 4's sign-off summary (``--release``, run 4 itself; the release run of
+release 1.5 read the same on the same DEF, with the faults check passing):
+
+.. code-block:: text
+
+   SIGNOFF FAIL koyukuk_tfp_130_banked (not signed off): 29 passed; failed: mutants, record; not applicable: frozen, rebuilt, levels
 
 Verification
 ============

@@ -358,3 +358,15 @@ Not run, and open
   turned macro would meet it again.
 * The hold correlation was read on the banked grade's first layout only, at
   the fast corner.
+
+After the release
+=================
+
+The commits after a69b8ad add this record, the README and the run table,
+and mend code without changing what it does: the macro scripts share their
+placement procedures (the four final DEFs rebuilt from clean clones byte
+for byte: 026cd566, d1719df4, aeb34dcb, 9db78a8e), ``make signoff`` takes
+the names of the variables to keep from the sign-off out of make's own
+command line (the banked faults check through ``make banked-signoff``
+passes 3 of 3), and the stage reports share their loading (reports byte for
+byte as before).

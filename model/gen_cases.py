@@ -1812,8 +1812,70 @@ def case_registers():
         case.wait_events()
         tag = (tag + 1) % 8
     case.checkpoint()
+    both_halves(case)
     case.end()
     return case
+
+
+# Offsets of the pairs that both_halves writes in each table and order
+HALF_PAIRS = 4
+
+
+def both_halves(case):
+    """Steps after the traffic of the registers case: entries in both halves of the road, coordinate and matrix
+    tables, each of which a 512x64 table holds in one macro and a banked table in two 256-entry banks that address
+    bit 8 selects. A write that also reaches the other bank at the same offset shows as a wrong read of an entry
+    written before it there. The words come from a generator of their own, so that every earlier draw stays as it
+    was."""
+    words = random.Random(1114)
+
+    def word(kind, other=None):
+        while True:
+            value = words.getrandbits(model.TABLE_WIDTH[kind])
+            if value != other:
+                return value
+
+    # A table access is refused while RUN is set or the core is busy
+    case.write(CTRL, 0)
+    case.wait_idle()
+
+    # Pairs at one offset of the two halves, written in both orders (k, then 256 + k; 256 + m, then m) as one table
+    # group, and all read back after the last write
+    pair_group = 6
+    for kind in (model.ROAD_TABLE, model.COORD_TABLE, model.MATRIX_TABLE):
+        offsets = words.sample(range(256), 2 * HALF_PAIRS)
+        for index, offset in enumerate(offsets):
+            first, second = (offset, 256 + offset) if index < HALF_PAIRS else (256 + offset, offset)
+            value = word(kind)
+            case.table_loads.append((pair_group, kind, first, value))
+            case.table_loads.append((pair_group, kind, second, word(kind, value)))
+    case.op(OP_LOAD, pair_group)
+    case.op(OP_READBACK, pair_group)
+
+    # A write in scan_mode below matrix entry 256 is lost, as the earlier ones above it are
+    known = Tables()
+    lost = Tables()
+    address = words.choice(range(256))
+    value = word(model.MATRIX_TABLE)
+    known.write(model.MATRIX_TABLE, address, value)
+    lost.write(model.MATRIX_TABLE, address, word(model.MATRIX_TABLE, value))
+    case.load_tables(7, known)
+    case.load_tables(8, lost)
+    case.op(OP_LOAD, 7)
+    case.op(OP_SCAN_MODE, 1)
+    case.op(OP_LOAD, 8)
+    case.op(OP_SCAN_MODE, 0)
+    case.op(OP_READBACK, 7)
+
+    # Auto-increment across entry 255 to 256 and from 511 to 0 in each table. The two runs also write the
+    # offsets 254, 255, 0 and 1 of both banks, the second run's after the first's, and are read back after both.
+    runs = {}
+    for kind in (model.ROAD_TABLE, model.COORD_TABLE, model.MATRIX_TABLE):
+        for first in (254, 510):
+            runs[(kind, first)] = [word(kind) for _ in range(4)]
+            table_run(case, kind, first, runs[(kind, first)])
+    for (kind, first), values in runs.items():
+        table_run(case, kind, first, values, read=True)
 
 
 def table_run(case, kind, first, values, read=False):

@@ -315,7 +315,9 @@ def main():
                 intruders.append(f"{name} near {macro}")
     checks.expect(not intruders, "no standard cell within 40 um of an SRAM", "; ".join(intruders[:3]))
 
-    # Soft blockages over the narrow channels
+    # Soft blockages over the narrow channels, by the facing-edge rule of flow/macro_channels.tcl: a macro and
+    # another macro or a core edge (a line) face each other where their spans overlap on one axis and are apart on
+    # the other, on any side, and a gap narrower than the limit is a channel
     limit = float(settings["MACRO_CHANNEL_LIMIT"]) * units
     core_edges = [(core[0], core[1], core[0], core[3]), (core[2], core[1], core[2], core[3]),
                   (core[0], core[1], core[2], core[1]), (core[0], core[3], core[2], core[3])]
@@ -323,12 +325,12 @@ def main():
         for b in list(boxes.values()) + core_edges:
             if b == a:
                 continue
-            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
-            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
-            if overlap_x > 0 and 0 < b[1] - a[3] < limit:
-                middle = ((max(a[0], b[0]) + min(a[2], b[2])) // 2, (a[3] + b[1]) // 2)
-            elif overlap_y > 0 and 0 < b[0] - a[2] < limit:
-                middle = ((a[2] + b[0]) // 2, (max(a[1], b[1]) + min(a[3], b[3])) // 2)
+            x0, x1 = max(a[0], b[0]), min(a[2], b[2])
+            y0, y1 = max(a[1], b[1]), min(a[3], b[3])
+            if x1 > x0 and y0 > y1 and y0 - y1 < limit:
+                middle = ((x0 + x1) // 2, (y1 + y0) // 2)
+            elif y1 > y0 and x0 > x1 and x0 - x1 < limit:
+                middle = ((x1 + x0) // 2, (y0 + y1) // 2)
             else:
                 continue
             covered = any(r[0] <= middle[0] <= r[2] and r[1] <= middle[1] <= r[3] for r in design["soft_blockages"])

@@ -6,8 +6,11 @@ road table 20 um west of its place), rotated_bank (the banked grade's
 second coordinate bank unmirrored), moved_bank (its second road bank 20 um
 lower), wrong_side_pin
 (strip0_valid moved to the east edge), cell_in_halo (a flop moved next to
-a channel SRAM) or scattered_flops (the places of the scan flops shuffled,
-so that each chain jumps across the core).
+a channel SRAM), scattered_flops (the places of the scan flops shuffled,
+so that each chain jumps across the core) or west_channel_open (channel
+1's SRAM moved 120 um east of the core's west edge, which leaves a channel
+wider than two halos and narrower than the channel limit there, with no
+blockage over it).
 """
 import random
 import re
@@ -38,6 +41,16 @@ def main():
         x, y = int(macro.group(1)), int(macro.group(2))
         pattern = r"(- \S+ sg13g2_sdfrbpq_1 \+ PLACED \( )-?\d+ -?\d+( \) \S+)"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{x + 240000} {y + 3780}{m.group(2)}", text, count=1)
+    elif kind == "west_channel_open":
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        shift = 120 * units
+        pattern = r"(- u_channel1\S* \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) \S+ )"
+        text, moved = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) + shift}{m.group(3)}", text)
+        # its halo's blockage moves with it, as the flow would draw it at that place
+        pattern = r"(\+ COMPONENT u_channel1\S* RECT \( )(-?\d+)( -?\d+ \) \( )(-?\d+)( -?\d+ \))"
+        text, halos = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) + shift}{m.group(3)}"
+                              f"{int(m.group(4)) + shift}{m.group(5)}", text)
+        count = moved * halos
     elif kind == "scattered_flops":
         pattern = r"(- \S+ sg13g2_sdfrbpq_1 \+ PLACED \( )(-?\d+ -?\d+ \) \S+)"
         places = [m.group(2) for m in re.finditer(pattern, text)]

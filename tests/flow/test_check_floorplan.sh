@@ -23,7 +23,8 @@ fi
 for case in "${macro_cases[@]}" \
             "wrong_side_pin:pins on their planned sides" \
             "cell_in_halo:no standard cell within 40 um" \
-            "scattered_flops:scan hops within one band"; do
+            "scattered_flops:scan hops within one band" \
+            "west_channel_open:soft blockage over the channel beside u_channel1"; do
     kind=${case%%:*} expected=${case#*:}
     if ! python3 "$here/make_bad_def.py" "$kind" "$placed" "$work/$kind.def" > "$work/$kind.log" 2>&1; then
         echo "FAIL $kind: faulty copy not made: $(cat "$work/$kind.log")"; failed=$((failed + 1))

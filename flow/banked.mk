@@ -24,12 +24,56 @@ $(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES)
 	$(call patched_rtl,$(BANKED_SOURCE),$(BANKED_PATCHES),$(BANKED_FILES))
 	touch $@
 
-$(BANKED_DESIGN): design.json $(BANKED_SOURCE)/patched scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(BANKED_SOURCE) $@ $(BANKED_FILE_LIST) \
+# $(call banked_design,SOURCE,DESIGN_JSON,FILE_LIST): the design description
+# of a banked copy of the RTL
+define banked_design
+	python3 scripts/eco_design.py design.json $(1) $(2) $(3) \
 		--clock clk=$(GRADE130_PERIOD_NS) --clock cfg_clk=15.38 --sdc constraints/koyukuk_tfp_130_func.sdc \
 		$(foreach file,$(BANKED_FILES),--add rtl/$(notdir $(file))) --macro RM_IHPSG13_1P_256x64_c2_bm_bist
+endef
+
+$(BANKED_DESIGN): design.json $(BANKED_SOURCE)/patched scripts/eco_design.py
+	$(call banked_design,$(BANKED_SOURCE),$@,$(BANKED_FILE_LIST))
 
 banked-rtl: $(BANKED_DESIGN)
+
+# Each table's bank 0 or bank 1 enabled in every cycle
+# (tests/faults/bank_enable/*.patch, applied to a copy of the grade's
+# patched RTL): the sign-off's bench check, which runs the twelve runs of the
+# design description and no extra bench, has to pass on the grade's RTL and
+# fail on each faulty copy.
+BANK_ENABLE_DIR = $(BANKED_BUILD)/enable_faults
+BANK_ENABLE_FAULTS = $(sort $(wildcard tests/faults/bank_enable/*.patch))
+
+.PHONY: banked-enable-faults
+banked-enable-faults: banked-rtl
+	@test -n "$(BANK_ENABLE_FAULTS)" || (echo "FAIL no fault patches in tests/faults/bank_enable"; exit 1)
+	@rm -rf $(BANK_ENABLE_DIR) && mkdir -p $(BANK_ENABLE_DIR)
+	@passed=0; failed=0; \
+	if signoff run signoff/koyukuk_tfp_130_banked.toml --only design,bench --out $(BANK_ENABLE_DIR)/clean/signoff \
+			> $(BANK_ENABLE_DIR)/clean.log 2>&1; then \
+		echo "PASS the grade's RTL passes the bench: $$(grep -m1 '^PASS  bench' $(BANK_ENABLE_DIR)/clean.log)"; \
+		passed=$$((passed + 1)); \
+	else \
+		echo "FAIL the grade's RTL fails: $$(grep -m2 '^FAIL' $(BANK_ENABLE_DIR)/clean.log | tr '\n' ' ')"; \
+		failed=$$((failed + 1)); \
+	fi; \
+	for patch in $(BANK_ENABLE_FAULTS); do \
+		name=$$(basename $$patch .patch); dir=$(BANK_ENABLE_DIR)/$$name; log=$(BANK_ENABLE_DIR)/$$name.log; \
+		mkdir -p $$dir && cp -r $(BANKED_SOURCE) $$dir/source; \
+		if ! { patch -p1 --no-backup-if-mismatch -d $$dir/source < $$patch && \
+			$(call banked_design,$$dir/source,$$dir/design.json,$$dir/rtl_files.f); } > $$log 2>&1; then \
+			echo "FAIL $$name: faulty copy not made: $$(tail -n 1 $$log)"; failed=$$((failed + 1)); continue; \
+		fi; \
+		signoff run signoff/koyukuk_tfp_130_banked.toml -D rtl_design=$$dir/design.json --only design,bench \
+			--out $$dir/signoff >> $$log 2>&1; \
+		if grep -q '^PASS  design' $$log && grep -q '^FAIL  bench' $$log; then \
+			echo "PASS $$name is caught: $$(grep -m1 '^FAIL  bench' $$log)"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$name: $$(grep -m2 '^[A-Z]*  \(design\|bench\)' $$log | tr '\n' ' ')"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # The banked table against the 512x64 wrapper, cycle by cycle, on random
 # traffic with three seeds (tests/banked/table_tb.sv)
@@ -65,6 +109,19 @@ banked-bank-coverage: banked-rtl
 
 banked-bank-coverage-test: banked-bank-coverage
 	bash tests/banked/test_bank_counts.sh $(BANK_COVERAGE_DIR) $(BANKED_BUILD)/bank_coverage_test
+
+# The mutant count as a release run takes it, on the twelve runs of the
+# design description alone: the sign-off's mutant check on a copy of the
+# grade's configuration without its extra bench (scripts/locked_runs_config.py).
+# make banked-mutants counts bank_reset as well.
+BANKED_LOCKED_CONFIG = $(BANKED_BUILD)/koyukuk_tfp_130_banked.locked_runs.toml
+
+$(BANKED_LOCKED_CONFIG): signoff/koyukuk_tfp_130_banked.toml scripts/locked_runs_config.py
+	python3 scripts/locked_runs_config.py $< $@
+
+.PHONY: banked-mutants-locked
+banked-mutants-locked: banked-rtl $(BANKED_LOCKED_CONFIG)
+	signoff run $(BANKED_LOCKED_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BANKED_BUILD)/signoff/mutants_locked
 
 # TopMetal1 supply straps of the 117.5 MHz grade, from its placed design
 # as the pin table (flow/grade130.mk), which the grade's power grid repeats

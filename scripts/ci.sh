@@ -64,14 +64,17 @@ step compact-flow-equivalence make compact-flow-equivalence FLOW_THREADS=8
 
 # The banked 130 MHz grade: its RTL copy, bench, the banked table against
 # the 512x64 wrapper, the bank counts of its bench runs with their test,
-# mutants and coverage, and its flow through placement with the same
-# checks. It shares the 130 MHz grade's pin table, which the steps above
-# built.
+# each bank's enable stuck at 1 against the locked runs, mutants with
+# bank_reset and, as a release counts them, on the locked runs alone,
+# coverage, and its flow through placement with the same checks. It shares
+# the 130 MHz grade's pin table, which the steps above built.
 step banked-rtl make banked-rtl
 step banked-bench make banked-bench
 step banked-table-test make banked-table-test
 step banked-bank-coverage make banked-bank-coverage-test
+step banked-enable-faults make banked-enable-faults
 step banked-mutants make banked-mutants SIGNOFF_CORES=8
+step banked-mutants-locked make banked-mutants-locked SIGNOFF_CORES=8
 step banked-coverage make banked-coverage SIGNOFF_CORES=4
 step banked-flow-ci make banked-flow-ci FLOW_THREADS=8
 step banked-flow-early make banked-flow-early

@@ -10,7 +10,9 @@ on requests that meet (release 1.2) the cases S6 to S8. The plan of the
 130 MHz grade (specification, "The 130 MHz grade") was reviewed the same
 way and gave G1 to G5, and the plan of the compact derivative
 (specification, "The compact derivative") D1 to D5, and the plan of the
-banked 130 MHz grade (specification, "The banked 130 MHz grade") B1 to B5.
+banked 130 MHz grade (specification, "The banked 130 MHz grade") B1 to B5,
+and the plan to extend the bench's ``registers`` run to both halves of every
+table (release 1.6; specification, "Bench runs") E1 to E5.
 This table keeps
 the result. The test or run named in the last column is the one that must
 show the fault fixed. At the first full pass (RTL frozen at commit 7d759f2)
@@ -372,3 +374,53 @@ at the SRAM pins at +0.063 ns at the fast corner.
      - the specification, "The banked 130 MHz grade", and the sign-off's
        IR results read at the two places (run record "The banked 130 MHz
        grade")
+   * - E1
+     - Written as one-entry runs, the pairs, crossings, wraps and their
+       read-backs would take about 354 script steps, and ``registers``
+       already holds 727 of the 1,023 that the locked testbench reads.
+     - serious
+     - The pairs are one table group, written with one load step and read
+       with one read-back step; only the crossings and wraps are script
+       steps.
+     - the extended ``registers`` run, passing on the RTL and the netlists
+       of every configuration at 874 steps (release record "Release 1.6";
+       ``tests/model/test_registers_case.py`` holds the step count under
+       1,024)
+   * - E2
+     - ``registers`` ends with RUN set, and a table access is refused unless
+       IDLE is high and RUNNING low, so an appended load would end with
+       ``SLVERR``.
+     - serious
+     - The added part first clears RUN and polls STATUS for IDLE high and
+       RUNNING low.
+     - the extended ``registers`` run
+   * - E3
+     - The fit lane reads words 0 to 11 of a matrix set only, and words 12
+       to 15 hold 0 in every generated set, so a write that spills between
+       those entries shows neither in the lane nor at an AXI read of zeros.
+     - minor
+     - The pairs carry random words that differ between the halves and are
+       read back over AXI; no claim rests on the lane's reads.
+     - the extended ``registers`` run, and the six bank-enable faults caught
+       by the locked runs (``make banked-enable-faults``)
+   * - E4
+     - The cause of the survivor was misstated: the lost writes in
+       ``scan_mode`` already catch a bank enable stuck at 1 in both road
+       banks, both coordinate banks and the second matrix bank, and every
+       case writes the coordinate table through address bit 8; only the
+       matrix table's first bank was uncovered.
+     - serious
+     - The cause is stated so, and a lost write below matrix entry 256
+       (entry 33) stands beside the pairs.
+     - the banked grade's mutant count at a release from the locked runs
+       alone (``make banked-mutants-locked`` and release 1.6's release run),
+       and ``make banked-enable-faults``
+   * - E5
+     - Release 1.5's record says that no locked case writes the matrix
+       table's second bank, the README that only ``bank_reset`` catches the
+       survivor, and the pending row would stay with nothing failing under
+       it.
+     - minor
+     - Release 1.5's record carries a marked correction, the README is
+       rewritten, and the pending row goes with the passing release run.
+     - release record "Release 1.6" and the pending list of the sign-off

@@ -428,10 +428,16 @@ case that a run covers.
        address or data ahead and late response readies, the table window,
        table writes in ``scan_mode``, refused table accesses, a write and a
        read together, a read beside half a write, a beam-angle sweep over 86
-       events
+       events; then, with RUN cleared and the core idle, entries at one
+       offset of both halves of the road, coordinate and matrix tables
+       written in both orders (four pairs per table and order), a lost write
+       in ``scan_mode`` below matrix entry 256, and auto-increment runs across
+       entry 255 to 256 and from 511 to 0 in each of the three tables
      - read values and responses, TBL_ADDR increments, results of each sweep
-       step
-     - "Registers", "Table access", "AXI4-Lite ordering", ``scan_mode``
+       step, every table entry written after the sweep read back after the
+       last write to its partner in the other half
+     - "Registers", "Table access", "AXI4-Lite ordering", ``scan_mode``; the
+       banks of the banked grade ("The banked 130 MHz grade")
 
 Resets
 ------
@@ -966,7 +972,11 @@ the same rule as every narrow channel (``flow/macro_channels.tcl``), so
 global placement leaves them to the registers that are placed there on
 purpose, to ties and to buffers. The floorplan check takes every bound from
 the same settings and fails on a bank moved by 20 um or unmirrored (``make
-banked-floorplan-check-test``).
+banked-floorplan-check-test``). In every configuration it looks for a soft
+blockage over each narrow channel on every side of each macro, towards
+another macro or a core edge, by the same facing-edge rule, and its test
+fails it on a channel SRAM moved 120 um off the core's west edge with no
+blockage in the gap.
 
 Power grid
 ----------
@@ -1029,8 +1039,15 @@ The kit gives no minimum cycle time for any of the eleven SRAMs, so no
 check shows that they cycle at 130 MHz. The banked grade takes at most
 70.2% of the cycle for an access, where the 130 MHz grade takes 85.3%.
 
-The grade's own bench run ``bank_reset`` reaches the second bank of each
-table under core resets, but the sign-off's design description holds at
-most twelve bench runs, and those are the locked runs. The run therefore
-stands as an extra bench of the sign-off configuration, which the mutant
-and coverage checks count in every run but a release.
+The locked run ``registers`` writes entries at one offset of both halves
+of each table in both orders and reads each back after its partner's
+write, makes lost writes in ``scan_mode`` in both halves of each table,
+and crosses entry 255 to 256 and 511 to 0 by auto-increment ("Bench
+runs"). A bank enabled where it should not be therefore fails the locked
+runs for every bank of the three tables (``make banked-enable-faults``).
+The grade's own bench run ``bank_reset`` adds core resets in mid-access on
+the second bank and events that use both halves. The sign-off's design
+description holds at most twelve bench runs, and those are the locked
+runs, so ``bank_reset`` stands as an extra bench of the sign-off
+configuration, which the mutant and coverage checks count in every run but
+a release.

@@ -481,3 +481,12 @@ description holds at most twelve runs, all of them the locked runs, so the
 item stands on the pending list with a reason that starts with ``tool:``,
 and ``make banked-mutants`` in CI, the table test and the three faults
 stand in for it.
+
+*Correction (release 1.6):* locked cases do write the matrix table's second
+bank (``random``, ``random2`` and ``refit`` load sets 30 and 31, and
+``registers`` makes lost writes at entries 300 and 509), and a lost write in
+``scan_mode`` below entry 256 shows the mutant as well. The locked runs
+lacked a second-half matrix write whose first-half partner is read back
+later, and a lost write below entry 256; the cause was the bench, not the
+sign-off. Release 1.6's ``registers`` adds both, and the locked runs alone
+catch the mutant (release record "Release 1.6").

@@ -100,6 +100,20 @@ The pending row keeps the item open. ``make banked-mutants`` in CI (26 of
 30, 19 of 20), the banked table's test against the 512x64 wrapper and the
 grade's three bank-select faults stand in for it.
 
+**Correction (release 1.6).** The account above of why the locked runs
+miss the mutant is wrong in three places. Locked cases do write the matrix
+table's second bank: ``random``, ``random2`` and ``refit`` load matrix sets
+30 and 31 (entries 480 to 511), and ``registers`` makes lost writes in
+``scan_mode`` at matrix entries 300 and 509. The mutant does not show only
+on a write to the second bank: a lost write in ``scan_mode`` below matrix
+entry 256 shows it too. And the cause lay in the bench, not in the
+sign-off, so the pending row's reason should not have started with
+``tool:``. What the locked runs lacked was a write to a second-half matrix
+entry whose first-half partner is read back later (the partners of sets 30
+and 31, sets 14 and 15, are loaded by no locked case) and a lost write below
+matrix entry 256. Release 1.6 extends ``registers`` with both, and the
+locked runs alone then catch the mutant (release record "Release 1.6").
+
 The grades' and the derivative's checks are those of their earlier release
 runs, item for item. The banked grade's:
 

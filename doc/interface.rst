@@ -647,8 +647,9 @@ it. The last column names the bench run and the step that checks the row.
      - The two never fall on one edge, because the slave serves one
        transaction at a time. The transaction accepted later decides the
        value.
-     - ``registers``: table window steps; every table load writes TBL_ADDR
-       after a table write
+     - ``registers``: table window steps, runs of table writes and reads
+       across entry 255 to 256 and from 511 to 0 by the increment; every
+       table load writes TBL_ADDR after a table write
    * - M7
      - A setting written while a unit copies it into its shadows at the start
        of an event
@@ -683,8 +684,10 @@ it. The last column names the bench run and the step that checks the row.
      - A table access while RUNNING, IDLE low or in ``scan_mode``
      - ``SLVERR`` unless IDLE is high and RUNNING low. In ``scan_mode`` a
        table write ends with ``OKAY`` and is lost.
-     - ``registers``: refused table accesses, table writes in ``scan_mode``;
-       ``stop``: a table read and write with RUNNING low and IDLE low
+     - ``registers``: refused table accesses, table writes in ``scan_mode``
+       to both halves of the road, coordinate and matrix tables, read back
+       after RUN is cleared and IDLE is high; ``stop``: a table read and
+       write with RUNNING low and IDLE low
    * - M12
      - A configuration reset against a request that is offered and not yet
        accepted: register write, table write, register read or table read,

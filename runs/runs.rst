@@ -462,3 +462,13 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; SIGNOFF FAIL koyukuk_tfp_130_banked, 30 passed, failed: mutants (pending); final DEFs byte for byte
+   * - :doc:`release-1.6` (7dc3f83)
+     - 2480e5d + ``eco/`` (+ ``grade130/``, + ``banked/``)
+     - 6
+     - sign-off, ``--release``, four configurations, ``registers`` extended
+     - +0.515 / +0.409 / +0.884 / +0.819
+     - 0.00
+     - +0.063 / +0.133 / +0.115 / +0.069 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; banked mutants 26 of 30 on the locked runs; final DEFs byte for byte

@@ -1742,13 +1742,7 @@ def case_registers():
             known.write(kind, address, value)
             lost.write(kind, address, value ^ (values.getrandbits(bits) | 1))
             scene.tables.write(kind, address, value)
-    case.load_tables(4, known)
-    case.load_tables(5, lost)
-    case.op(OP_LOAD, 4)
-    case.op(OP_SCAN_MODE, 1)
-    case.op(OP_LOAD, 5)
-    case.op(OP_SCAN_MODE, 0)
-    case.op(OP_READBACK, 4)
+    lost_in_scan_mode(case, 4, known, 5, lost)
 
     # refused table accesses
     case.write(TBL_SEL, 7)
@@ -1817,6 +1811,17 @@ def case_registers():
     return case
 
 
+def lost_in_scan_mode(case, known_group, known, lost_group, lost):
+    """Loads known, then lost in scan_mode, whose writes end with OKAY and are lost, and reads known back."""
+    case.load_tables(known_group, known)
+    case.load_tables(lost_group, lost)
+    case.op(OP_LOAD, known_group)
+    case.op(OP_SCAN_MODE, 1)
+    case.op(OP_LOAD, lost_group)
+    case.op(OP_SCAN_MODE, 0)
+    case.op(OP_READBACK, known_group)
+
+
 # Offsets of the pairs that both_halves writes in each table and order
 HALF_PAIRS = 4
 
@@ -1859,13 +1864,7 @@ def both_halves(case):
     value = word(model.MATRIX_TABLE)
     known.write(model.MATRIX_TABLE, address, value)
     lost.write(model.MATRIX_TABLE, address, word(model.MATRIX_TABLE, value))
-    case.load_tables(7, known)
-    case.load_tables(8, lost)
-    case.op(OP_LOAD, 7)
-    case.op(OP_SCAN_MODE, 1)
-    case.op(OP_LOAD, 8)
-    case.op(OP_SCAN_MODE, 0)
-    case.op(OP_READBACK, 7)
+    lost_in_scan_mode(case, 7, known, 8, lost)
 
     # Auto-increment across entry 255 to 256 and from 511 to 0 in each table. The two runs also write the
     # offsets 254, 255, 0 and 1 of both banks, the second run's after the first's, and are read back after both.

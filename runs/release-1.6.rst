@@ -291,3 +291,13 @@ Not run, and open
 * The pairs of the extended case are read back over AXI only; the fit
   lane's reads of matrix words 12 to 15 of a set, which hold 0 in every
   generated set, are not what shows a spilled write (E3).
+
+After the release
+=================
+
+The commits after 7dc3f83 add this record, the README, the run table and
+the interface rows, add the two pending rows of variant ``base`` (which
+name no released configuration), and let the case generator's two
+known-then-lost loads in ``scan_mode`` share one function; every case file
+regenerates byte for byte (``tests/model``). None changes a layout, the
+RTL or a sign-off input of the four configurations.

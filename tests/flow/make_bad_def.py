@@ -20,16 +20,15 @@ import sys
 def main():
     kind, good, bad = sys.argv[1:4]
     text = open(good).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     if kind == "rotated_macro":
         text, count = re.subn(r"(- u_fit_lane\S*coord\S* \S+ \+ FIXED \( -?\d+ -?\d+ \)) E ", r"\1 N ", text)
     elif kind == "moved_macro":
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         pattern = r"(- u_road_loader\S* \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) N )"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) - 20 * units}{m.group(3)}", text)
     elif kind == "rotated_bank":
         text, count = re.subn(r"(- u_fit_lane\S*coord_ram\S*u_bank1 \S+ \+ FIXED \( -?\d+ -?\d+ \)) FS ", r"\1 N ", text)
     elif kind == "moved_bank":
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         pattern = r"(- u_road_loader\S*u_bank1 \S+ \+ FIXED \( -?\d+ )(-?\d+)( \) \S+ )"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) - 20 * units}{m.group(3)}", text)
     elif kind == "wrong_side_pin":
@@ -42,7 +41,6 @@ def main():
         pattern = r"(- \S+ sg13g2_sdfrbpq_1 \+ PLACED \( )-?\d+ -?\d+( \) \S+)"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{x + 240000} {y + 3780}{m.group(2)}", text, count=1)
     elif kind == "west_channel_open":
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         shift = 120 * units
         pattern = r"(- u_channel1\S* \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) \S+ )"
         text, moved = re.subn(pattern, lambda m: f"{m.group(1)}{int(m.group(2)) + shift}{m.group(3)}", text)

@@ -12,6 +12,7 @@ OWN_CHAINS ?= $(ORFS_RESULTS)/scan_chains.tsv
 OWN_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 OWN_KNOWN_NETLIST ?= $(OWN_SYNTH_NETLIST)
 OWN_SPEF ?=
+OWN_SPARES ?=
 OWN_UTILIZATION_ARGS ?=
 
 # Gate-level simulation in four states, from X, without cell delays
@@ -33,7 +34,7 @@ own_typical_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1
 own-checks: own-scan own-known own-power own-gated own-utilization
 
 own-scan:
-	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --out $(OWN_DIR)/scan \
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) $(if $(OWN_SPARES),--spares $(OWN_SPARES)) --out $(OWN_DIR)/scan \
 		--simulate "$(call own_simulate,scan_shift_tb)"
 
 # Known outputs from X: the bench's runs on a netlist, watched by tb/known_outputs_tb.sv.
@@ -71,4 +72,5 @@ own-utilization:
 own-tests:
 	python3 tests/own/test_own_checks.py --make "$(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST)))" \
 		--netlist $(OWN_NETLIST) --synth-netlist $(OWN_SYNTH_NETLIST) --def $(OWN_DEF) --chains $(OWN_CHAINS) \
-		--out $(OWN_DIR)/tests $(if $(findstring --minimum,$(OWN_UTILIZATION_ARGS)),--minimum-case)
+		--out $(OWN_DIR)/tests $(if $(findstring --minimum,$(OWN_UTILIZATION_ARGS)),--minimum-case) \
+		$(if $(OWN_SPARES),--spares $(OWN_SPARES))

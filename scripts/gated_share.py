@@ -6,7 +6,8 @@
 From each flop's CLK pin the clock is traced back through buffers and
 inverters (and through assign aliases) to its source. A flop counts as gated
 when a clock-gate cell (sg13g2_slgcp_1, sg13g2_lgcp_1) lies on that path.
-The netlist must be flat.
+A flop whose clock ends on a tie cell (a spare flop) counts as ungated and
+has a line of its own. The netlist must be flat.
 """
 import argparse
 import re
@@ -14,6 +15,8 @@ import sys
 from collections import Counter, defaultdict
 
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
+TIED = "clock pin on a tie cell"
 FLOP = re.compile(r"sg13g2_s?df\w*")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)\w*")
 
@@ -147,6 +150,8 @@ def main():
                 name, cell, _ = drivers[net]
                 if cell in CLOCK_GATES:
                     return True, cell, name
+                if cell in TIE_CELLS:
+                    return False, TIED, name
                 if not PASS_THROUGH.fullmatch(cell):
                     return False, f"driven by {cell}", name
                 net = instances[name][1].get("A")
@@ -166,6 +171,7 @@ def main():
         return 1
     gated = Counter()
     ungated = defaultdict(list)
+    ungated[TIED] = []
     for name, connections in flops:
         clock = connections.get("CLK")
         if clock is None:
@@ -175,7 +181,7 @@ def main():
         if is_gated:
             gated[kind] += 1
         else:
-            ungated[f"{kind} ({gate})" if kind != "undriven" else kind].append(name)
+            ungated[f"{kind} ({gate})" if kind not in ("undriven", TIED) else kind].append(name)
 
     total = len(flops)
     share = 100.0 * sum(gated.values()) / total

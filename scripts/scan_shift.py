@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Scan shift simulation of a stitched netlist through every chain.
 
-    scan_shift.py --netlist placed.v --chains scan_chains.tsv --out DIR --simulate "COMMAND"
+    scan_shift.py --netlist placed.v --chains scan_chains.tsv --out DIR --simulate "COMMAND" [--spares FILE]
 
 COMMAND compiles and runs a gate-level simulation: the kit's cell and SRAM
 models and the top scan_shift_tb, to which this script appends the chain
 map that it writes, the netlist, the bench and +seed. The run passes when
 the bench prints SCAN PASS, the simulator exits with 0, and the netlist's
-scan flops are exactly those of the chain file.
+scan flops are exactly those of the chain file. Spare flops are the one
+exception: those named in the --spares file (one instance a line, # for
+comments) stay outside the chains, as long as each one's CLK is on a net
+that a tie cell drives.
 
 Cells have no delay here. Behind a clock tree, a flop on a deeper branch
 would see its neighbour's new Q on the same edge, so a routed netlist needs
@@ -27,6 +30,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 SRAM = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 SRAM_ENABLE = re.compile(r"[AB]_(BIST_)?MEN")
+SCAN_FLOP_PINS = re.compile(r"^\s*sg13g2_sdf\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+TIE = re.compile(r"^\s*sg13g2_tie(?:lo|hi)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\.L_(?:LO|HI)\s*\(\s*(\\\S+|[^()\s]+)\s*\)", re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 
 
 def unescape(name):
@@ -55,6 +61,54 @@ def read_chains(path):
     if sorted(chains) != list(range(len(chains))) or not chains:
         problems.append(f"{path}: chains {sorted(chains)} are not numbered from 0")
     return dict(chains), clocks, problems
+
+
+def read_spares(path):
+    spares = []
+    problems = []
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        return [], [f"spare list not read: {error}"]
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        if len(line.split()) != 1:
+            problems.append(f"{path}:{number}: expected one instance name, found {line.strip()!r}")
+            continue
+        spares.append(unescape(line.strip()))
+    if not spares and not problems:
+        problems.append(f"spare list {path} names no flop")
+    repeated = len(spares) - len(set(spares))
+    if repeated:
+        problems.append(f"{repeated} flops appear twice in the spare list")
+    return spares, problems
+
+
+def check_spares(netlist_text, netlist_flops, chained, spares):
+    """Problems with the listed spares, and how many of them are accepted"""
+    spares = list(dict.fromkeys(spares))
+    problems = []
+    not_flops = [name for name in spares if name not in netlist_flops]
+    in_chains = [name for name in spares if name in chained]
+    if not_flops:
+        problems.append(f"{len(not_flops)} listed spares are not scan flops of the netlist, first {not_flops[0]}")
+    if in_chains:
+        problems.append(f"{len(in_chains)} listed spares are in a chain, first {in_chains[0]}")
+
+    tie_nets = {unescape(net) for _, net in TIE.findall(netlist_text)}
+    listed = set(spares)
+    clocks = {}
+    for name, connections in SCAN_FLOP_PINS.findall(netlist_text):
+        if unescape(name) in listed:
+            clocks[unescape(name)] = dict(PIN.findall(connections)).get("CLK")
+    candidates = [name for name in spares if name in netlist_flops and name not in chained]
+    off_tie = [name for name in candidates if clocks.get(name) is None or unescape(clocks[name]) not in tie_nets]
+    if off_tie:
+        clock = clocks.get(off_tie[0])
+        where = f"on {unescape(clock)}, a net that no tie cell drives" if clock else "unconnected"
+        problems.append(f"{len(off_tie)} listed spares have CLK off a tie cell, first {off_tie[0]} with CLK {where}")
+    return problems, len(candidates) - len(off_tie)
 
 
 def verilog_name(name):
@@ -108,10 +162,14 @@ def main():
     parser.add_argument("--bench", default=os.path.join(ROOT, "tb", "scan_shift_tb.sv"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--spares", help="spare flops that stay outside the chains, one a line")
     args = parser.parse_args()
 
     failures = []
-    for path in (args.netlist, args.chains, args.bench):
+    inputs = [args.netlist, args.chains, args.bench]
+    if args.spares is not None:
+        inputs.append(args.spares)
+    for path in inputs:
         if not os.path.isfile(path):
             failures.append(f"missing input {path}")
     if failures:
@@ -136,11 +194,23 @@ def main():
     outside = sorted(netlist_flops - set(chained))
     if missing:
         failures.append(f"{len(missing)} chained flops are not in the netlist, first {missing[0]}")
-    if outside:
+    if args.spares is None and outside:
         failures.append(f"{len(outside)} scan flops of the netlist are in no chain, first {outside[0]}")
     print(f"netlist {args.netlist}: {len(netlist_flops)} scan flops, {len(enables)} SRAM enable pins; chain file: {len(chained)} flops in {len(chains)} chains")
     for index in sorted(chains):
         print(f"  chain {index}: {len(chains[index])} flops on {clocks[index]}")
+
+    # Spare flops outside the chains
+    if args.spares is not None:
+        spares, problems = read_spares(args.spares)
+        failures += problems
+        problems, accepted = check_spares(netlist_text, netlist_flops, set(chained), spares)
+        failures += problems
+        listed = set(spares)
+        unlisted = [name for name in outside if name not in listed]
+        if unlisted:
+            failures.append(f"{len(unlisted)} scan flops of the netlist are in no chain and not on the spare list, first {unlisted[0]}")
+        print(f"spare list {args.spares}: {len(spares)} flops listed, {accepted} accepted outside the chains with CLK on a tie cell")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")

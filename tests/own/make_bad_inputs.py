@@ -5,6 +5,8 @@
     make_bad_inputs.py broken_link NETLIST CHAINS OUT
     make_bad_inputs.py lost_reset NETLIST OUT
     make_bad_inputs.py bypassed_gates NETLIST OUT
+    make_bad_inputs.py spare_on_clock NETLIST SPARES OUT
+    make_bad_inputs.py unlisted_spare SPARES OUT
     make_bad_inputs.py small_core DEF OUT
     make_bad_inputs.py tall_core DEF OUT
 """
@@ -94,6 +96,42 @@ def bypassed_gates(netlist, out):
     print(f"{len(gates)} unit gates bypassed")
 
 
+def read_spares(path):
+    return [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
+
+
+def spare_on_clock(netlist, spares, out):
+    # The busiest clock net among the other flops takes one spare's CLK
+    text = open(netlist).read()
+    names = read_spares(spares)
+    if not names:
+        sys.exit(f"{spares} names no flop")
+    victim = names[len(names) // 2]
+    listed = set(names)
+    loads = {}
+    for name, body in re.findall(r"^\s*sg13g2_s?df\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", text, re.M | re.S):
+        clock = re.search(r"\.CLK\s*\(\s*([^()]*?)\s*\)", body)
+        if clock and unescape(name) not in listed:
+            loads[clock.group(1)] = loads.get(clock.group(1), 0) + 1
+    if not loads:
+        sys.exit("no clocked flops found")
+    clock = max(loads, key=loads.get)
+    value = clock + " " if clock.startswith("\\") else clock
+    open(out, "w").write(replace_pin(text, victim, "CLK", value))
+    print(f"CLK of {victim} moved to {clock}, the clock of {loads[clock]} flops")
+
+
+def unlisted_spare(spares, out):
+    lines = open(spares).read().splitlines(keepends=True)
+    names = [line for line in lines if line.strip() and not line.startswith("#")]
+    if not names:
+        sys.exit(f"{spares} names no flop")
+    victim = names[len(names) // 2]
+    lines.remove(victim)
+    open(out, "w").write("".join(lines))
+    print(f"{victim.strip()} left off the spare list")
+
+
 def small_core(path, out):
     # Rows in the top third go, so the core loses a third of its height
     text = open(path).read()
@@ -127,4 +165,5 @@ def tall_core(path, out):
 if __name__ == "__main__":
     kind, arguments = sys.argv[1], sys.argv[2:]
     {"swapped_flops": swapped_flops, "broken_link": broken_link, "lost_reset": lost_reset,
-     "bypassed_gates": bypassed_gates, "small_core": small_core, "tall_core": tall_core}[kind](*arguments)
+     "bypassed_gates": bypassed_gates, "spare_on_clock": spare_on_clock, "unlisted_spare": unlisted_spare,
+     "small_core": small_core, "tall_core": tall_core}[kind](*arguments)

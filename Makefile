@@ -17,13 +17,17 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist R
 export SRAM_MACROS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
-# The sign-off's name for the release layout, and its report folder
-SIGNOFF_NAME ?= koyukuk_tfp-eco
+# The sign-off's name for the release layout, and its report folder.
+# Release 1.2's layout is signed off with RELEASE_VARIANT=eco
+# RELEASE_LAYOUT=flow-eco SIGNOFF_NAME=koyukuk_tfp-eco
+# SIGNOFF_DEFINES="-D variant=eco".
+SIGNOFF_NAME ?= koyukuk_tfp-spares
+SIGNOFF_DEFINES ?=
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
 # The RTL that the bench, mutant and coverage checks read, and the target
 # that builds the release layout
 BENCH_RTL ?= eco-rtl
-RELEASE_LAYOUT ?= flow-eco
+RELEASE_LAYOUT ?= flow-spares
 SIGNOFF_CORES ?= 4
 # A whole run records its figures in runs/signoff.csv; a release run adds
 # --release, which fails on any open item
@@ -46,7 +50,9 @@ help:
 	@echo "make flow-early   sign-off early checks on the placed DEF"
 	@echo "make ci           everything that CI runs"
 	@echo "make flow-gds     the base layout (release 1.1) through routing to GDS"
-	@echo "make flow-eco     the release layout: the ECO on the base layout, to GDS"
+	@echo "make flow-eco     release 1.2's layout: the ECO on the base layout, to GDS"
+	@echo "make flow-spares  the release layout: spare-cell islands on release 1.2's layout, to GDS"
+	@echo "make spares-checks  island measurement and reach check, their test, and the spare-flop scan cases"
 	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 	@echo "make grade130-X   target X for the 130 MHz grade, in build/grade130"
@@ -94,8 +100,10 @@ signoff: $(RELEASE_LAYOUT) flow-checks
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach variable,$(COMMAND_LINE_VARIABLES),-u $(variable)) \
-		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
+		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
+		$(if $(RELEASE_SPARE_FLOPS),OWN_SPARES=$(RELEASE_SPARE_FLOPS)) || status=1; \
+	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory own-utilization || status=1; \
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v \

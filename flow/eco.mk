@@ -13,9 +13,9 @@ ECO_DESIGN = $(ECO_BUILD)/design.json
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/koyukuk_tfp.v
 ECO_EDITS = $(ECO_BUILD)/edits.tcl
-ECO_RESULTS = $(RELEASE_RESULTS)
-ECO_FINAL_DEF = $(RELEASE_DEF)
-ECO_FINAL_GDS = $(RELEASE_GDS)
+ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/eco
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
+ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 # Hold at the moved inputs is mended with the cell that the flow uses at
 # the cfg_clk root, with at most ECO_HOLD_CELLS of them in front of each

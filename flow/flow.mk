@@ -129,9 +129,10 @@ flow-route: $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
-# The release layout: the ECO (flow/eco.mk) on the base flow's final stage,
-# or a grade's own final variant
-RELEASE_VARIANT ?= eco
+# The release layout: spare-cell islands (flow/spares.mk) on the ECO
+# (flow/eco.mk) on the base flow's final stage, or a grade's own final
+# variant
+RELEASE_VARIANT ?= spares
 RELEASE_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/$(RELEASE_VARIANT)
 RELEASE_DEF = $(RELEASE_RESULTS)/6_final.def
 RELEASE_GDS = $(RELEASE_RESULTS)/6_final.gds
@@ -275,6 +276,7 @@ flow-ci: flow-checks floorplan-check floorplan-check-test
 # equivalence rules
 ifeq ($(GRADE),)
 include $(FLOW_ROOT)/flow/eco.mk
+include $(FLOW_ROOT)/flow/spares.mk
 endif
 include $(FLOW_ROOT)/tools/tools.mk
 include $(FLOW_ROOT)/flow/views.mk

@@ -68,10 +68,10 @@ flow-spares: $(SPARES_FINAL_GDS)
 
 flow-spares-picture: $(SPARES_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SPARES_FINAL_DEF) IMAGE_FILE=$(SPARES_BUILD)/routed.png \
-		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
+		IMAGE_HIGHLIGHT='spare_*' openroad -gui -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
 		> $(SPARES_BUILD)/picture.log 2>&1 || (tail -20 $(SPARES_BUILD)/picture.log; exit 1)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SPARES_FINAL_DEF) IMAGE_FILE=$(SPARES_BUILD)/island.png \
-		IMAGE_SELECT='spare_0_*' IMAGE_RESOLUTION=1.5 IMAGE_MARGIN=15 \
+		IMAGE_SELECT='spare_40_*' IMAGE_RESOLUTION=0.06 IMAGE_MARGIN=4 \
 		openroad -gui -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
 		> $(SPARES_BUILD)/picture_island.log 2>&1 || (tail -20 $(SPARES_BUILD)/picture_island.log; exit 1)
 
@@ -85,10 +85,19 @@ RELEASE_CHECKS = $(if $(filter spares,$(RELEASE_VARIANT)),spares-checks)
 
 spares-checks: spares-islands spares-islands-test spares-scan-test spares-splice-test
 
+# The integration notes' island table (doc/spare_islands.rst) is written by
+# make spares-table; the check compares it with this layout's
+SPARE_ISLANDS = python3 $(FLOW_ROOT)/scripts/spare_islands.py --def $(SPARES_FINAL_DEF) --lefs $(SPARES_LEFS) \
+	--islands $(SPARES_ISLANDS) --reach 250 --clock-reach $(SPARES_CLOCK_REACH) --clock-fanout 8
+
 spares-islands: $(SPARES_FINAL_DEF)
-	python3 $(FLOW_ROOT)/scripts/spare_islands.py --def $(SPARES_FINAL_DEF) --lefs $(SPARES_LEFS) \
-		--islands $(SPARES_ISLANDS) --reach 250 --clock-reach $(SPARES_CLOCK_REACH) --clock-fanout 8 \
-		--out $(SPARES_CHECK_DIR)/islands
+	$(SPARE_ISLANDS) --out $(SPARES_CHECK_DIR)/islands --rst $(SPARES_CHECK_DIR)/islands/spare_islands.rst
+	cmp $(SPARES_CHECK_DIR)/islands/spare_islands.rst $(FLOW_ROOT)/doc/spare_islands.rst \
+		|| (echo "FAIL doc/spare_islands.rst is not this layout's table: make spares-table"; exit 1)
+
+.PHONY: spares-table
+spares-table: $(SPARES_FINAL_DEF)
+	$(SPARE_ISLANDS) --out $(SPARES_CHECK_DIR)/islands --rst $(FLOW_ROOT)/doc/spare_islands.rst
 
 spares-islands-test: $(SPARES_FINAL_DEF)
 	python3 $(FLOW_ROOT)/tests/flow/test_spare_islands.py $(SPARES_FINAL_DEF) $(SPARES_ISLANDS) \

@@ -48,5 +48,15 @@ if {[info exists ::env(IMAGE_SELECT)]} {
     select -type Inst -name $::env(IMAGE_SELECT) -highlight 0
     save_image -resolution $resolution -area $area $image_file
 } else {
-    save_image -resolution $resolution $image_file
+    # Optional marks on the whole layout: the cells whose names match
+    # IMAGE_HIGHLIGHT (openroad -gui)
+    if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+        select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+        set die [[ord::get_db_block] getDieArea]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        save_image -resolution $resolution -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+            {expr {$value / double($units)}}] $image_file
+    } else {
+        save_image -resolution $resolution $image_file
+    }
 }

@@ -29,6 +29,14 @@ foreach net [$block getNets] {
 
 check_antennas -report_file $::env(REPORTS_DIR)/spares_antennas.log
 
+# A database read from DEF has no supply connection rules: they are those
+# of flow/pdn.tcl, so that the new fill joins the rails
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 filler_placement -prefix FILLER_SPARE_ $::env(FILL_CELLS)
 global_connect
 check_placement

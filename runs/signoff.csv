@@ -39,6 +39,26 @@ koyukuk_tfp-eco,setup_slack_ns,0.515295
 koyukuk_tfp-eco,synth_cells,46321
 koyukuk_tfp-eco,timed_endpoints,40760
 koyukuk_tfp-eco,wire_length_um,3.30394e+06
+koyukuk_tfp-spares,bench_fit_latency_cycles,28
+koyukuk_tfp-spares,bench_idle_end_ns,87967.9
+koyukuk_tfp-spares,bench_idle_start_ns,84904.3
+koyukuk_tfp-spares,bench_load_end_ns,96269.4
+koyukuk_tfp-spares,bench_load_start_ns,88108.3
+koyukuk_tfp-spares,bench_road_interval_cycles,16
+koyukuk_tfp-spares,bench_strips_per_cycle,4
+koyukuk_tfp-spares,cell_area_um2,975904
+koyukuk_tfp-spares,core_area_um2,3.38332e+06
+koyukuk_tfp-spares,die_area_um2,3.46726e+06
+koyukuk_tfp-spares,excepted_endpoints,4576
+koyukuk_tfp-spares,exceptions,6
+koyukuk_tfp-spares,hold_slack_ns,0.065142
+koyukuk_tfp-spares,max_delays_ns,20
+koyukuk_tfp-spares,period_ns,8.51
+koyukuk_tfp-spares,power_mw,63.5753
+koyukuk_tfp-spares,setup_slack_ns,0.502988
+koyukuk_tfp-spares,synth_cells,46321
+koyukuk_tfp-spares,timed_endpoints,40760
+koyukuk_tfp-spares,wire_length_um,3.32972e+06
 koyukuk_tfp_130,bench_fit_latency_cycles,28
 koyukuk_tfp_130,bench_idle_end_ns,79491.5
 koyukuk_tfp_130,bench_idle_start_ns,76723.1

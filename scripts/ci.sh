@@ -39,6 +39,10 @@ step eco-hold make flow-eco-hold-test flow-eco-hold-test-fails FLOW_THREADS=8
 step global-route-gate make flow-global-route-check-test
 step flow-early make flow-early
 step flow-equivalence make flow-equivalence FLOW_THREADS=8
+# The release layout: the base flow to GDS, the ECO and the spare-cell
+# stage, with the islands check, its test, the spare-flop scan cases and
+# the splice test
+step spares make flow-spares spares-checks FLOW_THREADS=8
 
 # The 130 MHz grade: its RTL copy, bench, mutants and coverage, its flow
 # through placement with the same checks, and the test of its pin script

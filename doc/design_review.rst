@@ -12,7 +12,10 @@ way and gave G1 to G5, and the plan of the compact derivative
 (specification, "The compact derivative") D1 to D5, and the plan of the
 banked 130 MHz grade (specification, "The banked 130 MHz grade") B1 to B5,
 and the plan to extend the bench's ``registers`` run to both halves of every
-table (release 1.6; specification, "Bench runs") E1 to E5.
+table (release 1.6; specification, "Bench runs") E1 to E5. The plan of the
+spare cells (release 1.7; specification, "Spare cells") gave four findings,
+S1 to S4 of the spare-cell plan, which stand in a table of their own at the
+end so that they are not taken for the earlier S1 to S8.
 This table keeps
 the result. The test or run named in the last column is the one that must
 show the fault fixed. At the first full pass (RTL frozen at commit 7d759f2)
@@ -424,3 +427,66 @@ at the SRAM pins at +0.063 ns at the fast corner.
      - Release 1.5's record carries a marked correction, the README is
        rewritten, and the pending row goes with the passing release run.
      - release record "Release 1.6" and the pending list of the sign-off
+
+Review of the spare-cell plan
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The own scan check fails when the netlist's scan flops differ from
+       the chain file, and the islands add 136 ``sg13g2_sdfrbpq_1`` outside
+       every chain, so ``make signoff`` would fail on a layout that the
+       sign-off passes.
+     - serious
+     - The spare stage writes its list of spare flops, and the scan check
+       accepts exactly those outside the chains, each only while its CLK is
+       on a tie cell.
+     - the own scan check in release 1.7's release run (136 listed flops
+       accepted), and its cases ``spare_on_clock`` and ``unlisted_spare``
+       (``make spares-scan-test``), which fail as they must
+   * - S2
+     - The core reset and ``scan_en`` trees are built at the fanout limit of
+       8, with almost no free load on their leaf nets, so a spare flop could
+       not be reset or scanned by metal alone.
+     - serious
+     - Each island has one buffer in front of one load of the nearest
+       core-reset leaf net and one of the nearest ``scan_en`` leaf net, both
+       nets staying at 8 loads, and its flops take RESET_B and SCE from them.
+       The nearest gated clock leaf with a free load within 100 um is listed;
+       24 islands without one serve combinational changes only.
+     - the islands check (``make spares-islands``: every island complete,
+       its loads and clock leaf read from the final DEF) and the sign-off's
+       ``equiv``, ``rtl``, ``gatesim`` and ``slack`` on the final netlist
+       of release 1.7
+   * - S3
+     - The frozen check kept less than variant ``eco`` does (no TopMetal1
+       and TopVia1), and an incremental route of the tie nets can move
+       neighbouring wires and clock trunks against a hold margin of
+       +0.063 ns with no repair step.
+     - serious
+     - ``[frozen]`` keeps TopMetal1 and TopVia1. Only the new and split
+       nets are routed, every other net held as special wires, on island
+       sites that no start Metal1 wire crosses. The incremental route, tried
+       first, had rerouted 208 start nets (17 clock leaves); the held-net
+       route reroutes none.
+     - the frozen check's 528 rerouted nets, the routed ones exactly, and
+       setup and hold beside release 1.2's (run record "Spare cells")
+   * - S4
+     - A 200 um grid leaves up to 250 um to the nearest island with the
+       50 um allowance, and more beside dropped points; the island size was
+       undercounted.
+     - serious
+     - The reach is stated as 250 um, and the stage adds an island where
+       cells are still beyond it (three were needed). An island is 21 cells
+       and 290.3 um2 with its six ties and two buffers.
+     - the reach check (``make spares-islands``: farthest cell 235.7 um)
+       and its test on a layout with nine islands removed
+       (``make spares-islands-test``)

@@ -250,6 +250,47 @@ scan check shifted a pattern through all eight chains of the final netlist
 and read the tables back unchanged. No test patterns are delivered, and
 the SRAMs' own test (BIST) pins are tied off inside the block.
 
+Spare cells and metal-only changes
+==================================
+
+The 117.5 MHz grade's layout carries 68 spare-cell islands (release 1.7;
+specification, "Spare cells"), so that a functional fix found after the
+base layers are made can go into the metal and via layers alone. Each island
+holds two scan flops (``sg13g2_sdfrbpq_1``), two NAND2, two NOR2, two
+inverters, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer of drive 4,
+every input tied and every output open, with four tie-lows and two
+tie-highs, one of each with no load. Two ``sg13g2_buf_1`` of the island
+(``rst_buf`` and ``se_buf``) each drive one load taken from a core-reset
+and a ``scan_en`` leaf net, and the island's flops take RESET_B and SCE
+from them, so a spare flop resets with the core and can join a chain by
+metal. No standard cell lies more than 250 um from an island (235.7 um at
+most), and the table below gives each island's centre, the two loads behind
+its buffers and the gated clock leaf with a free load within 100 um of it.
+A spare flop of an island without one can be clocked only by a longer tap,
+which needs its own timing; such islands are for combinational changes.
+
+The LEF view (size, pins, straps) is release 1.2's, and the Liberty and
+GDS views are written anew from the layout with islands.
+
+A metal-only change is made on the routed database as the spare stage
+itself was, so that no cell is added, removed or moved, fill included:
+
+#. Choose the island within reach of the logic to change, and the spares
+   that the new function needs.
+#. On the database, take each used spare input off its tie net and onto
+   its new net, and each used output onto the loads that it feeds. A spare
+   flop takes D and CLK from the logic and the island's listed clock leaf,
+   and SCD from the scan path; its Q goes on to the next scan flop, and the
+   flop moves from the spare list to the chain file.
+#. Write the patched DEF and route only the changed nets, with every other
+   net held as special wires (``flow/spares_route.tcl``), then splice their
+   wiring back (``scripts/splice_routes.py``) and finish as the spare stage
+   does.
+#. Sign the result off with ``[frozen]`` keeping ``base_layers``, and with
+   the sign-off's ``equiv`` against the changed RTL's synthesis.
+
+.. include:: spare_islands.rst
+
 The 130 MHz grade
 =================
 

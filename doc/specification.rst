@@ -640,6 +640,157 @@ TopMetal1 grid to release 1.1's routed layout, with the 14 removed gates
 listed. The variant ``base`` is release 1.1's layout on the frozen RTL, whose
 ``counters`` run keeps failing and is listed as open.
 
+Spare cells
+===========
+
+The 117.5 MHz grade is the macro that the chip takes to its masks. From
+release 1.7 its layout carries spare-cell islands, so that a functional
+fix found after the base layers are made can go into the metal and via
+layers alone. The islands are a scripted stage on release 1.2's routed
+database (``make flow-spares``, variant ``spares`` of the sign-off
+configuration). The function, the RTL, the outline, the pins, the supply
+grid and the clock tree stay as they were, and no start cell moves. The
+other three configurations carry no spares.
+
+Every island holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD and CLK tied low; RESET_B from ``rst_buf``, SCE from ``se_buf``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - tied low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tied high
+   * - ``sg13g2_inv_1``
+     - 2
+     - tied low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - tied high
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_buf_4``
+     - 1
+     - tied low
+   * - ``sg13g2_tielo``
+     - 4
+     - three drive seven inputs each, one is left free
+   * - ``sg13g2_tiehi``
+     - 2
+     - one drives seven inputs, one is left free
+   * - ``sg13g2_buf_1``
+     - 2
+     - ``rst_buf`` and ``se_buf``, each in front of one load of a leaf net
+
+The thirteen spares have 32 inputs. The flops' RESET_B and SCE come from the
+island's buffers, and the other 28 are tied, each gate at its controlling
+level where it has one (NAND2 and OAI21 low, NOR2 and AOI21 high) and the
+rest low: 21 inputs low and 7 high. With seven loads per tie, one below the
+kit's fanout limit of 8, three tie-lows and one tie-high hold them, and one
+tie cell of each polarity stays free for a later change of a constant. An
+island is then 21 cells, 232.2 um2 of spares and 58.1 um2 of ties and
+buffers. Every island cell is named ``spare_<island>_<role>``, is
+``dont_touch``, and joins no clock tree and no repair.
+
+Places. Island points lie on a 200 um grid centred on the core, 11 by 8
+points. The 23 points inside an SRAM, its 40 um halo or a channel blockage
+get no island, and each of the other 65 gets one on the fill sites nearest
+to it, every cell within 50 um of the point. A cell goes only where no
+routed Metal1 wire or via crosses it and no Metal2 lies within 0.35 um of
+one of its signal pins: the first would short the cell's own Metal1, the
+second would leave the pin without an access point once the other nets are
+held (see below). A 200 um grid reaches any cell within 200 um (Manhattan),
+250 um with the 50 um allowance, so where cells are still farther than
+250 um from every island the stage puts an island among them. Three such
+islands stand in the north-west and east channels and south of the matrix
+table. The stage's figures, measured on the final layout by
+``scripts/spare_islands.py`` (``make spares-checks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - islands (on the grid, for reach)
+     - 68 (65, 3)
+   * - island cells (spares, ties, buffers)
+     - 1,428 (884, 408, 136)
+   * - island area, share of the core
+     - 19,740.7 um2, 0.58% of 3,383,324 um2
+   * - placed standard cells without and with islands
+     - 52,293 and 53,721 (planned 32,000, ceiling 64,000)
+   * - utilization without and with islands
+     - 45.91% and 46.50%
+   * - farthest standard cell from an island
+     - 235.7 um (limit 250 um)
+   * - farthest register from an island
+     - 220.5 um
+   * - fill cells taken out, fill cells put back
+     - 2,016 and 1,638
+   * - islands with a gated clock leaf in reach
+     - 44 (24 for combinational changes only)
+
+The spares serve later changes alone and are never counted toward the
+planned size. The size check reads the synthesized netlist, which the stage
+does not touch.
+
+Reset, scan enable and clock of the spare flops. The core reset and
+``scan_en`` trees are built at the fanout limit, so a spare flop could not
+be reset or scanned by metal alone. Each island therefore takes one load of
+the nearest core-reset leaf net and one of the nearest ``scan_en`` leaf net
+behind its two buffers: the moved load and the island's flops take the
+buffer's output, and the leaf net keeps its 8 loads. The 136 moved loads lie
+on 120 leaf nets (16 leaves carry two islands' buffers). A spare flop's CLK
+stays on a tie cell. A gated clock leaf net (downstream of a clock gate,
+through buffers only) with fewer than 8 loads is in an island's reach when
+one of its pins lies within 100 um of the island's centre: clock leaves span
+70 um at the median and under 140 um in nine of ten, and a longer tap would
+stretch a leaf beyond what the tree was balanced for. 239 leaves have a free
+load, and 44 islands have one within reach; the other 24 islands serve
+combinational changes only. The integration notes list every island.
+
+Scan. The spare flops join no chain, and the stage writes their list
+(``build/flow/spares/spare_flops.txt``). The own scan check accepts exactly
+the listed flops outside the chains, and each only while its CLK is on a
+tie cell. A spare flop taken into use is stitched into a chain by metal and
+moves from the list to the chain file.
+
+Routing. The stage routes the 272 tie nets, the 136 buffer outputs and the
+120 split leaf nets, 528 nets, and every other net keeps its wires. The
+router's incremental mode was tried first: it also rerouted 208 start nets,
+17 clock leaves among them, that lay beside the new pins. The stage
+therefore routes on the patched DEF in a session of its own, with every
+other net held as special wires that the router can only avoid
+(``flow/spares_route.tcl``), and splices the routed nets' wiring back into
+the patched layout (``scripts/splice_routes.py``, which fails on any router
+violation on a routed net). The frozen check then counts 528 rerouted
+nets, exactly the routed ones.
+
+Timing, power and the gated share. The spares do not switch, so the idle
+ratio and the workload power move only by the islands' leakage and the
+buffers. The gated share counts the spare flops as flops that no clock gate
+drives: 8,500 of 9,035 flops, 94.1% (release 1.2: 8,500 of 8,899, 95.5%).
+Setup and hold can move only through the split nets and the coupling of
+the new wires. The run record "Spare cells" gives both beside release
+1.2's.
+
 The 130 MHz grade
 =================
 

@@ -472,3 +472,43 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-eco, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; banked mutants 26 of 30 on the locked runs; final DEFs byte for byte
+   * - :doc:`spares`, first run (incremental routing)
+     - 2480e5d + ``eco/``
+     - 6
+     - spare stage on release 1.2's routed layout
+     - +0.510
+     - 0.00
+     - +0.064 (fast)
+     - 0
+     - 0 (router)
+     - 68 islands; 738 nets rerouted, 208 of them start nets (17 clock leaves)
+   * - :doc:`spares`, third run (d3e9338)
+     - 2480e5d + ``eco/``
+     - 6
+     - spare stage, held-net routing
+     - +0.503
+     - 0.00
+     - +0.065 (fast)
+     - 0
+     - 0 on routed nets (router)
+     - 528 nets rerouted, the new and split ones; sign-off ``grid`` failed on the refilled rows
+   * - :doc:`spares`, fourth run (b0a8c27)
+     - 2480e5d + ``eco/``
+     - 6
+     - sign-off, recording run
+     - +0.503
+     - 0.00
+     - +0.065 (fast)
+     - 0
+     - 0 (router and kit deck, extra rules)
+     - SIGNOFF PASS koyukuk_tfp-spares, 30 checks; 53,721 placed with 1,428 island cells; 46.50%
+   * - :doc:`release-1.7` (dfe01b5)
+     - 2480e5d + ``eco/`` (+ ``grade130/``, + ``banked/``)
+     - 6
+     - sign-off, ``--release``, four configurations, spare-cell islands in the 117.5 MHz grade
+     - +0.503 / +0.409 / +0.884 / +0.819
+     - 0.00
+     - +0.065 / +0.133 / +0.115 / +0.069 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-spares, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; 528 nets rerouted by the spare stage; the other three DEFs byte for byte

@@ -113,6 +113,14 @@ The spare figures
      - (start)
      - 0
 
+The LEF view of the new layout was compared with release 1.2's (the one
+written by release 1.6's release run of the 117.5 MHz grade), pin by pin
+and in the rest of the file: every one of the 302 pins, the size, the
+site and the obstructions are the same. Only the place of the VDD and VSS
+pins in the file differs, since the layout now comes from a DEF in which
+they stand first. The drop-in checks of the 130 MHz and banked grades
+passed against it in their release runs.
+
 The setup change of 12 ps comes from 2 fF of coupling of new island wires
 on one net of the worst path, whose wiring is unchanged, and the ``shift``
 setup change of 80 ps from a split core-reset leaf that now reaches an

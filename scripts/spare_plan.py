@@ -17,6 +17,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_floorplan import read_lef_sizes, unescape
+
 PITCH = 200.0
 POINT_RADIUS = 50.0
 HALO = 40.0
@@ -65,17 +67,6 @@ FILL = re.compile(r"sg13g2_(fill|decap)_\d+")
 
 class PlanError(Exception):
     pass
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(2))
-            if size:
-                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
 
 
 def read_lef_pins(paths):
@@ -243,10 +234,6 @@ def read_net(words, layout, path, number):
                 layout.metal1.append(box)
             layout.metal2.append(box)
         index += 1
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
 
 
 def segment_box(start, end, units):

@@ -55,16 +55,16 @@ def main():
     failures = []
     replace = {}
     for name in names:
-        key = name
-        if key not in into or key not in routed:
-            failures.append(f"net {name} is missing from {args.into if key not in into else args.source}")
+        if name not in into or name not in routed:
+            failures.append(f"net {name} is missing from {args.into if name not in into else args.source}")
             continue
-        text = routed[key][2]
+        first, last, old = into[name]
+        text = routed[name][2]
         if not any("ROUTED" in line for line in text):
             failures.append(f"net {name} has no wiring in {args.source}")
-        if sorted(connections(text)) != sorted(connections(into[key][2])):
+        if sorted(connections(text)) != sorted(connections(old)):
             failures.append(f"net {name} connects other pins in {args.source}")
-        replace[into[key][0]] = (into[key][1], text)
+        replace[first] = (last, text)
     # The held nets' special wires carry off-grid and patch shapes that the
     # router reports; only a violation on a routed net counts
     sources = re.findall(r"^\s*srcs:(.*)$", open(args.drc).read(), re.M)

@@ -133,6 +133,15 @@ Fourth run (commit b0a8c27)
      - 95.5%
      - 94.1%
 
+The worst paths of the recording run, each the same as on release 1.2's
+layout: setup in ``func`` at the slow corner from
+``u_channel0.u_centroid_queue.count_q[2]`` to ``u_core_status.enable_q``
+(+0.503 ns); hold in ``func`` at the fast corner from
+``u_fit_lane.table_wdata_q[23]`` to the coordinate table's ``A_DIN[23]``
+(+0.065 ns); hold in ``shift`` at the fast corner from
+``u_road_array.g_slot[0].g_road.u_road_slot.best_pos_q[2][2]`` to the SCD
+pin of ``u_road_array.rd_pos[35]`` (+0.088 ns).
+
 Setup moved by 12 ps on the same path (``u_channel0.u_centroid_queue.count_q[2]``
 to ``u_core_status.enable_q``). The slow corner's setup reports of both
 layouts differ only at one net: the output of ``_041729_``, whose wiring

@@ -12,6 +12,14 @@ exception: those named in the --spares file (one instance a line, # for
 comments) stay outside the chains, as long as each one's CLK is on a net
 that a tie cell drives.
 
+The bench compares the flops with its shadow only at the end of each shift
+phase, where random data can leave two misplaced flops holding equal bits.
+The probes module written here therefore compares every flop after each
+shift edge as well, and at the end checks that the bits shifted into each
+chain give every position a sequence of its own. A flop out of its place is
+then found with any seed, and a seed whose data cannot tell two positions
+apart fails the run.
+
 Cells have no delay here. Behind a clock tree, a flop on a deeper branch
 would see its neighbour's new Q on the same edge, so a routed netlist needs
 a clock-to-Q delay in the models before this check means anything; that has
@@ -111,6 +119,99 @@ def check_spares(netlist_text, netlist_flops, chained, spares):
     return problems, len(candidates) - len(off_tie)
 
 
+# Appended to module scan_chain_probes. The watch samples a quarter period
+# after each shift edge, because the bench updates its shadow in the same
+# time step as the edge and clears the flops in the time step of the last
+# falling edge. It prints its differences under a report limit of its own
+# and fails the bench once at the end, so the bench's own reports (scan_out,
+# order checks) still appear.
+SHIFT_WATCH = """
+  // Every flop against the shadow after each shift edge
+  localparam int MAX_SHIFTS = 2 * MAX_LENGTH + 64;
+  int shifts [CHAINS];
+  logic [MAX_SHIFTS-1:0] shifted_in [CHAINS];
+  logic [MAX_LENGTH-1:0] reported [CHAINS];
+  int edges = 0;
+  longint unsigned watched = 0;
+  int differ = 0;
+  int reports = 0;
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      shifts[chain] = 0;
+      shifted_in[chain] = '0;
+      reported[chain] = '0;
+    end
+  end
+
+  always @(posedge scan_shift_tb.clk or posedge scan_shift_tb.cfg_clk) begin
+    if (scan_shift_tb.scan_mode === 1'b1 && scan_shift_tb.scan_en === 1'b1) begin
+      #(scan_shift_tb.SHIFT_PERIOD_NS / 4.0);
+      edges++;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        logic [MAX_LENGTH-1:0] known;
+        int filled;
+        if (ON_CFG_CLK[chain] ? scan_shift_tb.cfg_clk : scan_shift_tb.clk) begin
+          if (shifts[chain] < MAX_SHIFTS) shifted_in[chain][shifts[chain]] = scan_shift_tb.shadow[chain][0];
+          shifts[chain]++;
+        end
+        filled = shifts[chain] < LENGTH[chain] ? shifts[chain] : LENGTH[chain];
+        known = filled == MAX_LENGTH ? '1 : (MAX_LENGTH'(1) << filled) - 1;
+        watched += filled;
+        if ((state[chain] & known) !== (scan_shift_tb.shadow[chain] & known)) begin
+          for (int position = 0; position < filled; position++) begin
+            if (state[chain][position] !== scan_shift_tb.shadow[chain][position]) begin
+              differ++;
+              if (!reported[chain][position] && reports++ < scan_shift_tb.MAX_REPORTS) begin
+                $display("SCAN ERROR chain %0d position %0d holds %b, expected %b (shift %0d)", chain, position,
+                         state[chain][position], scan_shift_tb.shadow[chain][position], shifts[chain]);
+              end
+              reported[chain][position] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Position codes. After n shifts position p holds bit n-1-p of the data
+  // shifted in, so with N shifts in all, positions p and p+d are told apart
+  // for every p exactly when the first N-length+1 bits differ from those d
+  // bits later.
+  initial begin
+    @(negedge scan_shift_tb.scan_en);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      logic [MAX_SHIFTS-1:0] window;
+      int alike;
+      if (shifts[chain] > MAX_SHIFTS) begin
+        scan_shift_tb.error($sformatf("chain %0d: %0d shifts, more than the %0d the watch keeps", chain,
+                                      shifts[chain], MAX_SHIFTS));
+        continue;
+      end
+      if (shifts[chain] < LENGTH[chain]) begin
+        scan_shift_tb.error($sformatf("chain %0d: %0d shifts for %0d flops", chain, shifts[chain], LENGTH[chain]));
+        continue;
+      end
+      window = (MAX_SHIFTS'(1) << (shifts[chain] - LENGTH[chain] + 1)) - 1;
+      alike = 0;
+      for (int distance = 1; distance < LENGTH[chain]; distance++) begin
+        if (((shifted_in[chain] ^ (shifted_in[chain] >> distance)) & window) == '0) begin
+          if (alike++ == 0) begin
+            scan_shift_tb.error($sformatf("chain %0d: the shifted data cannot tell positions %0d and %0d apart",
+                                          chain, LENGTH[chain] - 1 - distance, LENGTH[chain] - 1));
+          end
+        end
+      end
+      $display("NOTE shift codes chain %0d: %0d positions, %0d shifts, %s", chain, LENGTH[chain], shifts[chain],
+               alike == 0 ? "every position with a code of its own"
+                          : $sformatf("%0d distances between positions with equal codes", alike));
+    end
+    $display("NOTE shift watch: %0d shift edges, %0d flop values compared, %0d differ", edges, watched, differ);
+    if (differ > 0) scan_shift_tb.error($sformatf("shift watch: %0d flop values differ from the shadow", differ));
+  end
+"""
+
+
 def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
 
@@ -130,6 +231,7 @@ def write_chain_map(path, chains, clocks, enables):
     longest = max(len(members) for members in chains.values())
     with open(path, "w") as out:
         out.write("// Chain map for tb/scan_shift_tb.sv, written by scripts/scan_shift.py from the chain file\n\n")
+        out.write("`timescale 1ns/1ps\n\n")
         out.write("package scan_chain_map;\n")
         out.write(f"  localparam int CHAINS = {count};\n")
         out.write(f"  localparam int MAX_LENGTH = {longest};\n")
@@ -150,6 +252,7 @@ def write_chain_map(path, chains, clocks, enables):
             out.write(f"  assign state[{index}] = {{\n    " + ",\n    ".join(bits) + "\n  };\n")
         pins = [f"scan_shift_tb.dut.{verilog_name(name)}.{pin}" for name, pin in reversed(enables)]
         out.write("  wire [SRAM_ENABLES-1:0] sram_enable = {\n    " + ",\n    ".join(pins) + "\n  };\n")
+        out.write(SHIFT_WATCH)
         out.write("endmodule\n")
 
 
@@ -233,8 +336,15 @@ def main():
     log = open(log_path, errors="replace").read()
 
     for line in log.splitlines():
-        if line.startswith("NOTE chain") or line.startswith("NOTE order"):
+        if line.startswith(("NOTE chain", "NOTE order", "NOTE shift")):
             print(line[5:])
+
+    # The watch in the probes module reports once for each chain and once in all
+    codes = re.findall(r"^NOTE shift codes chain (\d+):", log, re.M)
+    if sorted(int(chain) for chain in codes) != sorted(chains):
+        failures.append(f"shift watch reported codes for chains {' '.join(codes) or 'none'}, not for all {len(chains)}")
+    if len(re.findall(r"^NOTE shift watch:", log, re.M)) != 1:
+        failures.append(f"no summary of the shift watch in {log_path}")
     # Name the flops behind the chain and position of each error
     for line in log.splitlines():
         if not line.startswith("SCAN ERROR"):
@@ -261,7 +371,7 @@ def main():
         for failure in failures:
             print(f"FAIL {failure}")
         return 1
-    print("PASS scan shift through every chain, table words kept over the shift")
+    print("PASS scan shift through every chain, every flop in place after each shift, table words kept over the shift")
     return 0
 
 

@@ -82,18 +82,26 @@ def lost_reset(netlist, out):
 
 
 def bypassed_gates(netlist, out):
-    # Every load of a unit gate's output moves to the gate's input clock
+    # Each unit gate becomes a buffer from its input clock to its output net.
+    # The bypass must be made at the gate itself, because on a routed netlist
+    # the gated net feeds the clock tree's buffers rather than the flops.
     text = open(netlist).read()
     gates = re.findall(r"^\s*sg13g2_s?lgcp_1\s+(\\\S*u_clock_gate\.u_cell)\s", text, re.M)
     if not gates:
         sys.exit("no unit clock gates found")
     for gate in gates:
-        body = instance_span(text, unescape(gate)).group(0)
-        clock = re.search(r"\.CLK\s*\(\s*([^()]*?)\s*\)", body).group(1)
-        gated = re.search(r"\.GCLK\s*\(\s*([^()]*?)\s*\)", body).group(1)
-        text = re.sub(r"\.CLK\s*\(\s*" + re.escape(gated) + r"\s*\)", f".CLK({clock} )", text)
+        match = instance_span(text, unescape(gate))
+        pins = {}
+        for pin in ("CLK", "GCLK"):
+            found = re.search(r"\." + pin + r"\s*\(\s*([^()\s][^()]*?)\s*\)", match.group(0))
+            if not found:
+                sys.exit(f"pin {pin} of {unescape(gate)} not connected")
+            pins[pin] = found.group(1) + (" " if found.group(1).startswith("\\") else "")
+        indent = re.match(r"[ \t]*", match.group(0)).group(0)
+        buffer = f"{indent}sg13g2_buf_1 {verilog_name(unescape(gate))}(.A({pins['CLK']}),\n{indent}    .X({pins['GCLK']}));"
+        text = text[:match.start()] + buffer + text[match.end():]
     open(out, "w").write(text)
-    print(f"{len(gates)} unit gates bypassed")
+    print(f"{len(gates)} unit gates replaced by buffers from their input clocks")
 
 
 def read_spares(path):

@@ -23,6 +23,12 @@ $(ECO_SYNTH_NETLIST): $(ECO_FILE_LIST) $(ECO_RTL_STAMP) $(FLOW_SDC_FILES) $(TOOL
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_FILE_LIST))
 endif
 
+# Revision 2's RTL copy, likewise
+ifdef VERSION2_SYNTH_NETLIST
+$(VERSION2_SYNTH_NETLIST): $(VERSION2_FILE_LIST) $(VERSION2_RTL_STAMP) $(FLOW_SDC_FILES) $(TOOLS_DIR)/synth.tcl
+	$(call synthesize,$(VERSION2_SYNTH_DIR),$(VERSION2_FILE_LIST))
+endif
+
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.

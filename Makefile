@@ -18,16 +18,16 @@ export SRAM_MACROS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 # The sign-off's name for the release layout, and its report folder.
-# Release 1.2's layout is signed off with RELEASE_VARIANT=eco
-# RELEASE_LAYOUT=flow-eco SIGNOFF_NAME=koyukuk_tfp-eco
-# SIGNOFF_DEFINES="-D variant=eco".
-SIGNOFF_NAME ?= koyukuk_tfp-spares
+# Release 1.7's layout is signed off with RELEASE_VARIANT=spares
+# RELEASE_LAYOUT=flow-spares BENCH_RTL=eco-rtl SIGNOFF_NAME=koyukuk_tfp-spares
+# SIGNOFF_DEFINES="-D variant=spares", release 1.2's likewise with eco.
+SIGNOFF_NAME ?= koyukuk_tfp-version2
 SIGNOFF_DEFINES ?=
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
 # The RTL that the bench, mutant and coverage checks read, and the target
 # that builds the release layout
-BENCH_RTL ?= eco-rtl
-RELEASE_LAYOUT ?= flow-spares
+BENCH_RTL ?= version2-rtl
+RELEASE_LAYOUT ?= flow-version2
 SIGNOFF_CORES ?= 4
 # A whole run records its figures in runs/signoff.csv; a release run adds
 # --release, which fails on any open item
@@ -51,8 +51,10 @@ help:
 	@echo "make ci           everything that CI runs"
 	@echo "make flow-gds     the base layout (release 1.1) through routing to GDS"
 	@echo "make flow-eco     release 1.2's layout: the ECO on the base layout, to GDS"
-	@echo "make flow-spares  the release layout: spare-cell islands on release 1.2's layout, to GDS"
+	@echo "make flow-spares  release 1.7's layout: spare-cell islands on release 1.2's layout, to GDS"
 	@echo "make spares-checks  island measurement and reach check, their test, and the spare-flop scan cases"
+	@echo "make flow-version2  the release layout: revision 2 in the metal of release 1.7's layout, to GDS"
+	@echo "make version2-checks  masks against release 1.7, the scan cases and the splice test of revision 2"
 	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
 	@echo "make grade130-X   target X for the 130 MHz grade, in build/grade130"
@@ -63,8 +65,8 @@ help:
 	@echo "make signoff-banked  the banked grade's sign-off, own checks, views and drop-in check"
 	@echo "make banked-bank-coverage  writes and reads of each SRAM bank of the banked grade over the bench runs"
 
-# The sign-off configuration's default variant is the ECO of release 1.2,
-# whose RTL is the patched copy that eco-rtl makes
+# The sign-off configuration's default variant is revision 2, whose RTL and
+# bench are the patched copy that version2-rtl makes
 bench: $(BENCH_RTL)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
@@ -102,7 +104,8 @@ signoff: $(RELEASE_LAYOUT) flow-checks
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach variable,$(COMMAND_LINE_VARIABLES),-u $(variable)) \
 		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-scan OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
-		$(if $(RELEASE_SPARE_FLOPS),OWN_SPARES=$(RELEASE_SPARE_FLOPS)) || status=1; \
+		$(if $(RELEASE_SPARE_FLOPS),OWN_SPARES=$(RELEASE_SPARE_FLOPS)) \
+		$(if $(RELEASE_CHAINS),OWN_CHAINS=$(RELEASE_CHAINS)) || status=1; \
 	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory own-utilization || status=1; \
 	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \

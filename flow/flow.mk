@@ -54,11 +54,12 @@ $(RTL_FILE_LIST): FORCE
 FORCE:
 
 # Copy of rtl/ with patches applied in order, for the ECO and the grades:
-# $(call patched_rtl,FOLDER,PATCHES[,FILES]), where FILES are new sources
-# that go into the copy's rtl/ after the patches
+# $(call patched_rtl,FOLDER,PATCHES[,FILES[,FOLDERS]]), where FILES are new
+# sources that go into the copy's rtl/ after the patches, and FOLDERS are
+# copied beside rtl/ for patches of their own (a revision's bench)
 define patched_rtl
 	rm -rf $(1) && mkdir -p $(1)
-	cp -r $(FLOW_ROOT)/rtl $(1)/
+	cp -r $(FLOW_ROOT)/rtl $(addprefix $(FLOW_ROOT)/,$(4)) $(1)/
 	for patch in $(2); do \
 		patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
 	done
@@ -129,10 +130,10 @@ flow-route: $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
-# The release layout: spare-cell islands (flow/spares.mk) on the ECO
-# (flow/eco.mk) on the base flow's final stage, or a grade's own final
-# variant
-RELEASE_VARIANT ?= spares
+# The release layout: revision 2 (flow/version2.mk) on the spare-cell
+# islands (flow/spares.mk) on the ECO (flow/eco.mk) on the base flow's
+# final stage, or a grade's own final variant
+RELEASE_VARIANT ?= version2
 RELEASE_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/$(RELEASE_VARIANT)
 RELEASE_DEF = $(RELEASE_RESULTS)/6_final.def
 RELEASE_GDS = $(RELEASE_RESULTS)/6_final.gds
@@ -277,6 +278,7 @@ flow-ci: flow-checks floorplan-check floorplan-check-test
 ifeq ($(GRADE),)
 include $(FLOW_ROOT)/flow/eco.mk
 include $(FLOW_ROOT)/flow/spares.mk
+include $(FLOW_ROOT)/flow/version2.mk
 endif
 include $(FLOW_ROOT)/tools/tools.mk
 include $(FLOW_ROOT)/flow/views.mk

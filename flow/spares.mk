@@ -40,6 +40,9 @@ flow-spares-plan: $(SPARES_EDITS)
 SPARES_ROUTE_NETS = $(SPARES_BUILD)/route_nets.txt
 SPARES_RUN = $(SPARES_ORFS) run SPARE_START=5_4_spares_start SPARE_EDITS=$(SPARES_EDITS) \
 	SPARE_ROUTE_NETS=$(SPARES_ROUTE_NETS)
+SPARES_ROUTE = ROUTE_TAG=SPARES ROUTE_PATCHED_DEF=$(SPARES_RESULTS)/5_4_spares_patched.def \
+	ROUTE_NETS=$(SPARES_ROUTE_NETS) ROUTE_DRC=$(SPARES_REPORTS)/spares_route_drc.rpt \
+	ROUTE_ROUTED_DEF=$(SPARES_RESULTS)/5_4_spares_routed.def
 
 $(SPARES_RESULTS)/5_route.odb: $(SPARES_EDITS) $(ECO_FINAL_DEF) $(FLOW_ROOT)/scripts/splice_routes.py \
 		$(addprefix $(FLOW_ROOT)/flow/,spares.tcl spares_route.tcl spares_finish.tcl spares.mk)
@@ -48,7 +51,7 @@ $(SPARES_RESULTS)/5_route.odb: $(SPARES_EDITS) $(ECO_FINAL_DEF) $(FLOW_ROOT)/scr
 	cp $(ECO_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_4_spares_start.sdc
 	$(SPARES_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/spares.tcl RUN_LOG_NAME_STEM=5_4_spares \
 		> $(SPARES_BUILD)/spares.log 2>&1 || (tail -30 $(SPARES_BUILD)/spares.log; exit 1)
-	$(SPARES_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/spares_route.tcl RUN_LOG_NAME_STEM=5_4_spares_route \
+	$(SPARES_RUN) $(SPARES_ROUTE) RUN_SCRIPT=$(FLOW_ROOT)/flow/spares_route.tcl RUN_LOG_NAME_STEM=5_4_spares_route \
 		> $(SPARES_BUILD)/route.log 2>&1 || (tail -30 $(SPARES_BUILD)/route.log; exit 1)
 	python3 $(FLOW_ROOT)/scripts/splice_routes.py --into $(SPARES_RESULTS)/5_4_spares_patched.def \
 		--from $(SPARES_RESULTS)/5_4_spares_routed.def --nets $(SPARES_ROUTE_NETS) \

@@ -1,21 +1,23 @@
-# Routing of the spare stage's nets with every other net held
+# Routing of the nets that a metal stage changed, with every other net held
 #
 # The router rips up neighbours of new wires and moves clock trunks even
 # when their wires are FIXED, so the held nets are made special here: their
 # shapes become special wires that it can only avoid. This session works on
 # the patched DEF, not on the database, and only the routed nets' wiring is
-# kept from it (scripts/splice_routes.py).
+# kept from it (scripts/splice_routes.py). The spare stage and revision 2
+# use it, each with its own files (ROUTE_PATCHED_DEF, ROUTE_NETS,
+# ROUTE_DRC, ROUTE_ROUTED_DEF) and log tag (ROUTE_TAG).
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_4_spares_patched.def
+read_def $::env(ROUTE_PATCHED_DEF)
 
 set block [ord::get_db_block]
 set to_route [dict create]
-set nets_file [open $::env(SPARE_ROUTE_NETS)]
+set nets_file [open $::env(ROUTE_NETS)]
 foreach name [split [string trim [read $nets_file]] "\n"] {
     dict set to_route $name 1
 }
@@ -58,7 +60,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "SPARES: $held nets held as special wires ($shapes shapes), [dict size $to_route] to route"
+puts "$::env(ROUTE_TAG): $held nets held as special wires ($shapes shapes), [dict size $to_route] to route"
 
 # Layers and capacity as in flow/global_route_pre.tcl, which also installs
 # timing repairs that need the libraries
@@ -67,6 +69,6 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 global_route -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/spares_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1
 
-write_def $::env(RESULTS_DIR)/5_4_spares_routed.def
+write_def $::env(ROUTE_ROUTED_DEF)

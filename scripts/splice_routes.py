@@ -5,8 +5,10 @@
 
 Each listed net's entry in the NETS section of --into is replaced by its
 entry in --from; every other line of --into is kept as it is. Fails when a
-listed net is missing from either DEF, has no wiring in --from, changes its
-connections, or appears in the router's violation report (--drc).
+listed net is missing from either DEF, has no wiring in --from while it
+joins two pins or more, changes its connections, or appears in the
+router's violation report (--drc). A net that a change left with its
+driver alone (a tie whose loads all moved) needs no wiring.
 """
 import argparse
 import re
@@ -49,7 +51,7 @@ def main():
     parser.add_argument("--drc", required=True, help="the router's violation report of --from")
     args = parser.parse_args()
 
-    names = [line.strip() for line in open(args.nets) if line.strip()]
+    names = [unescape(line.strip()) for line in open(args.nets) if line.strip()]
     lines, into = net_entries(args.into)
     _, routed = net_entries(args.source)
     failures = []
@@ -60,7 +62,7 @@ def main():
             continue
         first, last, old = into[name]
         text = routed[name][2]
-        if not any("ROUTED" in line for line in text):
+        if not any("ROUTED" in line for line in text) and len(connections(old)) > 1:
             failures.append(f"net {name} has no wiring in {args.source}")
         if sorted(connections(text)) != sorted(connections(old)):
             failures.append(f"net {name} connects other pins in {args.source}")

@@ -13,6 +13,9 @@ OWN_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 OWN_KNOWN_NETLIST ?= $(OWN_SYNTH_NETLIST)
 OWN_SPEF ?=
 OWN_SPARES ?=
+# The bench that the netlist runs wrap: a revision's patched copy where the
+# release has one
+OWN_BENCH ?= tb/koyukuk_tfp_tb.sv
 OWN_UTILIZATION_ARGS ?=
 
 # Gate-level simulation in four states, from X, without cell delays
@@ -46,7 +49,7 @@ own-known:
 	@mkdir -p $(OWN_DIR)/known
 	@failed=0; for run in $(OWN_KNOWN_RUNS); do \
 		log=$(OWN_DIR)/known/$$run.log; start=$$(date +%s); \
-		$(call own_simulate,known_outputs_tb) $(abspath $(OWN_KNOWN_NETLIST)) tb/koyukuk_tfp_tb.sv \
+		$(call own_simulate,known_outputs_tb) $(abspath $(OWN_KNOWN_NETLIST)) $(OWN_BENCH) \
 			tb/known_outputs_tb.sv +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 		grep -h '^NOTE known\|^KNOWN ERROR' $$log | sed "s/^/$$run: /"; \
 		if [ $$status -eq 0 ] && grep -q '^KNOWN PASS' $$log && grep -q '^BENCH PASS' $$log; then \
@@ -60,7 +63,7 @@ own-power:
 	python3 scripts/power_ratio.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 		--out $(OWN_DIR)/power --simulate "$(call own_simulate,workload_activity_tb)" \
 		--power "$(OWN_POWER_TOOL)" --lefs "$(own_lefs)" --liberty "$(own_typical_liberty)" \
-		--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --sdc $(FUNC_SDC)
+		--rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --sdc $(FUNC_SDC) --bench $(OWN_BENCH)
 
 own-gated:
 	python3 scripts/gated_share.py --netlist $(OWN_NETLIST) --lefs $(own_lefs)

@@ -108,9 +108,11 @@ signoff: $(RELEASE_LAYOUT) flow-checks
 		$(if $(RELEASE_CHAINS),OWN_CHAINS=$(RELEASE_CHAINS)) || status=1; \
 	$(if $(RELEASE_CHECKS),$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory own-utilization || status=1; \
-	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory own-known OWN_KNOWN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
+		$(if $(RELEASE_BENCH),OWN_BENCH=$(RELEASE_BENCH)) || status=1; \
 	$(MAKE) --no-print-directory own-power own-gated OWN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
-		OWN_DEF=$(RELEASE_DEF) OWN_SPEF=$(RELEASE_RESULTS)/6_final.spef || status=1; \
+		OWN_DEF=$(RELEASE_DEF) OWN_SPEF=$(RELEASE_RESULTS)/6_final.spef \
+		$(if $(RELEASE_BENCH),OWN_BENCH=$(RELEASE_BENCH)) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory flow-views-check || status=1; \
 	exit $$status

@@ -67,10 +67,12 @@ def main():
     parser.add_argument("--rc", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--period-ns", default="8.51")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tb", "koyukuk_tfp_tb.sv"),
+                        help="the bench that the activity run wraps (a revision's patched copy)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a step")
     args = parser.parse_args()
 
-    inputs = [args.netlist, args.def_path, args.rc, args.sdc] + args.lefs.split() + args.liberty.split()
+    inputs = [args.netlist, args.def_path, args.rc, args.sdc, args.bench] + args.lefs.split() + args.liberty.split()
     missing = [path for path in inputs + ([args.spef] if args.spef else []) if not os.path.isfile(path)]
     if missing:
         print(f"FAIL missing input {missing[0]}")
@@ -81,7 +83,7 @@ def main():
     # Workload run with a VCD of the dut
     vcd = os.path.join(out, "workload.vcd")
     command = shlex.split(args.simulate) + [
-        os.path.abspath(args.netlist), os.path.join(ROOT, "tb", "koyukuk_tfp_tb.sv"),
+        os.path.abspath(args.netlist), os.path.abspath(args.bench),
         os.path.join(ROOT, "tb", "workload_activity_tb.sv"),
         "+test=workload", f"+vcd_file={vcd}", f"+period_ns={args.period_ns}"]
     status, seconds, log = run(command, os.path.join(out, "workload.log"), args.timeout)

@@ -19,3 +19,18 @@ layers = ["TopMetal1", "TopVia1"]
 # unit's clock gate, so the tree gains it as a sink
 except = ["spare_63_sdf0"]
 reason = "revision 2 takes spare flop spare_63_sdf0 into use as the RESULTS register on a leaf of the result unit's gated clock; every cell, fill included, stays where release 1.7 put it, and only the changed nets are routed"
+
+# The metal stage with RESULTS on another net of the result unit, and with
+# the register's clock left on its tie cell; each reruns the stage from the
+# plan in a copy of the project (make flow-version2-again)
+[[fault]]
+patch = "tests/faults/version2_results_from_valid.patch"
+build = "make flow-version2-again"
+fails = "rtl"
+needs = ["build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/spares/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/version2_results_clock_tied.patch"
+build = "make flow-version2-again"
+fails = "rtl"
+needs = ["build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/spares/6_final.odb"]

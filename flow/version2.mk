@@ -108,11 +108,22 @@ flow-version2-again:
 	$(VERSION2_ORFS) do-finish
 	$(VERSION2_ORFS) do-gds
 
+# Pictures: the routed layout with the islands, the spare cells in use and
+# the change's nets marked, and a close-up of each island in use
 flow-version2-picture: $(VERSION2_FINAL_DEF)
+	used=$$(sed -n 's/^  \(spare_[0-9]*_[a-z0-9_]*\) .*/\1/p' $(VERSION2_PLAN) | tr '\n' ' '); \
+	test -n "$$used" || { echo "no spare cells in use in $(VERSION2_PLAN)"; exit 1; }; \
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(VERSION2_FINAL_DEF) IMAGE_FILE=$(VERSION2_BUILD)/routed.png \
-		IMAGE_HIGHLIGHT='$(VERSION2_USED_CELLS)' openroad -gui -no_init -no_splash -exit \
-		$(FLOW_ROOT)/scripts/picture.tcl > $(VERSION2_BUILD)/picture.log 2>&1 \
-		|| (tail -20 $(VERSION2_BUILD)/picture.log; exit 1)
+		IMAGE_HIGHLIGHT="spare_* {$$used}" IMAGE_HIGHLIGHT_NETS='version2_*' IMAGE_WIRES=0 \
+		openroad -gui -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
+		> $(VERSION2_BUILD)/picture.log 2>&1 || { tail -20 $(VERSION2_BUILD)/picture.log; exit 1; }; \
+	for island in $$(echo $$used | tr ' ' '\n' | sed 's/^spare_\([0-9]*\)_.*/\1/' | sort -un); do \
+		QT_QPA_PLATFORM=offscreen DEF_FILE=$(VERSION2_FINAL_DEF) IMAGE_FILE=$(VERSION2_BUILD)/island_$$island.png \
+			IMAGE_SELECT="spare_$${island}_*" IMAGE_RESOLUTION=0.06 IMAGE_MARGIN=4 \
+			IMAGE_HIGHLIGHT="{} {$$used}" IMAGE_HIGHLIGHT_NETS='version2_*' \
+			openroad -gui -no_init -no_splash -exit $(FLOW_ROOT)/scripts/picture.tcl \
+			> $(VERSION2_BUILD)/picture_$$island.log 2>&1 || { tail -20 $(VERSION2_BUILD)/picture_$$island.log; exit 1; }; \
+	done
 
 # Release settings of the variant: the chain file and spare list after the
 # change, and its checks in make signoff

@@ -13,6 +13,22 @@ foreach lef [lmap sram $::env(SRAM_MACROS) {file join $sram_dir $sram.lef}] {
     read_lef $lef
 }
 read_def $def_file
+# Marks: IMAGE_HIGHLIGHT is a list of groups of cell name patterns, a
+# colour for each group, and the nets that match IMAGE_HIGHLIGHT_NETS take
+# the next colour (openroad -gui)
+proc highlight {} {
+    set group 0
+    foreach patterns $::env(IMAGE_HIGHLIGHT) {
+        foreach pattern $patterns {
+            select -type Inst -name $pattern -highlight $group
+        }
+        incr group
+    }
+    if {[info exists ::env(IMAGE_HIGHLIGHT_NETS)]} {
+        select -type Net -name $::env(IMAGE_HIGHLIGHT_NETS) -highlight $group
+    }
+}
+
 # microns per pixel
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
 
@@ -46,12 +62,19 @@ if {[info exists ::env(IMAGE_SELECT)]} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Shape Types/*" visible false
     select -type Inst -name $::env(IMAGE_SELECT) -highlight 0
+    if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+        highlight
+    }
     save_image -resolution $resolution -area $area $image_file
 } else {
-    # Optional marks on the whole layout: the cells whose names match
-    # IMAGE_HIGHLIGHT (openroad -gui)
+    # Optional marks on the whole layout
     if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
-        select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+        # IMAGE_WIRES=0 leaves the wires out, so that marked nets stand out
+        if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
+            gui::set_display_controls "Layers/*" visible false
+            gui::set_display_controls "Shape Types/*" visible false
+        }
+        highlight
         set die [[ord::get_db_block] getDieArea]
         set units [[ord::get_db_block] getDbUnitsPerMicron]
         save_image -resolution $resolution -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \

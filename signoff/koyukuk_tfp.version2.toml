@@ -22,15 +22,18 @@ reason = "revision 2 takes spare flop spare_63_sdf0 into use as the RESULTS regi
 
 # The metal stage with RESULTS on another net of the result unit, and with
 # the register's clock left on its tie cell; each reruns the stage from the
-# plan in a copy of the project (make flow-version2-again)
+# plan in a copy of the project (make flow-version2-again). The copy holds
+# variant spares' database, and the final DEF for the run without a fault.
 [[fault]]
 patch = "tests/faults/version2_results_from_valid.patch"
 build = "make flow-version2-again"
 fails = "rtl"
-needs = ["build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/spares/6_final.odb"]
+needs = ["build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/spares/6_final.odb",
+         "build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/version2/6_final.def"]
 
 [[fault]]
 patch = "tests/faults/version2_results_clock_tied.patch"
 build = "make flow-version2-again"
 fails = "rtl"
-needs = ["build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/spares/6_final.odb"]
+needs = ["build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/spares/6_final.odb",
+         "build/flow/orfs/results/ihp-sg13g2/koyukuk_tfp/version2/6_final.def"]

@@ -108,6 +108,18 @@ ID_VALUE_WITHOUT_SLOTS = (0x4B54 << 16) | (1 << 8)
 STATUS_IDLE = 1
 STATUS_RUNNING = 2
 STATUS_CORE_RESET = 4
+STATUS_RESULTS = 8
+
+
+def status_value(idle=False, running=False, core_reset=False, results=False, revision=1):
+    """STATUS as the given revision of the 117.5 MHz grade reads it.
+
+    RESULTS (a word in the result unit) exists from revision 2 on, and reads 0 while CORE_RESET is set.
+    """
+    value = STATUS_IDLE * idle | STATUS_RUNNING * running | STATUS_CORE_RESET * core_reset
+    if revision >= 2 and results and not core_reset:
+        value |= STATUS_RESULTS
+    return value
 
 
 # Tables

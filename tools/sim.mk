@@ -22,12 +22,13 @@ bench_args_random := +test=random +seed=1
 bench_args_random2 := +test=random +case=random2 +seed=2
 bench_args = $(or $(bench_args_$(1)),+test=$(1)) +period_ns=$(PERIOD_NS)
 
-# pass when the log has BENCH PASS and no failure or simulator error
+# pass when the log has BENCH PASS and no failure or simulator error; Poppy
+# prints a failed assertion as ERROR: and runs on
 define bench_verdict
-	@if grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $(1); then \
+	@if grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|%Fatal\|^ERROR:' $(1); then \
 		echo "$(2): pass"; \
 	else \
-		echo "$(2): FAIL: $$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' $(1) || tail -n 1 $(1))"; exit 1; \
+		echo "$(2): FAIL: $$(grep -m1 'BENCH FAIL\|%Error\|%Fatal\|^ERROR:' $(1) || tail -n 1 $(1))"; exit 1; \
 	fi
 endef
 

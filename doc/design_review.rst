@@ -490,3 +490,61 @@ Review of the spare-cell plan
      - the reach check (``make spares-islands``: farthest cell 235.7 um)
        and its test on a layout with nine islands removed
        (``make spares-islands-test``)
+
+Review of the revision 2 plan
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A revision 2 patch in ``eco/`` would reach variants ``eco`` and
+       ``spares``, the 130 MHz grade, the compact derivative and the banked
+       grade: each would read version 2 and fail the locked bench's ID
+       check, and variant ``eco``'s synthesis would change, so release
+       1.7's layout could no longer be rebuilt. A bench patch there would
+       stop every build, whose copies hold ``rtl/`` only.
+     - serious
+     - Revision 2's RTL and bench patches stand in ``eco/version2/`` and
+       are applied after ``eco/*.patch`` to a copy of ``rtl/`` and ``tb/``
+       for variant ``version2`` alone.
+     - the release runs of the other three configurations with their DEFs
+       unchanged, and variant ``spares``' final DEF rebuilt as b7f62546 on
+       the way to revision 2 (release record "Release 1.8")
+   * - V2
+     - The rule that a register behind a clock gate loads in every cycle in
+       which its input changes needs the gate's enable, which the bench may
+       not reach.
+     - minor
+     - The assertion ``results_gate_open`` stands in ``result_out``, the
+       unit that owns the gate: on every edge on which ``busy`` differs
+       from the register, the gate is on.
+     - the bench's twelve runs on revision 2's RTL, and a copy whose gate
+       enable leaves out the output register's valid, on which the
+       assertion fires in all twelve runs
+   * - V3
+     - The metal stage synthesizes nothing, and variant ``spares`` names
+       release 1.2's synthesis, so equivalence and the gate-level runs
+       would compare the changed layout with a version 1 netlist.
+     - minor
+     - Revision 2's RTL copy is synthesized as variant ``eco``'s is, and
+       that netlist is the variant's ``files.synth``.
+     - the sign-off's ``equiv`` and ``gatesim`` of
+       ``koyukuk_tfp-version2``
+   * - V4
+     - The plan said that synthesis had swept the result unit's ``busy``;
+       it feeds the unit's own clock-gate enable, so the gate stays on for
+       one edge after ``busy`` falls, which loads the 0.
+     - fact
+     - The plan takes ``busy`` as it stands. In the routed netlist it is
+       not a net of its own (synthesis merged it with ``w_valid`` into the
+       enable), so the stage builds it from three layout nets with two
+       spare gates, proved equal over its 13 registers.
+     - the assertion of V2, and the sign-off's ``rtl`` check of the final
+       netlist against revision 2's RTL

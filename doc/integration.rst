@@ -160,6 +160,13 @@ the two resets independently; the interface specification gives the effect
 of each. From the pin to the synchronizers each reset is bounded by a
 maximum delay instead of a clock; the bound stands in the block's SDC.
 
+To stop the core and reset it without losing results, software clears RUN,
+waits for STATUS to read IDLE 1 and RESULTS 0, and then asserts ``rst_n``.
+RESULTS exists from version 2 (revision 2 of the 117.5 MHz grade, release
+1.8). On a version 1 configuration STATUS[3] reads 0, so software there has
+to count the result words that it has taken against those that the events
+produce before it resets the core.
+
 ``cfg_rst_n`` is the reset of the whole AXI4-Lite interface. Drive it from
 the same reset as the configuration master's port (the interconnect's
 ARESETn for this slave), so that the master drops its valids and abandons
@@ -273,7 +280,9 @@ The LEF view (size, pins, straps) is release 1.2's, and the Liberty and
 GDS views are written anew from the layout with islands.
 
 A metal-only change is made on the routed database as the spare stage
-itself was, so that no cell is added, removed or moved, fill included:
+itself was, so that no cell is added, removed or moved, fill included.
+Revision 2 (below) did it this way, with a plan script that finds every net
+and spare by query:
 
 #. Choose the island within reach of the logic to change, and the spares
    that the new function needs.
@@ -290,6 +299,61 @@ itself was, so that no cell is added, removed or moved, fill included:
    the sign-off's ``equiv`` against the changed RTL's synthesis.
 
 .. include:: spare_islands.rst
+
+Revision 2
+----------
+
+Revision 2 of the 117.5 MHz grade (release 1.8) adds STATUS[3] RESULTS and
+reads version 2 in ID (interface, "Control and status"). It was made on
+release 1.7's layout in the metal and via layers alone, on 14 spare cells
+of five islands, and the masks that it makes new are those of Metal1 to
+Metal5 and Via1 to Via4. Every base layer, TopVia1, TopMetal1 and
+TopMetal2 are release 1.7's, so the LEF view is unchanged and the 130 MHz
+and banked grades stay drop-ins. The 130 MHz grade, the compact derivative
+and the banked grade stay at version 1. They take the change at their next
+full mask set, which is open.
+
+.. list-table:: Spare cells used by revision 2
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Island
+     - Cells
+     - Use
+   * - 63
+     - ``sdf0``, ``nor0``, ``nand0``, ``buf``
+     - the RESULTS register on the result unit's clock leaf
+       ``clknet_leaf_15__000471_``, its input (the OR of three layout nets
+       that make up ``busy``), and the first buffer of the long connection;
+       the flop joins scan chain 6
+   * - 34, 23, 10
+     - ``buf``
+     - buffers of drive 4 along the 1,986 um from the north-east to the
+       configuration registers
+   * - 9
+     - ``nand0``, ``inv0``, ``oai``, ``nand1``, ``inv1``, ``mux``,
+       ``tiehi1``
+     - STATUS[3] into the read data register, and ID bits 8 and 9
+
+The other 63 islands are whole. What the first change taught about the
+islands, for the next one:
+
+* A level that the RTL names need not be a net of the layout. ``busy``
+  of the result unit was merged by synthesis with ``w_valid`` into its
+  clock gate's enable, so it was rebuilt from three nets with two gates of
+  the island. A change that taps logic should budget two or three gates for
+  this.
+* The read path's decodes (the state and the two addresses) were nets of
+  the layout, proved over every value of their registers, so the read
+  side took six gates of one island. A register file's read mux is a good
+  place for a metal change when its decodes exist.
+* The island with a free leaf of the right gate was 3 um from it, while
+  the other end lay 2 mm away. Four buffers of drive 4 from islands along
+  the way carried the bit across with 3.4 ns of slack at the slow corner;
+  an island's single buffer is the resource that a long change uses up
+  first.
+* The change routed 35 nets with every other net held, in 30 s, and the
+  frozen check counted those 35 and no other.
 
 The 130 MHz grade
 =================

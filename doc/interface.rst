@@ -368,7 +368,8 @@ read by the core as levels.
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x4B54, [15:8] version 1, [7:0] ``SLOTS``
+     - [31:16] 0x4B54, [15:8] version (1, or 2 in revision 2 of the
+       117.5 MHz grade), [7:0] ``SLOTS``
    * - 0x004
      - CTRL
      - RW
@@ -376,7 +377,8 @@ read by the core as levels.
    * - 0x008
      - STATUS
      - RO
-     - [0] IDLE, [1] RUNNING, [2] CORE_RESET
+     - [0] IDLE, [1] RUNNING, [2] CORE_RESET, [3] RESULTS (version 2;
+       reserved and read 0 in version 1)
    * - 0x00C
      - COMMAND
      - WO
@@ -488,6 +490,25 @@ set for one ``clk`` edge after the reset ends, so that a short core reset is
 always seen on ``cfg_clk``. Sticky flags are set when the event's trailer is
 written.
 
+RESULTS (version 2) is high while the result unit holds a word that has not
+left the result stream: a word in the result buffer, a word being read from
+it, or a word offered on ``result_*``. It is registered in the ``clk``
+domain as IDLE is, so it follows the result unit by one cycle. A word that
+the fit lane writes at ``clk`` edge W sets RESULTS from edge W+1, and when
+the last word leaves the stream on edge E (``result_valid`` and
+``result_ready`` both high) with nothing else in the unit, RESULTS is 0 from
+edge E+1. A read of STATUS takes the value of its ``cfg_clk`` edge, so
+software that polls it sees the fall at most one read late. While
+``result_ready`` is held low, RESULTS stays 1 for as long as a word waits.
+
+A core reset clears RESULTS with the result buffer: it reads 0 from just
+after E2 of ``clk``, while CORE_RESET is 1, and after the reset until the
+fit lane writes a word again. A configuration reset alone does not change
+it; the first read after that reset returns the result unit's state as
+before. With both resets, RESULTS behaves as for the core reset. Software
+that stops the core and resets it without losing results clears RUN, waits
+for IDLE 1 and RESULTS 0, and only then resets the core.
+
 Each unit copies the settings that it uses into shadow registers when it starts
 an event: a channel at the start of each event on its strip stream, the fit
 lane when it starts fitting an event. The copy happens only while RUN is high
@@ -546,8 +567,9 @@ while the logic behind it is in reset.
    * - ``rst_n`` alone
      - Clears the core: channel pipelines, event queues, staged windows,
        slots, hit sets, the fit lane, result buffer pointers (buffered words
-       are lost), counters, sticky flags and shadow registers (the shadows
-       take the register reset values). Keeps the configuration registers and
+       are lost, and STATUS.RESULTS falls in version 2), counters, sticky
+       flags and shadow registers (the shadows take the register reset
+       values). Keeps the configuration registers and
        all table contents. A table access in progress ends with ``SLVERR``.
        ``strip<L>_ready``, ``road_ready`` and ``result_valid`` are low from
        just after E2 until R3, so the last transfers before the reset can
@@ -811,3 +833,13 @@ and drops the words taken before that edge and on it in both, so each
 counter then counts exactly the words taken after it and the outcome of M3
 is unchanged. Every other register and every port behaves identically, cycle
 for cycle.
+
+Revisions
+=========
+
+Revision 2 of the 117.5 MHz grade (release 1.8) reads version 2 in ID and
+adds STATUS[3] RESULTS. It is made in the metal and via layers of the
+grade's layout, so ports, pins, timing at the ports and every other
+register are those of version 1. The 130 MHz grade, the compact derivative
+and the banked grade are at version 1 and read STATUS[3] as 0. Software
+tells the two apart by the version field.

@@ -791,6 +791,69 @@ Setup and hold can move only through the split nets and the coupling of
 the new wires. The run record "Spare cells" gives both beside release
 1.2's.
 
+Revision 2 in metal
+===================
+
+Revision 2 of the 117.5 MHz grade adds STATUS[3] RESULTS and reads version
+2 in ID (interface, "Control and status" and "Revisions"). It is the first
+change made on the spare cells, in the metal and via layers of release
+1.7's layout, as a production block's first fix after its base layers
+would be.
+
+RTL and bench. ``rtl/`` stays as it was frozen, and every other build reads
+``eco/*.patch`` alone. Revision 2's RTL is a copy with ``eco/*.patch`` and
+then ``eco/version2/results_status.patch`` applied, for the variant
+``version2`` alone. The patch registers the result unit's ``busy`` on the
+unit's own gated clock as ``results`` and takes it, with version 2, into
+the read path of ``cfg_regs``. ``busy`` changes only after an edge that the
+gate passes, and the gate's enable is loaded from ``busy``, so the gate is
+on for the edge after ``busy`` falls and the register takes every change.
+An assertion in ``result_out`` holds that on every edge on which ``busy``
+differs from the register the gate is on. The bench is the locked bench
+with ``eco/version2/bench.patch`` applied to a copy in the same way, and
+its cases are the locked ones plus those that the generator writes for
+revision 2 (``model/gen_cases.py --revision 2``) where a value differs.
+The copy's synthesis is the variant's netlist, so equivalence and the
+gate-level runs compare revision 2 with revision 2.
+
+The change in metal. ``scripts/version2_plan.py`` works on release 1.7's
+final netlist and DEF and on revision 2's synthesis, and finds every object
+by query:
+
+* the new register is the one that the synthesis has and the layout lacks;
+  its D is a function of 13 registers of the result unit. No single net of
+  the layout computes it, because synthesis merged ``busy`` with
+  ``w_valid`` into the gate's enable, so the plan takes the cheapest OR of
+  at most three layout nets that equals it on all 8,192 values of those
+  registers: two nets and the complement of a third, one NOR2 and one
+  NAND2.
+* the spare flop is the one nearest that logic on an island whose listed
+  clock leaf belongs to the result unit's gate, and it joins the scan
+  chain link on the same leaf that lies nearest.
+* the read data register's bits 3, 8 and 9 are the flops behind
+  ``axi_rdata``. Their selects (the state READ_EXECUTE, the word address of
+  STATUS, and READ_EXECUTE with the address of ID) are layout nets that the
+  plan proves over all values of the state, address and access registers,
+  and the gates come from the island nearest the three flops:
+
+  ``D3 = D3_old | (status_word & RESULTS & read_execute)`` (NAND2, inverter,
+  OAI21), ``D8 = D8_old & ~id_read`` (NAND2, inverter) and
+  ``D9 = id_read ? 1 : D9_old`` (mux on the island's free tie-high).
+
+* the long connection takes the buffer of drive 4 of an island about every
+  700 um along the way.
+
+Before anything is written, the plan is simulated against revision 2's
+synthesis on random register values, and every register input and output
+of the synthesis must compute what the patched layout computes.
+``flow/version2.tcl`` then reconnects the spare pins and creates the new
+nets, and stops if the number of cells changes. The changed nets are routed
+with every other net held (``flow/spares_route.tcl``), spliced back, and
+finished as the spare stage does, with the fill where it was. The spare
+flop leaves the spare list and enters the chain file, and the sign-off's
+``[frozen]`` keeps the placement and ``base_layers`` with that one flop
+listed. The figures are in the run record "Revision 2 in metal".
+
 The 130 MHz grade
 =================
 

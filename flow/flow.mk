@@ -279,6 +279,7 @@ ifeq ($(GRADE),)
 include $(FLOW_ROOT)/flow/eco.mk
 include $(FLOW_ROOT)/flow/spares.mk
 include $(FLOW_ROOT)/flow/version2.mk
+include $(FLOW_ROOT)/flow/masks.mk
 endif
 include $(FLOW_ROOT)/tools/tools.mk
 include $(FLOW_ROOT)/flow/views.mk

@@ -30,7 +30,10 @@ signoff_step() {
 
 step model-test make model-test
 step eco-rtl make eco-rtl
+step version2-rtl make version2-rtl
 step bench signoff_step --only lock,design,bench --out build/signoff/bench
+# The locked bench on release 1.7's RTL, which every version 1 build reads
+step bench-spares signoff_step -D variant=spares --only lock,design,bench --out build/signoff/bench_spares
 step bench-base signoff_step -D variant=base --only lock,design,bench --out build/signoff/bench_base
 step mutants signoff_step --only mutants -j 8 --out build/signoff/mutants
 step coverage signoff_step --only coverage -j 4 --out build/signoff/coverage
@@ -39,10 +42,13 @@ step eco-hold make flow-eco-hold-test flow-eco-hold-test-fails FLOW_THREADS=8
 step global-route-gate make flow-global-route-check-test
 step flow-early make flow-early
 step flow-equivalence make flow-equivalence FLOW_THREADS=8
-# The release layout: the base flow to GDS, the ECO and the spare-cell
+# Release 1.7's layout: the base flow to GDS, the ECO and the spare-cell
 # stage, with the islands check, its test, the spare-flop scan cases and
 # the splice test
 step spares make flow-spares spares-checks FLOW_THREADS=8
+# Revision 2 in the metal of that layout, with the mask comparison against
+# release 1.7's GDS and its test, the scan cases and the splice test
+step version2 make flow-version2 version2-checks FLOW_THREADS=8
 
 # The 130 MHz grade: its RTL copy, bench, mutants and coverage, its flow
 # through placement with the same checks, and the test of its pin script

@@ -67,7 +67,10 @@ def main():
                 failed += 1
                 print(f"FAIL {kind}: faulty copy not made, see {log_path}")
                 continue
-            settings = {variable: copy, "OWN_DIR": os.path.join(out, kind), "OWN_KNOWN_RUNS": "workload"}
+            # The chain file goes to every check, since a layout's chains
+            # may not be the flow's (a revision that stitched a spare flop)
+            settings = {"OWN_CHAINS": os.path.abspath(args.chains),
+                        variable: copy, "OWN_DIR": os.path.join(out, kind), "OWN_KNOWN_RUNS": "workload"}
             if args.spares:
                 settings = {"OWN_NETLIST": os.path.abspath(args.netlist), "OWN_SPARES": os.path.abspath(args.spares),
                             **settings}

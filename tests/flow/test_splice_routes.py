@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The splice of routed nets, on the spare stage's files and on faulty copies.
+"""The splice of routed nets, on a metal stage's files and on faulty copies.
 
 usage: test_splice_routes.py PATCHED.def ROUTED.def NETS.txt DRC.rpt WORK_DIR
 """
@@ -33,10 +33,10 @@ def main():
     status, log = run(work, "clean", patched, routed, nets, drc)
     if status == 0 and "0 of them on a routed net" in log:
         passed += 1
-        print("PASS the spare stage's files splice")
+        print("PASS the stage's files splice")
     else:
         failed += 1
-        print(f"FAIL the spare stage's files: {log.strip().splitlines()[-1:]}")
+        print(f"FAIL the stage's files: {log.strip().splitlines()[-1:]}")
 
     # A violation that names a routed net
     bad_drc = os.path.join(work, "routed_net_violation.rpt")

@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 # The sign-off's name for the release layout, and its report folder.
 # Release 1.7's layout is signed off with RELEASE_VARIANT=spares
-# RELEASE_LAYOUT=flow-spares BENCH_RTL=eco-rtl SIGNOFF_NAME=koyukuk_tfp-spares
+# RELEASE_LAYOUT=flow-spares SIGNOFF_NAME=koyukuk_tfp-spares
 # SIGNOFF_DEFINES="-D variant=spares", release 1.2's likewise with eco.
 SIGNOFF_NAME ?= koyukuk_tfp-version2
 SIGNOFF_DEFINES ?=

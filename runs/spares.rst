@@ -223,3 +223,11 @@ Not checked
 * ``rtl`` rests 339 of 28,303 compare points on random cycles, where
   release 1.6's run of release 1.2's layout rested 169. The check passes,
   and the cause of the difference was not looked into.
+
+  Correction (release 1.8): the 169 came from a run of release 1.2's
+  layout recorded at release 1.2, not from release 1.6, whose eco runs
+  rested 339 too. The islands are not the cause: the check's final proof
+  problem is the same with and without them. Its deepest step has two
+  minutes and needs 100 to 160 s on this netlist, so under load it runs
+  out and leaves 170 more points on random cycles (run record "Revision 2
+  in metal").

@@ -349,7 +349,7 @@ islands, for the next one:
   place for a metal change when its decodes exist.
 * The island with a free leaf of the right gate was 3 um from it, while
   the other end lay 2 mm away. Four buffers of drive 4 from islands along
-  the way carried the bit across with 3.4 ns of slack at the slow corner;
+  the way carried the bit across with 5.3 ns of slack at the slow corner;
   an island's single buffer is the resource that a long change uses up
   first.
 * The change routed 35 nets with every other net held, in 30 s, and the

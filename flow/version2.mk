@@ -48,14 +48,16 @@ VERSION2_ORFS = $(ORFS) FLOW_VARIANT=version2
 
 .PHONY: flow-version2 flow-version2-plan flow-version2-picture
 
+VERSION2_PLAN_ARGS = --netlist $(SPARES_RESULTS)/6_final.v --def $(SPARES_FINAL_DEF) --lefs $(SPARES_LEFS) \
+	--liberty $(ECO_LIBERTY) --synthesis $(VERSION2_SYNTH_NETLIST) --islands $(SPARES_ISLANDS) \
+	--spares $(SPARES_FLOPS) --chains $(ORFS_RESULTS)/scan_chains.tsv
+
 $(VERSION2_EDITS) $(VERSION2_PLAN) $(VERSION2_CHAINS) $(VERSION2_SPARE_FLOPS) &: $(SPARES_FINAL_DEF) \
 		$(VERSION2_SYNTH_NETLIST) $(SPARES_ISLANDS) $(SPARES_FLOPS) $(FLOW_ROOT)/scripts/version2_plan.py \
 		$(FLOW_ROOT)/flow/version2.mk
 	mkdir -p $(VERSION2_BUILD)
-	cd $(FLOW_ROOT)/scripts && python3 version2_plan.py --netlist $(SPARES_RESULTS)/6_final.v \
-		--def $(SPARES_FINAL_DEF) --lefs $(SPARES_LEFS) --liberty $(ECO_LIBERTY) \
-		--synthesis $(VERSION2_SYNTH_NETLIST) --islands $(SPARES_ISLANDS) --spares $(SPARES_FLOPS) \
-		--chains $(ORFS_RESULTS)/scan_chains.tsv --tcl $(VERSION2_EDITS).new --chains-out $(VERSION2_CHAINS) \
+	cd $(FLOW_ROOT)/scripts && python3 version2_plan.py $(VERSION2_PLAN_ARGS) \
+		--tcl $(VERSION2_EDITS).new --chains-out $(VERSION2_CHAINS) \
 		--spares-out $(VERSION2_SPARE_FLOPS) --report $(VERSION2_PLAN) \
 		> $(VERSION2_BUILD)/plan.log 2>&1 || (tail -20 $(VERSION2_BUILD)/plan.log; exit 1)
 	tail -1 $(VERSION2_BUILD)/plan.log
@@ -136,9 +138,14 @@ endif
 
 VERSION2_CHECK_DIR = $(VERSION2_BUILD)/checks
 
-.PHONY: version2-checks version2-scan-test version2-splice-test
+.PHONY: version2-checks version2-plan-test version2-scan-test version2-splice-test
 
-version2-checks: masks-check masks-test version2-scan-test version2-splice-test
+version2-checks: masks-check masks-test version2-plan-test version2-scan-test version2-splice-test
+
+# The plan's simulation against the synthesis, on a copy with ID[9]'s input
+# inverted
+version2-plan-test: $(VERSION2_EDITS)
+	python3 $(FLOW_ROOT)/tests/flow/test_version2_plan.py $(VERSION2_CHECK_DIR)/plan_test $(VERSION2_PLAN_ARGS)
 
 version2-scan-test: $(VERSION2_FINAL_DEF)
 	python3 $(FLOW_ROOT)/tests/own/test_own_checks.py --make "$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile" \

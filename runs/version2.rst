@@ -216,3 +216,91 @@ the same):
    u_result_out.queue_q[0][28]   +0.171     u_result_out.queue_q[0][54]   +0.187
    u_result_out.queue_q[0][22]   +0.195     u_result_out.queue_q[0][23]   +0.171
    spare_63_sdf0                 +0.178
+
+Proof and faults
+================
+
+The sign-off's ``rtl`` check compares the final netlist with revision 2's
+RTL and passes; 167 of its 28,306 compare points rest on 20,000 random
+cycles. None lies in the changed logic: 164 are fit-lane registers
+(``dphi_q`` 45, ``phi_reference_q`` 15, the multipliers' partial products,
+digits and completions, ``residual_sum_q`` 14) and three are bits of the
+centroid dividers' ``sum_denominator_q``. ``equiv`` against revision 2's
+synthesis passes too, and the plan's own simulation against that synthesis
+agreed on all 19,439 inputs before anything was written. That simulation
+is seen to fail (``make version2-plan-test``) on a copy of the synthesis
+whose gate in front of ID[9]'s register is inverted: ``FAIL 1 inputs differ
+from revision 2's synthesis: ['u_cfg_regs.axi_rdata[9]$_DFFE_PN0P_/D']``.
+
+Release 1.7's release run rested 339 points on random cycles, and 169 had
+been read once before. The islands are not the cause: the check's last
+proof problem is the same with and without them, and replaying it gives
+169 open points in 124 to 161 s. The check allows its deepest step two
+minutes, and when a run under load passes that limit, the 170 points that
+the step would prove stay on random cycles (every run at about 339 lacks
+that step's result, every run at about 170 has it). The configuration now
+sets ``patience = 2``, which doubles every time-out of the sign-off, so
+that the step ends within its limit on this machine.
+
+Two faults, each planted in a copy of the project and rebuilt from the
+plan by ``make flow-version2-again``, fail the ``rtl`` check (``signoff run
+--only faults``, this build, 510 s):
+
+.. code-block:: text
+
+   version2_results_from_valid  (RESULTS register on u_result_out.result_valid instead of busy)
+   FAIL  rtl          5 of 6 items passed, 312 s
+           fail registers: 1 of 8906 registers' next states differ from the RTL: u_cfg_regs.axi_rdata[3]
+           note: 1 registers of the RTL have no partner: core_results
+           note: 1 registers of the final netlist have no partner: spare_63_sdf0
+   version2_results_clock_tied  (the register's CLK left on its tie cell)
+   FAIL  rtl          5 of 6 items passed, 178 s
+           fail registers: 1 of 8907 registers' next states differ from the RTL: u_cfg_regs.axi_rdata[3]
+           note: 1 registers of the RTL have no partner: core_results
+
+Tests
+=====
+
+Revision 2's bench (``eco/version2/bench.patch`` on a copy of the locked
+bench) passes its twelve runs on revision 2's RTL, on its synthesized
+netlist and on the final netlist (sign-off ``bench`` and ``gatesim``, 24
+gate-level runs); its runs on the RTL pass in the Poppy simulator too.
+It checks ID version 2 and
+RESULTS on every STATUS read against ``result_valid`` around the read; it
+holds ``result_ready`` low before the resets in traffic of ``core_reset``
+and ``cfg_reset`` so that RESULTS must read 1, requires 0 during a core
+reset and at the first read after it and 1 after a configuration reset
+with the same word held, and requires a read of 0 after each drain in
+``stop``. Only ``cfg_reset`` holds a STATUS value that revision 2 changes
+(0xA for 0x2, a read cut by the configuration reset while stalled words
+wait), and ``model/gen_cases.py --revision 2`` writes that case into
+``eco/version2/cases``. On scratch copies, outside the project:
+
+* the patched bench fails every run on version 1's RTL, at the ID check,
+  and with version 2 in ID alone fails ``core_reset`` and ``cfg_reset``
+  at the RESULTS check before the reset in traffic; the locked bench still
+  passes its twelve runs on version 1's RTL;
+* RESULTS loaded from 0 fails ``core_reset`` and ``cfg_reset``; a reset
+  value of 1 fails ``core_reset`` (RESULTS 1 with CORE_RESET 1); a clear
+  by the ``cfg_rst_n`` pin fails ``cfg_reset``; a RESULTS that never falls
+  fails ``stop`` (in Poppy, and in Verilator without assertions, since
+  with them the result unit's assertion stops the run first);
+* a result unit whose gate enable leaves out the output register's valid
+  fires the assertion ``results_gate_open`` in all twelve runs.
+
+Two faults cannot be seen at the ports and no run catches them: the
+register's reset pin tied high (the reset keeps the gate on, so the
+register reloads 0 one edge later), and a clear by the synchronized
+configuration reset, which ends before the slave can answer a read again.
+The locked ``stop`` run's whole-word check ``restart_busy`` reads STATUS 0
+while the previous event's pairs leave every 16 cycles; it passes on
+revision 2 because each of its reads falls just before a pair is written,
+and a RESULTS one edge earlier would fail it. The bench may not change
+that check.
+
+Mutants on revision 2's RTL: 26 of 30 and 19 of 20 in control; coverage
+99.69% of lines and 98.38% of branches. The own scan check passes with
+the revision's chain file (8,900 flops in 8 chains, chain 6 now 1,212
+long, 135 spares accepted outside the chains), and ``make
+version2-scan-test`` catches ``swapped_flops``, ``spare_on_clock`` and
+``unlisted_spare`` on the revision's netlist.

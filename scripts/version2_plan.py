@@ -342,7 +342,6 @@ class Plan:
             raise PlanError(f"no OR of three layout nets computes D of {register}")
         self.register = register
         self.register_cover = cover
-        self.register_leaves = [name for name, _ in owners]
         self.gate = gate
         return register
 

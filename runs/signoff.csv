@@ -59,6 +59,26 @@ koyukuk_tfp-spares,setup_slack_ns,0.502988
 koyukuk_tfp-spares,synth_cells,46321
 koyukuk_tfp-spares,timed_endpoints,40760
 koyukuk_tfp-spares,wire_length_um,3.32972e+06
+koyukuk_tfp-version2,bench_fit_latency_cycles,28
+koyukuk_tfp-version2,bench_idle_end_ns,87967.9
+koyukuk_tfp-version2,bench_idle_start_ns,84904.3
+koyukuk_tfp-version2,bench_load_end_ns,96269.4
+koyukuk_tfp-version2,bench_load_start_ns,88108.3
+koyukuk_tfp-version2,bench_road_interval_cycles,16
+koyukuk_tfp-version2,bench_strips_per_cycle,4
+koyukuk_tfp-version2,cell_area_um2,975904
+koyukuk_tfp-version2,core_area_um2,3.38332e+06
+koyukuk_tfp-version2,die_area_um2,3.46726e+06
+koyukuk_tfp-version2,excepted_endpoints,4578
+koyukuk_tfp-version2,exceptions,6
+koyukuk_tfp-version2,hold_slack_ns,0.065144
+koyukuk_tfp-version2,max_delays_ns,20
+koyukuk_tfp-version2,period_ns,8.51
+koyukuk_tfp-version2,power_mw,63.5839
+koyukuk_tfp-version2,setup_slack_ns,0.498547
+koyukuk_tfp-version2,synth_cells,45964
+koyukuk_tfp-version2,timed_endpoints,40766
+koyukuk_tfp-version2,wire_length_um,3.33423e+06
 koyukuk_tfp_130,bench_fit_latency_cycles,28
 koyukuk_tfp_130,bench_idle_end_ns,79491.5
 koyukuk_tfp_130,bench_idle_start_ns,76723.1

@@ -217,6 +217,13 @@ the same):
    u_result_out.queue_q[0][22]   +0.195     u_result_out.queue_q[0][23]   +0.171
    spare_63_sdf0                 +0.178
 
+On release 1.7's layout the six flops read +0.177 to +0.193 ns, measured
+the same way in a session of its own on that release's final database
+with its release run's fast extraction. The leaf now carries the spare flop's
+clock pin and its short wire, so its clock comes a few picoseconds later
+and four of the six lose 5 to 7 ps of hold; ``queue_q[0][54]``, whose scan
+input now comes from the spare flop, gains 3 ps.
+
 Proof and faults
 ================
 

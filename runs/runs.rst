@@ -512,3 +512,33 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-spares, 31 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; 528 nets rerouted by the spare stage; the other three DEFs byte for byte
+   * - :doc:`version2`, first run (this build)
+     - 2480e5d + ``eco/`` + ``eco/version2/``
+     - 6
+     - revision 2 in metal on release 1.7's routed layout
+     - +0.499
+     - 0.00
+     - +0.065 (fast)
+     - 0
+     - 0 on routed nets (router); 0 (kit deck)
+     - 14 spare cells of 5 islands; 35 nets rerouted, the changed ones; masks Metal2 to Metal5, Via1 to Via4; every check but ``record`` passed
+   * - :doc:`version2`, recording run (ae63ec7)
+     - 2480e5d + ``eco/`` + ``eco/version2/``
+     - 6
+     - sign-off, recording run
+     - +0.499
+     - 0.00
+     - +0.065 (fast)
+     - 0
+     - 0 (router and kit deck, extra rules)
+     - SIGNOFF PASS koyukuk_tfp-version2, 31 checks; final DEF 0aa5fa38; ``masks-check`` failed on a missing release 1.7 GDS (mended in dda5adb)
+   * - :doc:`release-1.8` (dda5adb)
+     - 2480e5d + ``eco/`` + ``eco/version2/`` (+ ``grade130/``, + ``banked/``)
+     - 6
+     - sign-off, ``--release``, four configurations, revision 2 in metal in the 117.5 MHz grade
+     - +0.499 / +0.409 / +0.884 / +0.819
+     - 0.00
+     - +0.065 / +0.133 / +0.115 / +0.069 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-version2, 32 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; 35 nets rerouted, masks Metal2 to Metal5 and Via1 to Via4; the other three DEFs byte for byte

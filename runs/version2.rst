@@ -15,7 +15,8 @@ specification, "Revision 2 in metal".
 
 *Release 1.8's layout without its wires, with the 68 islands, the 14 spare
 cells in use and the 14 new nets marked (``make flow-version2-picture`` on
-the final DEF 0aa5fa38 of this build, the recording run's): the RESULTS
+the final DEF 0aa5fa38, which the first run, the recording run and the
+release run all gave): the RESULTS
 register sits in island 63 in the north-east, beside the result buffer,
 and its wire runs through the buffers of islands 34, 23 and 10 to the
 configuration registers' read path at island 9 in the south.*
@@ -130,7 +131,7 @@ Masks
 
 ``make masks-check`` (``scripts/gds_masks.py``) compares the final GDS with
 release 1.7's, flattened, layer and datatype by layer and datatype, labels
-included (this build, 285 s):
+included (release run of dda5adb; the first run gave the same lines):
 
 .. code-block:: text
 
@@ -142,7 +143,7 @@ included (this build, 285 s):
    Metal4.drawing (50/0)        24 polygons (368.0638 um2), 0 texts
    Via4.drawing (66/0)          22 polygons (0.7942 um2), 0 texts
    Metal5.drawing (67/0)        11 polygons (249.8140 um2), 0 texts
-   34 layer/datatype pairs, 8 differ, 285 s
+   34 layer/datatype pairs, 8 differ
    PASS only allowed layers differ, new masks: Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 The change makes eight masks new: Metal2, Metal3, Metal4 and Metal5 and
@@ -157,8 +158,9 @@ cells, an unnamed layer and a moved label.
 Paths of the change
 ===================
 
-``make version2-paths`` reads the final database with the sign-off's
-extraction of each corner, one session a corner and mode, and reports the
+``make version2-paths`` (in the release run's checkout of dda5adb, after
+its sign-off; the first run's read the same) reads the final database with
+the sign-off's extraction of each corner, one session a corner and mode, and reports the
 paths into the spare flop and into the three read-path bits, the paths out
 of the spare flop, and the hold of every flop on its leaf. Slack in ns,
 ``func`` mode:
@@ -251,7 +253,8 @@ that the step ends within its limit on this machine.
 
 Two faults, each planted in a copy of the project and rebuilt from the
 plan by ``make flow-version2-again``, fail the ``rtl`` check (``signoff run
---only faults``, this build, 510 s):
+--only faults`` on the first run's build, 510 s; the release run's
+``faults`` passed 2 of 2 the same way):
 
 .. code-block:: text
 
@@ -311,3 +314,25 @@ the revision's chain file (8,900 flops in 8 chains, chain 6 now 1,212
 long, 135 spares accepted outside the chains), and ``make
 version2-scan-test`` catches ``swapped_flops``, ``spare_on_clock`` and
 ``unlisted_spare`` on the revision's netlist.
+
+Runs
+====
+
+First run (commit 5c46c31 and the bench patch of 0b9d39a, in the working
+build)
+    The plan, stage and sign-off as above. Every sign-off check passed but
+    ``record``, which had no row for the new configuration yet: setup
+    +0.499 ns, hold +0.065 ns, ``frozen`` 35 nets rerouted, DRC 0 with the
+    kit's main rules. The stage rebuilt from a new plan gave the same final
+    DEF, 0aa5fa38.
+
+Recording run (ae63ec7, clean checkout, ``HOME`` unset)
+    ``SIGNOFF PASS koyukuk_tfp-version2: 31 passed`` with the kit's extra
+    DRC rules, in 3,849 s, and the rows of ``runs/signoff.csv``; release
+    1.7's DEF came out b7f62546 and revision 2's 0aa5fa38 again. Its
+    ``masks-check`` failed on a missing release 1.7 GDS, which ``make
+    signoff`` had not built; ``make flow-version2`` builds it since dda5adb.
+
+Release run (dda5adb)
+    ``SIGNOFF PASS koyukuk_tfp-version2: 32 passed`` and every own check
+    (release record "Release 1.8").

@@ -318,8 +318,7 @@ version2-scan-test`` catches ``swapped_flops``, ``spare_on_clock`` and
 Runs
 ====
 
-First run (commit 5c46c31 and the bench patch of 0b9d39a, in the working
-build)
+First run (commit 0b9d39a, in the working build)
     The plan, stage and sign-off as above. Every sign-off check passed but
     ``record``, which had no row for the new configuration yet: setup
     +0.499 ns, hold +0.065 ns, ``frozen`` 35 nets rerouted, DRC 0 with the

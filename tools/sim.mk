@@ -69,8 +69,8 @@ vsim-%: $(VERILATOR_BENCH)
 	$(call bench_verdict,$(SIM_DIR)/verilator/$*.log,$*)
 
 # Poppy runs with the modules of MONITOR_FILES bound into the testbench, on
-# the RTL of MONITOR_RTL. The check that reads the logs also judges each
-# run's verdict.
+# the RTL of MONITOR_RTL, each judged as the bench runs are, so that a failed
+# assertion stops it too. The check that reads the logs judges them again.
 
 MONITOR_DIR ?= $(SIM_DIR)/monitor
 MONITOR_RTL ?= $(SIM_RTL)
@@ -81,6 +81,7 @@ monitor-%:
 	-poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps +define+FUNCTIONAL --threads $(SIM_THREADS) \
 		--cache $(MONITOR_DIR)/cache $(SIM_MODELS) $(MONITOR_RTL) $(BENCH_FILES) $(MONITOR_FILES) \
 		$(call bench_args,$*) > $(MONITOR_DIR)/$*.log 2>&1
+	$(call bench_verdict,$(MONITOR_DIR)/$*.log,$*)
 
 # Poppy run of a small testbench of its own (UNIT_TOP, UNIT_FILES, with
 # UNIT_ARGS), one log

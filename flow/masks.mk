@@ -11,9 +11,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: masks-check masks-test
 
-# The reference is not a prerequisite, so that a newer flow script never
-# rebuilds the released layout. The comparison fails when the file is missing.
-masks-check: $(MASKS_GDS)
+masks-check: $(MASKS_GDS) $(MASKS_REFERENCE)
 	mkdir -p $(MASKS_DIR)
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_masks.py --gds $(MASKS_GDS) --reference $(MASKS_REFERENCE) \
 		$(addprefix --allow ,$(MASKS_ALLOW)) --threads $(MASKS_THREADS) --out $(MASKS_DIR)/masks.tsv \

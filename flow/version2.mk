@@ -99,8 +99,7 @@ $(VERSION2_FINAL_DEF): $(VERSION2_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 $(VERSION2_FINAL_GDS): $(VERSION2_FINAL_DEF)
 	$(VERSION2_ORFS) do-gds
 
-# Release 1.7's GDS comes too, since the mask comparison reads it
-flow-version2: $(VERSION2_FINAL_GDS) $(SPARES_FINAL_GDS)
+flow-version2: $(VERSION2_FINAL_GDS)
 
 # The stage and the final stage again from the plan that is there, without
 # looking at anything upstream: a fault's build in a copy of the project,

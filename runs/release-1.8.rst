@@ -27,8 +27,9 @@ Runs
   20a9135 holds. Its own checks passed but one: ``masks-check`` failed on a
   missing release 1.7 GDS, since ``make signoff`` built revision 2's layout
   from release 1.7's final DEF and never that GDS. Commit dda5adb has
-  ``make flow-version2`` build it, and the same clone, with the GDS built,
-  then passed ``make version2-checks``.
+  ``make flow-version2`` build it (after the release, commit 49775cc makes
+  it a prerequisite of ``masks-check`` instead), and the same clone, with
+  the GDS built, then passed ``make version2-checks``.
 * Release runs. From four clean checkouts of commit dda5adb, each with an
   empty ``build/``, ``HOME`` unset and the locked files beside it, side by
   side with eight flow threads and four sign-off cores each: ``make

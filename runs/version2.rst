@@ -126,6 +126,27 @@ TopMetal1 and TopVia1 pass with 0 changes; ``cells_added`` reads 1, the
 spare flop that the clock tree gains, and ``cells_moved``,
 ``cells_removed`` and ``cells_resized`` read 0.
 
+Sign-off
+========
+
+Release run of dda5adb (``make signoff SIGNOFF_FLAGS=--release``), the
+verdict and the worst paths of the sign-off's ``slack`` check:
+
+.. code-block:: text
+
+   SIGNOFF PASS koyukuk_tfp-version2: 32 passed; not applicable: rebuilt, levels
+   setup/func/slow_1p08V_125C 0.49855 ns, u_road_array.enable_q$_DFF_PN1_/Q to u_core_status.enable_q$_DFF_PN1_/D
+   hold/func/fast_1p32V_m40C 0.065144 ns, u_fit_lane.table_wdata_q[23]$_DFFE_PP_/Q to u_fit_lane.u_coord_ram.u_macro/A_DIN[23]
+   output_setup/shift/slow_1p08V_125C 9.0604 ns, rst_n to strip3_ready
+   hold/shift/fast_1p32V_m40C 0.088002 ns, u_road_array.g_slot[0].g_road.u_road_slot.best_pos_q[2][2]$_DFFE_PP_/Q to u_road_array.rd_pos[35]$_DFFE_PN0P_/SCD
+
+The worst setup path ends, as at release 1.7, on the enable of the status
+unit's clock gate, now from ``u_road_array.enable_q``: that flop's Q net,
+whose wiring is unchanged, carries 2.8 fF more (135.3 to 138.1 fF) from a
+new wire beside it, which costs the path 12 ps (+0.511 to +0.499 ns,
+measured in a session of its own on each release's final database with its
+sign-off extraction). The worst hold paths are release 1.7's.
+
 Masks
 =====
 
@@ -330,7 +351,8 @@ Recording run (ae63ec7, clean checkout, ``HOME`` unset)
     DRC rules, in 3,849 s, and the rows of ``runs/signoff.csv``; release
     1.7's DEF came out b7f62546 and revision 2's 0aa5fa38 again. Its
     ``masks-check`` failed on a missing release 1.7 GDS, which ``make
-    signoff`` had not built; ``make flow-version2`` builds it since dda5adb.
+    signoff`` had not built; ``make flow-version2`` built it in dda5adb, and
+    since 49775cc ``masks-check`` asks for it itself.
 
 Release run (dda5adb)
     ``SIGNOFF PASS koyukuk_tfp-version2: 32 passed`` and every own check

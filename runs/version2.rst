@@ -295,7 +295,7 @@ Tests
 Revision 2's bench (``eco/version2/bench.patch`` on a copy of the locked
 bench) passes its twelve runs on revision 2's RTL, on its synthesized
 netlist and on the final netlist (sign-off ``bench`` and ``gatesim``, 24
-gate-level runs); its runs on the RTL pass in the Poppy simulator too.
+gate-level runs); its runs on the RTL pass in the four-state simulator of ``tools/`` too.
 It checks ID version 2 and
 RESULTS on every STATUS read against ``result_valid`` around the read; it
 holds ``result_ready`` low before the resets in traffic of ``core_reset``
@@ -314,7 +314,7 @@ wait), and ``model/gen_cases.py --revision 2`` writes that case into
 * RESULTS loaded from 0 fails ``core_reset`` and ``cfg_reset``; a reset
   value of 1 fails ``core_reset`` (RESULTS 1 with CORE_RESET 1); a clear
   by the ``cfg_rst_n`` pin fails ``cfg_reset``; a RESULTS that never falls
-  fails ``stop`` (in Poppy, and in Verilator without assertions, since
+  fails ``stop`` (in the four-state simulator, and in Verilator without assertions, since
   with them the result unit's assertion stops the run first);
 * a result unit whose gate enable leaves out the output register's valid
   fires the assertion ``results_gate_open`` in all twelve runs.

@@ -17,16 +17,18 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist R
 export SRAM_MACROS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
-# The sign-off's name for the release layout, and its report folder.
-# Release 1.7's layout is signed off with RELEASE_VARIANT=spares
-# RELEASE_LAYOUT=flow-spares SIGNOFF_NAME=koyukuk_tfp-spares
-# SIGNOFF_DEFINES="-D variant=spares", release 1.2's likewise with eco.
+# The sign-off's name for a layout of this build folder, and its report
+# folder. Here it is release 1.8's layout (make signoff-version2); release
+# 1.7's is signed off with RELEASE_VARIANT=spares RELEASE_LAYOUT=flow-spares
+# SIGNOFF_NAME=koyukuk_tfp-spares SIGNOFF_DEFINES="-D variant=spares",
+# release 1.2's likewise with eco. The grade's release layout, the respin,
+# has a build folder of its own (flow/respin.mk).
 SIGNOFF_NAME ?= koyukuk_tfp-version2
-SIGNOFF_DEFINES ?=
+SIGNOFF_DEFINES ?= -D variant=version2
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
-# The RTL that the bench, mutant and coverage checks read, and the target
-# that builds the release layout
-BENCH_RTL ?= version2-rtl
+# The RTL that the bench, mutant and coverage checks read (the sign-off's
+# default variant, the respin), and the target that builds the layout
+BENCH_RTL ?= respin-rtl
 RELEASE_LAYOUT ?= flow-version2
 SIGNOFF_CORES ?= 4
 # A whole run records its figures in runs/signoff.csv; a release run adds
@@ -38,7 +40,7 @@ ifeq ($(strip $(HOME)),)
 export HOME := $(abspath $(BUILD))/home
 endif
 
-.PHONY: help bench bench-base mutants coverage ci signoff views
+.PHONY: help bench bench-base mutants coverage ci signoff signoff-version2 views
 
 help:
 	@echo "make model-test   model unit tests"
@@ -53,10 +55,13 @@ help:
 	@echo "make flow-eco     release 1.2's layout: the ECO on the base layout, to GDS"
 	@echo "make flow-spares  release 1.7's layout: spare-cell islands on release 1.2's layout, to GDS"
 	@echo "make spares-checks  island measurement and reach check, their test, and the spare-flop scan cases"
-	@echo "make flow-version2  the release layout: revision 2 in the metal of release 1.7's layout, to GDS"
+	@echo "make flow-version2  release 1.8's layout: revision 2 in the metal of release 1.7's layout, to GDS"
 	@echo "make version2-checks  masks against release 1.7, the scan cases and the splice test of revision 2"
 	@echo "make views        hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)"
-	@echo "make signoff      GDS from this checkout, the whole sign-off and the own checks"
+	@echo "make signoff      the 117.5 MHz grade's release layout (the respin): GDS from this checkout,"
+	@echo "                  the whole sign-off, the own checks, views and drop-in check"
+	@echo "make signoff-version2  the same for release 1.8's layout"
+	@echo "make respin-X     target X for the 117.5 MHz grade's respin, in build/respin"
 	@echo "make grade130-X   target X for the 130 MHz grade, in build/grade130"
 	@echo "make signoff-130  the 130 MHz grade's sign-off, own checks, views and drop-in check"
 	@echo "make compact-X    target X for the compact derivative, in build/compact"
@@ -97,7 +102,7 @@ views: flow-views
 # where they would send it to the configuration's rules and folder. Their
 # names are the words of MAKEOVERRIDES up to an equals sign.
 COMMAND_LINE_VARIABLES = $(foreach word,$(MAKEOVERRIDES),$(if $(findstring =,$(word)),$(firstword $(subst =, ,$(word)))))
-signoff: $(RELEASE_LAYOUT) flow-checks
+define signoff_layout
 	@mkdir -p $(HOME)
 	@status=0; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-check-test || status=1; \
@@ -116,12 +121,29 @@ signoff: $(RELEASE_LAYOUT) flow-checks
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory flow-views-check || status=1; \
 	exit $$status
+endef
+
+# At the top, make signoff is the 117.5 MHz grade's release layout, which
+# has a build folder of its own; a configuration's own run of this makefile
+# (GRADE or RESPIN set) signs off its layout
+ifeq ($(GRADE)$(RESPIN),)
+signoff: signoff-respin
+
+signoff-version2: $(RELEASE_LAYOUT) flow-checks
+	$(signoff_layout)
+else
+signoff: $(RELEASE_LAYOUT) flow-checks
+	$(signoff_layout)
+endif
 
 include tools/sim.mk
 include flow/flow.mk
 include tools/own_checks.mk
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(RESPIN),)
+include flow/repair.mk
+include flow/respin.mk
 include flow/grade130.mk
 include flow/compact.mk
 include flow/banked.mk
+include flow/repair_tests.mk
 endif

@@ -1,7 +1,7 @@
 # The banked 130 MHz grade (koyukuk_tfp_130_banked)
-# The 130 MHz grade's RTL (release 1.2's RTL with grade130/*.patch) with its
-# three 512x64 tables each built from two 256x64 banks
-# (banked/sram_512x64_banked.sv, banked/*.patch), laid out as a drop-in for
+# The 130 MHz grade's RTL (release 1.2's RTL with grade130/*.patch and the
+# control repair) with its three 512x64 tables each built from two 256x64
+# banks (banked/sram_512x64_banked.sv, banked/*.patch), laid out as a drop-in for
 # the two grades (flow/config_banked.mk). It runs this same makefile in a
 # build folder of its own with GRADE=banked and the 130 MHz grade's
 # constraints; any target runs for it as banked-TARGET, for example
@@ -20,8 +20,8 @@ BANKED_FLOW_SCRIPTS = $(addprefix $(abspath flow)/,global_place_post_130.tcl pin
 .PHONY: banked-rtl banked-straps signoff-banked
 
 # Patched copy of the RTL, rewritten only when a source or patch changes
-$(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES)
-	$(call patched_rtl,$(BANKED_SOURCE),$(BANKED_PATCHES),$(BANKED_FILES))
+$(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES) tb/koyukuk_tfp_tb.sv
+	$(call patched_rtl,$(BANKED_SOURCE),$(BANKED_PATCHES),$(BANKED_FILES),tb)
 	touch $@
 
 # $(call banked_design,SOURCE,DESIGN_JSON,FILE_LIST): the design description
@@ -29,7 +29,8 @@ $(BANKED_SOURCE)/patched: $(RTL_FILES) $(BANKED_PATCHES) $(BANKED_FILES)
 define banked_design
 	python3 scripts/eco_design.py design.json $(1) $(2) $(3) \
 		--clock clk=$(GRADE130_PERIOD_NS) --clock cfg_clk=15.38 --sdc constraints/koyukuk_tfp_130_func.sdc \
-		$(foreach file,$(BANKED_FILES),--add rtl/$(notdir $(file))) --macro RM_IHPSG13_1P_256x64_c2_bm_bist
+		$(foreach file,$(BANKED_FILES),--add rtl/$(notdir $(file))) --macro RM_IHPSG13_1P_256x64_c2_bm_bist \
+		$(REPAIR_DESIGN_ARGS)
 endef
 
 $(BANKED_DESIGN): design.json $(BANKED_SOURCE)/patched scripts/eco_design.py

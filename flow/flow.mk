@@ -261,8 +261,9 @@ flow-pins-test: $(ORFS_RESULTS)/3_place.odb
 	bash $(FLOW_ROOT)/tests/flow/test_pins.sh $(PNR_EXE) $(ORFS_RESULTS)/2_2_floorplan_macro.odb $(FLOW_BUILD)/pins_test
 
 # Sign-off's early checks on the placed DEF
+EARLY_DEFINES ?= $(if $(GRADE),,-D variant=base)
 flow-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) $(if $(GRADE),,-D variant=base) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(EARLY_DEFINES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Picture of the placed design
 flow-picture: $(PLACED_DEF)

@@ -1,6 +1,7 @@
 # The 130 MHz grade
 # Its RTL is release 1.2's (the frozen RTL with eco/*.patch) with the
-# grade's own patches (grade130/*.patch) on top. The grade runs this same
+# grade's own patches (grade130/*.patch) and the control repair of release
+# 1.9 (flow/repair.mk) on top. The grade runs this same
 # makefile in a build folder of its own with GRADE=130, which takes the
 # grade's constraints (constraints/koyukuk_tfp_130_*.sdc), layout settings
 # (flow/config_130.mk) and sign-off configuration. Any target of the
@@ -9,21 +10,23 @@
 
 GRADE130_BUILD = $(BUILD)/grade130
 GRADE130_SOURCE = $(GRADE130_BUILD)/source
-GRADE130_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade130/*.patch))
+GRADE130_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade130/*.patch)) $(REPAIR_PATCHES)
 GRADE130_DESIGN = $(GRADE130_BUILD)/design.json
 GRADE130_FILE_LIST = $(GRADE130_BUILD)/rtl_files.f
 GRADE130_PERIOD_NS = 7.69
 
 .PHONY: grade130-rtl grade130-pins signoff-130
 
-# Patched copy of the RTL, rewritten only when a source or patch changes
-$(GRADE130_SOURCE)/patched: $(RTL_FILES) $(GRADE130_PATCHES)
-	$(call patched_rtl,$(GRADE130_SOURCE),$(GRADE130_PATCHES))
+# Patched copy of the RTL and the bench, rewritten only when a source or
+# patch changes
+$(GRADE130_SOURCE)/patched: $(RTL_FILES) $(GRADE130_PATCHES) tb/koyukuk_tfp_tb.sv
+	$(call patched_rtl,$(GRADE130_SOURCE),$(GRADE130_PATCHES),,tb)
 	touch $@
 
 $(GRADE130_DESIGN): design.json $(GRADE130_SOURCE)/patched scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(GRADE130_SOURCE) $@ $(GRADE130_FILE_LIST) \
-		--clock clk=$(GRADE130_PERIOD_NS) --clock cfg_clk=15.38 --sdc constraints/koyukuk_tfp_130_func.sdc
+		--clock clk=$(GRADE130_PERIOD_NS) --clock cfg_clk=15.38 --sdc constraints/koyukuk_tfp_130_func.sdc \
+		$(REPAIR_DESIGN_ARGS)
 
 grade130-rtl: $(GRADE130_DESIGN)
 

@@ -31,6 +31,7 @@ signoff_step() {
 step model-test make model-test
 step eco-rtl make eco-rtl
 step version2-rtl make version2-rtl
+step respin-rtl make respin-rtl
 step bench signoff_step --only lock,design,bench --out build/signoff/bench
 # The locked bench on release 1.7's RTL, which every version 1 build reads
 step bench-spares signoff_step -D variant=spares --only lock,design,bench --out build/signoff/bench_spares
@@ -49,6 +50,12 @@ step spares make flow-spares spares-checks FLOW_THREADS=8
 # Revision 2 in the metal of that layout, with the mask comparison against
 # release 1.7's GDS and its test, the scan cases and the splice test
 step version2 make flow-version2 version2-checks FLOW_THREADS=8
+
+# Release 1.9's layout of the grade: revision 2 with the control repair,
+# laid out anew, through placement with the same checks
+step respin-flow-ci make respin-flow-ci FLOW_THREADS=8
+step respin-flow-early make respin-flow-early
+step respin-flow-equivalence make respin-flow-equivalence FLOW_THREADS=8
 
 # The 130 MHz grade: its RTL copy, bench, mutants and coverage, its flow
 # through placement with the same checks, and the test of its pin script

@@ -1,0 +1,1 @@
+# Bench runs of the control repair on every configuration

@@ -24,7 +24,7 @@ SIGNOFF_CONFIG ?= signoff/koyukuk_tfp$(grade_tag).toml
 # release 1.2's likewise with eco. The grade's release layout, the respin,
 # has a build folder of its own (flow/respin.mk).
 SIGNOFF_NAME ?= koyukuk_tfp-version2
-SIGNOFF_DEFINES ?= -D variant=version2
+SIGNOFF_DEFINES ?= $(if $(GRADE)$(RESPIN),,-D variant=version2)
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
 # The RTL that the bench, mutant and coverage checks read (the sign-off's
 # default variant, the respin), and the target that builds the layout

@@ -228,6 +228,44 @@ proc fanout_tree::build {root fanout prefix {keep 1} {follow 1}} {
     return [list $count $level]
 }
 
+# A reset tree's root driver comes from synthesis and may be too weak for
+# the wire to the tree's top level (an inverter of drive 1 on the core reset
+# missed its capacitance limit at global route), so it is upsized within its
+# kind to drive that load as a tree buffer would, and never downsized. A
+# port's input buffer is left as the flow sized it.
+proc fanout_tree::size_driver {root} {
+    variable wire_cap
+    variable pin_cap
+    set driver [driver $root]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(inv|buf)_([0-9]+)$} $master -> kind size]} { return "" }
+    lassign [$driver getAvgXY] found xmin ymin
+    if {!$found} { return "" }
+    set xmax $xmin
+    set ymax $ymin
+    set pins 0
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr pins
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        set xmin [expr {min($xmin, $x)}]
+        set xmax [expr {max($xmax, $x)}]
+        set ymin [expr {min($ymin, $y)}]
+        set ymax [expr {max($ymax, $y)}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set wire [expr {1.5 * (($xmax - $xmin) + ($ymax - $ymin)) / double($dbu)}]
+    set load [expr {$pins * $pin_cap + $wire * $wire_cap}]
+    regexp {_([0-9]+)$} [pick_buffer $load] -> need
+    if {$need <= $size} { return "" }
+    set cell sg13g2_${kind}_$need
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    return "[$inst getName] $master -> $cell"
+}
+
 # Nets of the data path with more loads than the fanout limit: every signal
 # net that is not a clock (no clock port or clock gate drives it, and it
 # reaches no clock pin), not a tie, not dont_touch and not at a port
@@ -264,6 +302,10 @@ proc fanout_tree::build_all {} {
         lassign [build $root $fanout $prefix] count levels
         puts [format "fanout tree %s: %d loads, %d buffers before, %d in %d levels" \
             $entry [llength $loads] $before $count $levels]
+        if {[string match driver:* $entry]} {
+            set sized [size_driver $root]
+            if {$sized ne ""} { puts "fanout tree $entry: driver $sized" }
+        }
     }
     # The data path's nets get plain trees too, which timing repair may
     # still change; without them placement's repair built its own trees on

@@ -1,10 +1,11 @@
 # The 117.5 MHz grade laid out anew (koyukuk_tfp-respin, release 1.9)
 # Revision 2's RTL (the frozen RTL with eco/*.patch and eco/version2/*.patch)
 # with the control repair (repair/*.patch), synthesized and laid out by the
-# base flow in the grade's own outline, pins and power grid. The respin runs
-# this same makefile in a build folder of its own, with the sign-off's
-# variant respin; any target runs for it as respin-TARGET, for example
-# respin-flow-gds or respin-signoff.
+# base flow in the grade's own outline, pins and power grid, with spare-cell
+# islands added by the spare stage of release 1.7 (flow/spares.mk) on its
+# routed layout. The respin runs this same makefile in a build folder of its
+# own, with the sign-off's variant respin; any target runs for it as
+# respin-TARGET, for example respin-flow-spares or respin-signoff.
 
 RESPIN_BUILD = $(BUILD)/respin
 RESPIN_SOURCE = $(RESPIN_BUILD)/source
@@ -26,10 +27,14 @@ $(RESPIN_DESIGN): design.json $(RESPIN_SOURCE)/patched scripts/eco_design.py
 
 respin-rtl: $(RESPIN_DESIGN)
 
+# The spare stage starts from the respin's own routed layout and synthesis
+# (quoted, so that its own run of the makefile expands them)
 respin-%: respin-rtl
 	$(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) RESPIN=1 DESIGN_JSON=$(RESPIN_DESIGN) \
 		SIGNOFF_NAME=koyukuk_tfp-respin SIGNOFF_DEFINES="-D variant=respin" EARLY_DEFINES="-D variant=respin" \
-		BENCH_RTL= RELEASE_LAYOUT=flow-gds RELEASE_VARIANT=base \
+		BENCH_RTL= RELEASE_LAYOUT=flow-spares RELEASE_VARIANT=spares \
+		'SPARES_START_RESULTS=$$(ORFS_RESULTS)' 'SPARES_START_DEF=$$(FINAL_DEF)' \
+		'SPARES_START_SYNTH=$$(SYNTH_NETLIST)' SPARES_TABLE=$(abspath doc/spare_islands_respin.rst) \
 		RELEASE_BENCH=$(abspath $(RESPIN_SOURCE))/tb/koyukuk_tfp_tb.sv $*
 
 # The grade's sign-off, and the drop-in check against release 1.8's views

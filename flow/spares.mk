@@ -1,7 +1,13 @@
 # Spare-cell islands on release 1.2's routed layout (flow variant spares)
 # Included from flow/flow.mk after flow/eco.mk. The islands are planned on
 # the ECO's final DEF (scripts/spare_plan.py), added to its database by
-# flow/spares.tcl and finished as the flow variant spares.
+# flow/spares.tcl and finished as the flow variant spares. The respin
+# (flow/respin.mk) starts the stage from its own base layout instead, and
+# keeps its own island table.
+SPARES_START_RESULTS ?= $(ECO_RESULTS)
+SPARES_START_DEF ?= $(ECO_FINAL_DEF)
+SPARES_START_SYNTH ?= $(ECO_SYNTH_NETLIST)
+SPARES_TABLE ?= $(FLOW_ROOT)/doc/spare_islands.rst
 
 SPARES_BUILD = $(FLOW_BUILD)/spares
 SPARES_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/koyukuk_tfp/spares
@@ -23,9 +29,9 @@ SPARES_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 .PHONY: flow-spares flow-spares-plan flow-spares-picture
 
-$(SPARES_EDITS) $(SPARES_ISLANDS) $(SPARES_FLOPS) $(SPARES_FILL) &: $(ECO_FINAL_DEF) $(FLOW_ROOT)/scripts/spare_plan.py $(FLOW_ROOT)/flow/spares.mk
+$(SPARES_EDITS) $(SPARES_ISLANDS) $(SPARES_FLOPS) $(SPARES_FILL) &: $(SPARES_START_DEF) $(FLOW_ROOT)/scripts/spare_plan.py $(FLOW_ROOT)/flow/spares.mk
 	mkdir -p $(SPARES_BUILD)
-	python3 $(FLOW_ROOT)/scripts/spare_plan.py --def $(ECO_FINAL_DEF) --lef $(SPARES_LEFS) \
+	python3 $(FLOW_ROOT)/scripts/spare_plan.py --def $(SPARES_START_DEF) --lef $(SPARES_LEFS) \
 		--tcl $(SPARES_EDITS).new --islands $(SPARES_ISLANDS) --flops $(SPARES_FLOPS) --fill $(SPARES_FILL) \
 		--clock-reach $(SPARES_CLOCK_REACH) \
 		> $(SPARES_BUILD)/plan.log 2>&1 || (tail -20 $(SPARES_BUILD)/plan.log; exit 1)
@@ -44,11 +50,11 @@ SPARES_ROUTE = ROUTE_TAG=SPARES ROUTE_PATCHED_DEF=$(SPARES_RESULTS)/5_4_spares_p
 	ROUTE_NETS=$(SPARES_ROUTE_NETS) ROUTE_DRC=$(SPARES_REPORTS)/spares_route_drc.rpt \
 	ROUTE_ROUTED_DEF=$(SPARES_RESULTS)/5_4_spares_routed.def
 
-$(SPARES_RESULTS)/5_route.odb: $(SPARES_EDITS) $(ECO_FINAL_DEF) $(FLOW_ROOT)/scripts/splice_routes.py \
+$(SPARES_RESULTS)/5_route.odb: $(SPARES_EDITS) $(SPARES_START_DEF) $(FLOW_ROOT)/scripts/splice_routes.py \
 		$(addprefix $(FLOW_ROOT)/flow/,spares.tcl spares_route.tcl spares_finish.tcl spares.mk)
 	rm -rf $(SPARES_RESULTS) && mkdir -p $(SPARES_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(SPARES_RESULTS)/5_4_spares_start.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_4_spares_start.sdc
+	cp $(SPARES_START_RESULTS)/6_final.odb $(SPARES_RESULTS)/5_4_spares_start.odb
+	cp $(SPARES_START_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_4_spares_start.sdc
 	$(SPARES_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/spares.tcl RUN_LOG_NAME_STEM=5_4_spares \
 		> $(SPARES_BUILD)/spares.log 2>&1 || (tail -30 $(SPARES_BUILD)/spares.log; exit 1)
 	$(SPARES_RUN) $(SPARES_ROUTE) RUN_SCRIPT=$(FLOW_ROOT)/flow/spares_route.tcl RUN_LOG_NAME_STEM=5_4_spares_route \
@@ -88,19 +94,20 @@ RELEASE_CHECKS = $(if $(filter spares,$(RELEASE_VARIANT)),spares-checks)
 
 spares-checks: spares-islands spares-islands-test spares-scan-test spares-splice-test
 
-# The integration notes' island table (doc/spare_islands.rst) is written by
-# make spares-table; the check compares it with this layout's
+# The integration notes' island table (doc/spare_islands.rst, the respin's
+# doc/spare_islands_respin.rst) is written by make spares-table; the check
+# compares it with this layout's
 SPARE_ISLANDS = python3 $(FLOW_ROOT)/scripts/spare_islands.py --def $(SPARES_FINAL_DEF) --lefs $(SPARES_LEFS) \
 	--islands $(SPARES_ISLANDS) --reach 250 --clock-reach $(SPARES_CLOCK_REACH) --clock-fanout 8
 
 spares-islands: $(SPARES_FINAL_DEF)
 	$(SPARE_ISLANDS) --out $(SPARES_CHECK_DIR)/islands --rst $(SPARES_CHECK_DIR)/islands/spare_islands.rst
-	cmp $(SPARES_CHECK_DIR)/islands/spare_islands.rst $(FLOW_ROOT)/doc/spare_islands.rst \
-		|| (echo "FAIL doc/spare_islands.rst is not this layout's table: make spares-table"; exit 1)
+	cmp $(SPARES_CHECK_DIR)/islands/spare_islands.rst $(SPARES_TABLE) \
+		|| (echo "FAIL $(notdir $(SPARES_TABLE)) is not this layout's table: make spares-table"; exit 1)
 
 .PHONY: spares-table
 spares-table: $(SPARES_FINAL_DEF)
-	$(SPARE_ISLANDS) --out $(SPARES_CHECK_DIR)/islands --rst $(FLOW_ROOT)/doc/spare_islands.rst
+	$(SPARE_ISLANDS) --out $(SPARES_CHECK_DIR)/islands --rst $(SPARES_TABLE)
 
 spares-islands-test: $(SPARES_FINAL_DEF)
 	python3 $(FLOW_ROOT)/tests/flow/test_spare_islands.py $(SPARES_FINAL_DEF) $(SPARES_ISLANDS) \
@@ -108,7 +115,7 @@ spares-islands-test: $(SPARES_FINAL_DEF)
 
 spares-scan-test: $(SPARES_FINAL_DEF)
 	python3 $(FLOW_ROOT)/tests/own/test_own_checks.py --make "$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile" \
-		--netlist $(SPARES_RESULTS)/6_final.v --synth-netlist $(ECO_SYNTH_NETLIST) --def $(SPARES_FINAL_DEF) \
+		--netlist $(SPARES_RESULTS)/6_final.v --synth-netlist $(SPARES_START_SYNTH) --def $(SPARES_FINAL_DEF) \
 		--chains $(ORFS_RESULTS)/scan_chains.tsv --spares $(SPARES_FLOPS) --only spare_on_clock,unlisted_spare \
 		--out $(SPARES_CHECK_DIR)/scan_test
 

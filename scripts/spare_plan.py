@@ -471,12 +471,26 @@ def main():
     island_cells += [(f"tiehi{n}", TIE_HIGH[0]) for n in range(high_ties)]
     island_cells += [("rst_buf", SPLIT_BUFFER), ("se_buf", SPLIT_BUFFER)]
 
+    # An island goes within POINT_RADIUS of its point, or else within twice
+    # that; a failed try gives its sites back
+    def island_at(point):
+        for radius in (POINT_RADIUS, 2 * POINT_RADIUS):
+            saved = [list(segment) for segment in segments]
+            placed = place_island(point, island_cells, segments, sizes, context, site, radius)
+            if placed is not None:
+                if radius > POINT_RADIUS:
+                    print(f"no room within {POINT_RADIUS:.0f} um of ({point[0]:.1f}, {point[1]:.1f}); "
+                          f"island within {radius:.0f} um")
+                return placed
+            segments[:] = saved
+        return None
+
     # Islands on the grid, then where cells are still out of reach
     islands = []
     for point in kept:
-        placed = place_island(point, island_cells, segments, sizes, context, site, POINT_RADIUS)
+        placed = island_at(point)
         if placed is None:
-            raise PlanError(f"no room for an island within {POINT_RADIUS:.0f} um of ({point[0]:.1f}, {point[1]:.1f})")
+            raise PlanError(f"no room for an island within {2 * POINT_RADIUS:.0f} um of ({point[0]:.1f}, {point[1]:.1f})")
         islands.append(("grid", point, placed))
 
     logic = [name for name, (master, *_) in layout.components.items()
@@ -501,7 +515,7 @@ def main():
         _, name, place = far[0]
         group = [p for _, _, p in far if distance(p, place) <= REACH / 2]
         point = (sum(p[0] for p in group) / len(group), sum(p[1] for p in group) / len(group))
-        placed = place_island(point, island_cells, segments, sizes, context, site, POINT_RADIUS)
+        placed = island_at(point)
         if placed is None:
             raise PlanError(f"no room for a reach island near ({point[0]:.1f}, {point[1]:.1f}) for {name}")
         print(f"reach: {len(far)} cells beyond {REACH:.0f} um, farthest {name} at {far[0][0]:.0f} um; island at ({point[0]:.1f}, {point[1]:.1f})")

@@ -38,6 +38,9 @@ step bench-spares signoff_step -D variant=spares --only lock,design,bench --out 
 step bench-base signoff_step -D variant=base --only lock,design,bench --out build/signoff/bench_base
 step mutants signoff_step --only mutants -j 8 --out build/signoff/mutants
 step coverage signoff_step --only coverage -j 4 --out build/signoff/coverage
+# The control repair's runs on the four configurations' copies, and on the
+# copies without the repair, where each must fail
+step repair-tests make repair-tests repair-tests-fail
 step flow-ci make flow-ci FLOW_THREADS=8
 step eco-hold make flow-eco-hold-test flow-eco-hold-test-fails FLOW_THREADS=8
 step global-route-gate make flow-global-route-check-test

@@ -426,7 +426,8 @@ The lane starts an event when ``hdr_valid`` and ``ev_ready`` are both high, no e
 still reading slots, and fewer than two events are in the lane. It pops the header, keeps the
 header fields and ``ev_flags`` for the trailer, and copies ``cfg_chi2_thr``, ``cfg_beam_r`` and
 ``cfg_beam_phi`` if ``shadow_en`` is high. Otherwise the event keeps the values of the event
-before it (after a core reset, the register reset values). Each event in the lane has its own
+before it. On the lane's first clock edge after a core reset (R3) both copies take the
+registers' values, so the first event after the reset has them too. Each event in the lane has its own
 copy, so an event still in the lane keeps its settings while the next one starts.
 
 The slots are read in order 0 to ``hdr_roads`` - 1, one per entry. ``ev_release`` is pulsed in

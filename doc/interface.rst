@@ -108,8 +108,9 @@ Strip word
      - last word of the event on this stream
    * - [23]
      - empty
-     - the event has no strips on this stream; strip and ph are ignored and
-       the word counts as last
+     - the word carries no strip (strip and ph are ignored) and counts as
+       last. Alone it is an event with no strips on this stream. After
+       strips of its own event it ends that event and keeps them.
 
 Road word
 ---------
@@ -141,8 +142,9 @@ Road word
      - last road of the event
    * - [31]
      - empty
-     - the event has no roads; the other fields but tag are ignored and the
-       word counts as last
+     - the word carries no road (the fields other than tag are ignored) and
+       counts as last. Alone it is an event with no roads. After roads of its
+       own event it ends that event and keeps its roads.
 
 Result words
 ------------
@@ -302,8 +304,9 @@ Strips
 ------
 
 Strips of one event must arrive in ascending address order. A strip whose
-address is not above the previous strip of the same event on that layer is
-dropped and counted. An event with no roads is still read from every strip
+address is not above the last strip kept in the same event on that layer is
+dropped and counted. A dropped strip takes no part in clusters, but its last
+bit still ends the event. An event with no roads is still read from every strip
 stream, and its clusters are found and counted, but no result is made.
 
 Clusters, centroids and hits
@@ -421,11 +424,11 @@ read by the core as levels.
    * - 0x088
      - TBL_DATA_LO
      - RW
-     - data bits [31:0]; a read performs a table read
+     - data bits [31:0] (0); a read performs a table read
    * - 0x08C
      - TBL_DATA_HI
      - RW
-     - data bits [63:32]; a write performs a table write
+     - data bits [63:32] (0); a write performs a table write
    * - 0x100 + 4 L
      - STRIPS
      - RO
@@ -468,27 +471,46 @@ read by the core as levels.
      - MISMATCHES
      - RO
      - [15:0] out-of-step streams: one for each layer flag and each road
-       flag that an event gets
+       flag that an event gets. A layer flag counts at the layer's first
+       stale or newer word of the event, and the road flag when the loader
+       finishes staging the event, so both count before the trailer that
+       sets STICKY.
 
 Counters are 16 bits, live in the ``clk`` domain and saturate at 0xFFFF. A
 command acts on exactly one ``clk`` edge. On that edge a counter becomes 0 and
 an event in the same cycle is not counted.
 
+A read returns a counter, STICKY or STATUS as it stands after the ``clk``
+edge that follows the edge that accepts the read. A word taken at a port on
+the accepting edge is therefore in STRIPS or ROADS in the 117.5 MHz grade but
+not yet in the 130 MHz grade (see "Grades"), and a read of STATUS accepted on
+the edge where the last result word leaves already returns RESULTS 0.
+
 Control and status
 ------------------
 
 RUN starts and stops the core. Only the road loader obeys it, at its event
-boundary: with RUN low it finishes the road event in progress and then accepts
-no more roads. Every event whose roads were accepted is still completed, strips
-included. RUNNING is high while the loader accepts events. After RUN is set
-again, the loader starts only once the core is idle. IDLE is high when no road
-event is in progress and no accepted event is still in a channel, the road
-array or the fit lane (its trailer has been written to the result buffer).
-Words may remain in the result buffer. IDLE is registered, so it follows the
-units by one cycle, and reads 0 while CORE_RESET is 1. CORE_RESET stays
-set for one ``clk`` edge after the reset ends, so that a short core reset is
-always seen on ``cfg_clk``. Sticky flags are set when the event's trailer is
-written.
+boundary: with RUN low it finishes the road event in progress and then takes no
+word of another event. Every event whose roads were accepted is still
+completed, strips included. While the event in progress is open (its last word
+not yet taken) and RUN is low, ``road_ready`` rises only after the loader has
+seen that the waiting word has that event's tag, so such words are taken at
+most every second cycle. A waiting word with another tag is not taken. It ends
+the event in progress where it stands, and that event gets the road flag, as
+for a cut by a tag change while running.
+
+RUNNING is high while the loader accepts events. With RUN low it falls once the
+words taken of the event in progress have entered the loader, and IDLE rises
+once that event has left the core. After RUN is set again, the loader starts
+only once the core is idle. A word left waiting by a stop is taken then, and
+the event that it starts also gets the road flag for the cut. IDLE is high
+when no road event is in progress and no accepted event is still in a
+channel, the road array or the fit lane (its trailer has been written to the
+result buffer). Words may remain in the result buffer. IDLE is registered, so
+it follows the units by one cycle, and reads 0 while CORE_RESET is 1.
+CORE_RESET stays set for one ``clk`` edge after the reset ends, so that a
+short core reset is always seen on ``cfg_clk``. Sticky flags are set when the
+event's trailer is written.
 
 RESULTS (version 2) is high while the result unit holds a word that has not
 left the result stream: a word in the result buffer, a word being read from
@@ -497,8 +519,7 @@ domain as IDLE is, so it follows the result unit by one cycle. A word that
 the fit lane writes at ``clk`` edge W sets RESULTS from edge W+1, and when
 the last word leaves the stream on edge E (``result_valid`` and
 ``result_ready`` both high) with nothing else in the unit, RESULTS is 0 from
-edge E+1. A read of STATUS takes the value of its ``cfg_clk`` edge, so
-software that polls it sees the fall at most one read late. While
+edge E+1. Software that polls STATUS sees the fall at most one read late. While
 ``result_ready`` is held low, RESULTS stays 1 for as long as a word waits.
 
 A core reset clears RESULTS with the result buffer: it reads 0 from just
@@ -509,12 +530,19 @@ before. With both resets, RESULTS behaves as for the core reset. Software
 that stops the core and resets it without losing results clears RUN, waits
 for IDLE 1 and RESULTS 0, and only then resets the core.
 
-Each unit copies the settings that it uses into shadow registers when it starts
-an event: a channel at the start of each event on its strip stream, the fit
-lane when it starts fitting an event. The copy happens only while RUN is high
-and RUNNING is high, so a stop or a configuration reset never changes the
-settings of an accepted event. A write while running takes effect in each unit
-from the next event that the unit starts.
+Each unit keeps the settings that it uses in shadow registers: a channel its
+layer's T1, T2, five-strip bit and D1 to D3, the fit lane CHI2_THR and BEAM. A
+unit copies the registers into its shadows when it starts an event while RUN
+and RUNNING are both high, a channel at the start of each event on its strip
+stream and the fit lane when it starts fitting an event. An event that a unit
+starts otherwise gets the shadows as they stand, which hold the settings of
+the last event that the unit started with RUN and RUNNING high, or the
+registers' values at the last core reset (see "Resets") if that is later. A
+stop or a configuration reset therefore never changes the settings that a unit
+holds, and an event whose roads were accepted after a settings write, but whose
+fit starts after RUN falls, may be fitted with the settings from before the
+write. A write while running takes effect in each unit from the next event
+that the unit starts while RUN and RUNNING are high.
 
 Table access
 ------------
@@ -539,13 +567,18 @@ from AXI.
 AXI4-Lite ordering
 ------------------
 
-The slave serves one transaction at a time. A write needs both its address
-and its data, and is accepted on the edge where ``axi_awready`` and
-``axi_wready`` are high together. A read is not accepted while either half of
-a write is offered, so when a write and a read are both pending the write is
-served first, and a read issued with a write to the same register returns the
-new value. ``axi_bresp`` and ``axi_rresp`` are ``OKAY`` (00) or ``SLVERR``
-(10).
+The slave serves one transaction at a time. It chooses a transaction on the
+``cfg_clk`` edge before the one that accepts it. After an edge on which the
+slave was idle and nothing was offered, its clock is stopped, so it chooses
+the next request on the second edge at which that request is offered. A write
+needs both its address and its data, and is accepted on the edge where
+``axi_awready`` and ``axi_wready`` are high together. A read is not chosen on
+an edge where either half of a write is offered, so when a write and a read
+are both pending the write is served first, and a read issued with a write to
+the same register returns the new value. A read that has been chosen is
+accepted on the next edge even if a write half is first offered there, and
+the write then waits for the read's response. ``axi_bresp`` and ``axi_rresp``
+are ``OKAY`` (00) or ``SLVERR`` (10).
 
 Resets
 ======
@@ -553,8 +586,8 @@ Resets
 Both resets are asynchronous at the pins. Each is synchronized to its clock in
 assertion and in release, so all state changes on a clock edge. Below, E1 and
 E2 are the first and second edges of the domain's clock after its reset pin
-falls, and R1, R2 and R3 the first three edges after it rises. The reset acts
-at E2: every register of the domain takes its reset value just after E2,
+falls, and R1, R2, R3 and so on the edges after it rises. The reset acts at
+E2: every register of the domain takes its reset value just after E2,
 whatever that edge loaded, and holds it until R2. No port accepts a transfer
 while the logic behind it is in reset.
 
@@ -567,17 +600,20 @@ while the logic behind it is in reset.
    * - ``rst_n`` alone
      - Clears the core: channel pipelines, event queues, staged windows,
        slots, hit sets, the fit lane, result buffer pointers (buffered words
-       are lost, and STATUS.RESULTS falls in version 2), counters, sticky
-       flags and shadow registers (the shadows take the register reset
-       values). Keeps the configuration registers and
-       all table contents. A table access in progress ends with ``SLVERR``.
+       are lost, and STATUS.RESULTS falls in version 2), counters and sticky
+       flags. Keeps the configuration registers and all table contents. Every
+       unit's shadows take the registers' settings at R3, before any stream
+       word can be taken. A table access in progress ends with ``SLVERR``.
        ``strip<L>_ready``, ``road_ready`` and ``result_valid`` are low from
-       just after E2 until R3, so the last transfers before the reset can
-       happen at E1 and E2 and the first one after it at R3. The first event
-       accepted afterwards has the after-reset flag in its trailer.
+       just after E2, so the last transfers before the reset can happen at E1
+       and E2. The first strip or road transfer after the reset is at R5 at
+       the earliest, because the readies rise only after R4.
+       ``result_valid`` stays low until the fit lane writes a word of an event
+       accepted after the reset. The first event accepted afterwards has the
+       after-reset flag in its trailer.
    * - ``cfg_rst_n`` alone
      - Resets the AXI4-Lite interface, master included (see below), and
-       returns every register to its reset value, so RUN falls. The loader
+       returns every RW register to its reset value, so RUN falls. The loader
        stops at its event boundary, and accepted events finish with their
        shadowed settings. Every AXI ready and valid output of the slave is low
        from just after E2 until R3, so the first transfer after the reset is
@@ -630,6 +666,8 @@ it. The last column names the bench run and the step that checks the row.
      - AXI write and read offered on the same edge, to any addresses
      - The write is accepted first and the read after the write's response
        has been taken. A read of the register written returns the new value.
+       A read that the slave chose before the write was offered goes first
+       (M2).
      - ``registers``: a write and a read of CHI2_THR together;
        ``cfg_reset``: a write and a read of TBL_ADDR together after the first
        reset. Both check that the read returns the new value.
@@ -637,7 +675,9 @@ it. The last column names the bench run and the step that checks the row.
      - A read offered while only the address or only the data of a write is
        offered
      - The read waits. It is accepted only after the write, once both its
-       halves have come, has been answered.
+       halves have come, has been answered. A read that the slave chose on
+       the edge before the write's first half came is accepted first, and the
+       write waits for the read's response.
      - ``registers``: a read offered beside a write whose address or data
        comes late
    * - M3
@@ -676,20 +716,28 @@ it. The last column names the bench run and the step that checks the row.
      - A setting written while a unit copies it into its shadows at the start
        of an event
      - An event that the unit starts before the write is accepted uses the
-       old value, one started after the write's response the new value. For
-       an event started between the two the order is free.
+       old value, one started after the write's response with RUN and RUNNING
+       high the new value. For an event started between the two the order is
+       free. An event that the unit starts with RUN or RUNNING low keeps the
+       unit's shadows (see "Control and status"), so it may use the old value
+       although its roads were accepted after the response.
      - ``cfg_reset``: a threshold written inside an event counts from the
        next event. The window itself is not checked, because the unit's start
        edge is not visible at the ports and the model gives one result per
-       event.
+       event. ``reset_settings``: the first event after a core reset,
+       started with RUN low, gets the programmed settings.
    * - M8
      - RUN cleared against a road word
      - The loader decides at an event's first road word. An event whose first
-       word was taken before RUN low reached the loader is taken whole and
-       completed, strips included. After that no road word is taken until RUN
-       is set again. An event is never split.
+       word was taken before RUN low reached the loader is completed, strips
+       included. Its words are taken up to its last word, or up to a waiting
+       word of another event, which ends it with the road flag. No word of
+       another event is taken until RUN is set again and the core is idle
+       (see "Control and status"). An event is never split.
      - ``stop``: CTRL cleared at eight offsets around the first road word of
-       an event; the event is taken whole or not at all
+       an event; the event is taken whole or not at all. ``stop_cut``: CTRL
+       cleared while an event lacks its last word and the next event's first
+       word waits
    * - M9
      - RUN set while the core is not idle
      - The loader starts only once IDLE is high.
@@ -750,8 +798,9 @@ it. The last column names the bench run and the step that checks the row.
      - A core reset against stream words and result words at E1 and E2
      - Strip and road words taken at E1 or E2 are cleared with the core, and
        their events are cut. Result words taken at E1 or E2 are valid words
-       of their events. No word is taken on these ports from just after E2
-       until R3.
+       of their events. After E2 no strip or road word is taken before R5,
+       and no result word leaves until the fit lane writes one of an event
+       accepted after the reset.
      - ``core_reset``: the fourth reset, with every stream transferring at E1
        and E2
    * - M18
@@ -805,16 +854,19 @@ backpressure:
        lane's first hit-set read of the event, with the fit lane idle
    * - L_OUT
      - 4
-     - the fit lane's first result word offered to the result unit to
-       ``result_valid`` at the port, with the result unit idle and its buffer
-       empty (one cycle of it wakes the result unit's clock)
+     - the result unit's taking of the fit lane's first result word
+       (``w_valid`` and ``w_ready``) to ``result_valid`` at the port, with the
+       result buffer empty
 
-The fit lane adds at most 30 cycles from its first hit-set read of a road to
-its first result word, table reads and chi-square included, when no refit
-decision and no stall of the result unit fall in between. The design takes 27.
-The workload's fit-latency figure is the cycles from the last strip handshake
-of an event with one road to its first result word at the port, less
-L_CH + L_CLOSE + L_OUT.
+The fit lane adds at most 30 cycles from its first hit-set read of a road
+until the result unit takes its first result word, table reads and chi-square
+included, when no refit decision and no stall of the result unit fall in
+between. The design takes 28 when the result unit is idle, one of them to open
+the result unit's clock. The workload's fit-latency figure is the cycles
+from the last strip handshake of an event with one road to its first result
+word at the port, less L_CH + L_CLOSE + L_OUT. For example, an event whose
+last strip word ends one cluster shows 45 cycles at the ports, which is
+8 + 5 + 28 + 4.
 
 Grades
 ======

@@ -177,11 +177,12 @@ being cut in half by a reset that falls just before an edge. In ``scan_mode``
 the synchronizer is bypassed.
 
 A core reset alone clears the pipelines, slots, fit lane, result buffer
-pointers, counters and shadows, and keeps the configuration registers and the
-table contents. A configuration reset alone returns the registers to their
-defaults, which stops the road loader at its next event boundary, while the
-events already accepted finish with their shadowed settings. The interface
-document gives the exact effect of each.
+pointers and counters, keeps the configuration registers and the table
+contents, and loads the units' shadows from those registers. A configuration
+reset alone returns every RW register to its reset value, which stops the road
+loader at its next event boundary, while the events already accepted finish
+with the settings in the units' shadows. The interface document gives the
+exact effect of each.
 
 Clock gating
 ------------
@@ -354,6 +355,12 @@ Bench runs
 The last column gives the section of :doc:`interface` or the design-review
 case that a run covers.
 
+``stop_cut`` and ``reset_settings`` cover the control repair of release 1.9.
+The bench's own entry in the design description holds the other twelve runs,
+so these two come from a patch of the bench (``repair/bench.patch``, cases
+written by ``model/gen_cases.py --repair``) and run in every configuration
+through ``make repair-tests``, and in the mutant and coverage checks.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 32 30 26
@@ -438,17 +445,33 @@ case that a run covers.
        last write to its partner in the other half
      - "Registers", "Table access", "AXI4-Lite ordering", ``scan_mode``; the
        banks of the banked grade ("The banked 130 MHz grade")
+   * - ``stop_cut``
+     - RUN cleared 40 cycles after an event's road words were taken without
+       its last word, the next event's words offered 10 cycles after the
+       response (four rounds); then 12 stops at random moments in 20 events,
+       about two in five without their last road word
+     - ``road_ready`` low while RUN is low, RUNNING 0 and IDLE 1 within the
+       open event's bound, the waiting event taken whole after the restart,
+       both events flagged; no word that starts an event between a stop's
+       response and the restart
+     - "Control and status", "Requests that meet" M8
+   * - ``reset_settings``
+     - every setting away from its reset value, core resets of 2 to 6 edges
+       with RUN kept, then an event whose fit, or whose every unit, starts
+       with RUN low (six rounds)
+     - results with the programmed settings
+     - "Resets", "Control and status", "Requests that meet" M7
 
 Resets
 ------
 
-Each reset is tested alone, in mid-traffic and with an access at the first
-edge at which the block may take one. A port may take a transfer again from
-the third edge after its reset pin rises, so the bench offers a word on every
-stopped port there. ``rst_n`` stays high in ``cfg_reset``, and ``cfg_rst_n``
-stays high in ``core_reset`` but for its last two resets, which assert both
-pins together. The rows "Requests that meet" of the interface name the step
-that checks each meeting.
+Each reset is tested alone, in mid-traffic and with a transfer offered on
+every stopped port at the third edge after its reset pin rises. After a core
+reset the first strip or road transfer is at the fifth edge at the earliest
+(interface, "Resets"). ``rst_n`` stays high in ``cfg_reset``, and
+``cfg_rst_n`` stays high in ``core_reset`` but for its last two resets, which
+assert both pins together. The rows "Requests that meet" of the interface name
+the step that checks each meeting.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 # The channel column stands on the west edge as in the grades. The road and
 # coordinate tables are stacks of two banks on the north edge, the result
 # buffer stands in the supply straps' gap on the east edge, and the matrix
-# stack lies in the south-east corner. Every place follows from the core,
+# stack lies in the south-east corner, one halo from the east edge. Every place follows from the core,
 # the macros' sizes and the halo.
 
 set block [ord::get_db_block]
@@ -65,8 +65,13 @@ set coordinate_x [expr {$core_x1 - $halo - $coordinate_width}]
 set coordinate_bottom [stack u_fit_lane.u_coord_ram $coordinate_x north]
 
 # South-east corner
+# The matrix stack ends one halo short of the east edge, as the coordinate
+# stack does. The read registers in its channel send the table's data north
+# past bank 1, and the bits at the east end take that corridor: with the
+# stack on the edge they had only the die's 10 um margin, whose Metal2
+# overflowed its global-route reserve by four tracks.
 set matrix_width [width_of [find_macro {^u_fit_lane[./]u_matrix_ram[./]u_bank0$}]]
-set matrix_top [stack u_fit_lane.u_matrix_ram [expr {$core_x1 - $matrix_width}] south]
+set matrix_top [stack u_fit_lane.u_matrix_ram [expr {$core_x1 - $halo - $matrix_width}] south]
 
 # East edge
 # The result buffer is turned so that its pins face west, and it stands in

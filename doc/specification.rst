@@ -1196,10 +1196,12 @@ halo (``flow/macros_banked.tcl``):
   461.83 to 1,164.66 um. Its halo ends at 1,204.66 um, so the coordinate
   stack could be up to 360.26 um deep. It is 340.22 um, and 60.04 um lie
   between the buffer and the stack.
-* South edge. The matrix stack stands in the south-east corner, x = 1,403.36
-  to 2,187.84 um, up to y = 351.56 um, east of the AXI, scan, clock and
-  reset pins (x up to 1,132.02 um). 110.27 um lie between it and the result
-  buffer.
+* South edge. The matrix stack stands in the south-east corner and ends one
+  halo short of the east edge, x = 1,363.36 to 2,147.84 um, up to y =
+  351.56 um, east of the AXI, scan, clock and reset pins (x up to
+  1,132.02 um). The read data from its channel's east end goes north
+  through the 40 um corridor beside it. 110.27 um lie between it and the
+  result buffer.
 
 The road array keeps the middle of the core, and the fit lane has the space
 between the coordinate stack, the result buffer and the matrix stack. The

@@ -45,8 +45,8 @@ BANKED_PLAN = [
     ("road bank 1", r"^u_road_loader[./]u_table_ram[./]u_bank1$", ("FS", "N"), set()),
     ("coordinate bank 0", r"^u_fit_lane[./]u_coord_ram[./]u_bank0$", "N", {"north"}),
     ("coordinate bank 1", r"^u_fit_lane[./]u_coord_ram[./]u_bank1$", ("FS", "N"), set()),
-    ("matrix bank 0", r"^u_fit_lane[./]u_matrix_ram[./]u_bank0$", "FS", {"south", "east"}),
-    ("matrix bank 1", r"^u_fit_lane[./]u_matrix_ram[./]u_bank1$", ("N", "FS"), {"east"}),
+    ("matrix bank 0", r"^u_fit_lane[./]u_matrix_ram[./]u_bank0$", "FS", {"south"}),
+    ("matrix bank 1", r"^u_fit_lane[./]u_matrix_ram[./]u_bank1$", ("N", "FS"), set()),
     ("result buffer", r"^u_result_out[./]", "E", {"east"}),
 ]
 ROTATED = {"E", "W", "FE", "FW"}
@@ -181,6 +181,9 @@ def check_banked_places(checks, settings, roles, boxes, core, column, units):
     checks.expect(abs(core[2] - coordinate[2] - halo) <= tolerance, "coordinate stack one halo short of the east edge",
                   f"ends at {coordinate[2] / units:.2f} um")
     checks.expect(coordinate[0] - road[2] >= 2 * halo, "road and coordinate stacks two halos apart")
+    matrix = box["matrix bank 0"]
+    checks.expect(abs(core[2] - matrix[2] - halo) <= tolerance, "matrix stack one halo short of the east edge",
+                  f"ends at {matrix[2] / units:.2f} um")
 
     # Result buffer in the straps' gap, clear of both stacks beside it
     result = box["result buffer"]

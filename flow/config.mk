@@ -47,7 +47,10 @@ export MACRO_HALO = 40
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_CHANNEL_LIMIT = 200
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/pins.tcl
+# Pins by side next to the macros (pins.tcl); a layout that must keep the
+# 117.5 MHz grade's pins gets that grade's pin table as GRADE_PIN_TABLE and
+# places each pin from it (pins_130.tcl)
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/$(if $(GRADE_PIN_TABLE),pins_130.tcl,pins.tcl)
 export TAPCELL_TCL = $(FLOW_SETTINGS)/tapcell.tcl
 
 # Power grid

@@ -22,6 +22,7 @@ FLOW_SCRIPTS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/,outlin
 	global_place_post.tcl fanout_trees.tcl ties.tcl hilbert.tcl resize_pre.tcl drc_view.tcl) \
 	$(if $(GRADE),$(wildcard $(addprefix $(FLOW_ROOT)/flow/,config$(grade_tag).mk global_place_post$(grade_tag).tcl \
 		pins$(grade_tag).tcl)) $(FLOW_ROOT)/flow/sram_registers.tcl $(GRADE_PIN_TABLE)) \
+	$(if $(GRADE_PIN_TABLE),$(FLOW_ROOT)/flow/pins_130.tcl $(GRADE_PIN_TABLE)) \
 	$(GRADE_FLOW_SCRIPTS) $(GRADE_STRAP_TABLE)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl drc_view.tcl) \
 	$(FLOW_ROOT)/tools/router.mk $(FLOW_ROOT)/tools/router_settings.tcl

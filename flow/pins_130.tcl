@@ -1,6 +1,7 @@
-# Pins of the 130 MHz grade, each where the 117.5 MHz grade has it
-# The table comes from that grade's placed DEF (scripts/pin_table.py).
-# place_pins would choose other tracks for this netlist, so every signal
+# Pins of the 130 MHz grades and the respin, each where the 117.5 MHz
+# grade's base layout has it
+# The table comes from that layout's placed DEF (scripts/pin_table.py).
+# place_pins would choose other tracks for another netlist, so every signal
 # pin is placed by name and fixed.
 
 if {![info exists ::env(GRADE_PIN_TABLE)] || ![file readable $::env(GRADE_PIN_TABLE)]} {

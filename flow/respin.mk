@@ -1,7 +1,8 @@
 # The 117.5 MHz grade laid out anew (koyukuk_tfp-respin, release 1.9)
 # Revision 2's RTL (the frozen RTL with eco/*.patch and eco/version2/*.patch)
 # with the control repair (repair/*.patch), synthesized and laid out by the
-# base flow in the grade's own outline, pins and power grid, with spare-cell
+# base flow in the grade's own outline and power grid, with every pin where
+# the base layout has it (the 130 MHz grade's pin table), and with spare-cell
 # islands added by the spare stage of release 1.7 (flow/spares.mk) on its
 # routed layout. The respin runs this same makefile in a build folder of its
 # own, with the sign-off's variant respin; any target runs for it as
@@ -29,8 +30,9 @@ respin-rtl: $(RESPIN_DESIGN)
 
 # The spare stage starts from the respin's own routed layout and synthesis
 # (quoted, so that its own run of the makefile expands them)
-respin-%: respin-rtl
+respin-%: respin-rtl grade130-pins
 	$(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD) RESPIN=1 DESIGN_JSON=$(RESPIN_DESIGN) \
+		GRADE_PIN_TABLE=$(abspath $(GRADE130_PINS)) \
 		SIGNOFF_NAME=koyukuk_tfp-respin SIGNOFF_DEFINES="-D variant=respin" EARLY_DEFINES="-D variant=respin" \
 		BENCH_RTL= RELEASE_LAYOUT=flow-spares RELEASE_VARIANT=spares \
 		'SPARES_START_RESULTS=$$(ORFS_RESULTS)' 'SPARES_START_DEF=$$(FINAL_DEF)' \

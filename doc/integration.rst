@@ -4,17 +4,17 @@ Integration notes
 
 Koyukuk-TFP is a hard macro of 2,197.92 x 1,577.52 um with its own power
 straps on TopMetal1. This page gives what the chip must provide around it
-and what it may rely on. Every figure here comes from the views that
-``make views`` and ``make grade130-views`` wrote in the release runs of
-release 1.3, which release 1.5's rebuilt byte for byte, and for the banked
-grade from its release layout (see the README), and from those runs'
-sign-off.
+and what it may rely on. Every figure here comes from the views and the
+sign-off of release 1.9's recording runs, one for each configuration (see
+the README), unless a section names another run.
 
 Views
 =====
 
-``make views`` writes the views into ``build/views/`` from the final
-database. Nothing of it is committed.
+``make respin-views`` writes the 117.5 MHz grade's views into
+``build/respin/views/`` from the final database of its release layout, the
+respin (``make views`` writes release 1.8's into ``build/views/``). Nothing
+of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,8 @@ DEF's ports on the same edges and layers, both Liberty views hold every
 port with its arcs, the fast view's clock-to-output is below the slow
 view's at every output, and the block timed from its Liberty in a small
 wrapper gives every port's slack within 2% of the period (170 ps) of flat
-timing at both corners. In the release run the largest difference was
-77 ps, at the result stream's setup check at the slow corner.
+timing at both corners. In the respin's recording run the largest
+difference was 69 ps, at the AXI4-Lite setup check at the slow corner.
 
 Clocks
 ======
@@ -77,8 +77,9 @@ direction, must be closed at the chip. In scan shift the tester drives both
 pins at 25 MHz.
 
 The block's clock trees start at its pins. The ``cfg_clk`` tree begins
-with a delay cell, so that its registers are clocked with those of
-``clk`` and the crossings between the two need no hold padding. The
+with a delay cell, so that its registers are clocked near those of ``clk``
+and the crossings between the two need no hold padding (in the respin
+about 0.34 ns after them at the slow corner on the placement estimate). The
 insertion delay, from each clock pin to the block's registers, as the
 Liberty views give it for a sharp edge at the pin (the first entry of each
 clock-tree table):
@@ -90,11 +91,11 @@ clock-tree table):
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 1.38 to 2.00 ns
-     - 0.57 to 0.85 ns
+     - 1.04 to 1.63 ns
+     - 0.45 to 0.71 ns
    * - ``cfg_clk``
-     - 1.82 to 1.86 ns
-     - 0.72 to 0.76 ns
+     - 1.87 to 1.90 ns
+     - 0.73 to 0.77 ns
 
 The chip balances its tree to the macro's clock pins as to any other sink;
 the arcs of the Liberty views already hold the block's insertion delay.
@@ -210,27 +211,27 @@ extracted parasitics:
      - Value
      - How it is measured
    * - full load (sustained window)
-     - 39.8 mW
+     - 39.7 mW
      - the workload run's window of roads and strips at full rate (the
        bench's load window), standard cells; macros 9.4 mW
    * - idle over full-load standard-cell power
-     - 5.8% (2.33 mW)
+     - 5.9% (2.35 mW)
      - the window before the first event of the workload run (the bench's
        idle window) over the load window, standard cells only; limit 15%
    * - flops behind a clock gate
-     - 95.5%
+     - 94.1% (the 136 unused spare flops count as ungated)
      - flops of the final netlist whose clock passes a clock gate, over all
        flops; limit 90%
    * - sign-off power
-     - 63.6 mW
+     - 63.4 mW
      - sign-off's figure for the whole block, SRAMs included, at the
        typical corner with its own extraction, over the load window; its
        activity comes from a run without cell delays, so glitch power is
        left out
 
 The power figures come from the project's own checks (``make signoff``
-runs them) and the sign-off's power check, in the release run of release
-1.3, which gave the same figures as release 1.2's on the same layout.
+runs them) and the sign-off's power check, in the respin's recording run of
+release 1.9.
 
 Keep-outs and routing layers
 ============================
@@ -260,9 +261,12 @@ the SRAMs' own test (BIST) pins are tied off inside the block.
 Spare cells and metal-only changes
 ==================================
 
-The 117.5 MHz grade's layout carries 68 spare-cell islands (release 1.7;
+The 117.5 MHz grade's layouts carry 68 spare-cell islands (releases 1.7
+and 1.8, and the respin of release 1.9 with islands of its own;
 specification, "Spare cells"), so that a functional fix found after the
-base layers are made can go into the metal and via layers alone. Each island
+base layers are made can go into the metal and via layers alone. The table
+below is that of releases 1.7 and 1.8, and the respin's stands under
+"Release 1.9". Each island
 holds two scan flops (``sg13g2_sdfrbpq_1``), two NAND2, two NOR2, two
 inverters, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer of drive 4,
 every input tied and every output open, with four tie-lows and two
@@ -355,6 +359,37 @@ islands, for the next one:
 * The change routed 35 nets with every other net held, in 30 s, and the
   frozen check counted those 35 and no other.
 
+Release 1.9
+-----------
+
+Release 1.9 mends two faults of the control logic that every configuration
+carried (interface, "Control and status" and "Resets"). A stop no longer
+takes the first word of another road event while an event is open: that
+word waits, ends the open event with the road flag, and is taken after the
+restart. A core reset now leaves every unit with the registers' settings, so
+the first event after it is processed with them even when RUN falls before a
+unit starts it. Software that stops the core and its upstream together and
+waits for IDLE no longer waits forever on an event that lost its last road
+word.
+
+The repair adds registers to the road loader, the four channels and the fit
+lane, and changes the loader's ready and the enables of the settings
+copies, so each configuration is laid out anew, as a full mask set. The 117.5 MHz grade's new layout, the respin, is revision 2 with the
+repair (ID version 2, STATUS[3] RESULTS), with 68 spare-cell islands of its
+own (table below); its views come from ``make respin-views`` into
+``build/respin/views/``. The 130 MHz grade, the compact derivative and the
+banked grade are version 1 with the repair. ID reads the same version as
+before the repair in every configuration, so software cannot tell a
+repaired part from an unrepaired one by ID.
+
+The respin's LEF view is release 1.8's: the drop-in check against release
+1.8's views (``make dropin-check-respin``) finds the same size, pins and
+straps, and the 130 MHz and banked grades' drop-in checks compare with the
+same views. Release 1.8's layout stays buildable as variant ``version2``
+(``make signoff-version2``).
+
+.. include:: spare_islands_respin.rst
+
 The 130 MHz grade
 =================
 
@@ -370,9 +405,9 @@ dropin-check-130``) finds the same size, the same 300 signal pins on the
 same layers and rectangles, and the same 28 VDD and 28 VSS straps on
 TopMetal1 in both. The GDS, netlists, Liberty, SPEF and SDC views belong
 to their grade. ``make grade130-flow-views-check`` passed in the grade's
-release run with a tolerance of 154 ps (2% of 7.69 ns); the largest
-difference was 66 ps, at the result stream's setup check at the slow
-corner.
+recording run of release 1.9 with a tolerance of 154 ps (2% of 7.69 ns);
+the largest difference was 115 ps, at the road stream's hold check at the
+slow corner.
 
 Clocks. ``clk`` has a period of 7.69 ns (130 MHz) and ``cfg_clk`` 15.38 ns,
 again ``clk`` divided by two with coinciding rising edges, with the same
@@ -386,16 +421,16 @@ grade's Liberty views:
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 0.94 to 1.56 ns
-     - 0.40 to 0.67 ns
+     - 1.03 to 1.62 ns
+     - 0.44 to 0.69 ns
    * - ``cfg_clk``
-     - 1.59 to 1.63 ns
-     - 0.60 to 0.64 ns
+     - 1.53 to 1.58 ns
+     - 0.59 to 0.62 ns
 
 The grade's ``clk`` tree is shallower than the 117.5 MHz grade's, so its
 ``cfg_clk`` root has a shorter delay cell (``sg13g2_dlygate4sd1_1``), which
-clocks the ``cfg_clk`` registers with the ``clk`` registers as in the
-other grade.
+clocks the ``cfg_clk`` registers about 0.13 ns before the ``clk`` registers
+at the slow corner on the placement estimate.
 
 Port budgets. The external delays are those of the table above, in
 nanoseconds, because the neighbours and the wires to them are the same. The
@@ -405,10 +440,10 @@ streams, 3.39 ns for the road stream, 4.29 ns for the result stream and
 at 40% of the period.
 
 Power. The feed points are the same (the grade's grid is the 117.5 MHz
-grade's). In the grade's release run the block's own static drop was
-0.14%, the sign-off's power 70.2 mW at 130 MHz, standard cells at full load
-39.9 mW, idle over full load 6.5% (2.61 mW), and 95.5% of the flops behind
-clock gates.
+grade's). In the grade's recording run of release 1.9 the block's own
+static drop was 0.14%, the sign-off's power 70.4 mW at 130 MHz, standard
+cells at full load 40.1 mW, idle over full load 6.3% (2.54 mW), and 95.5%
+of the flops behind clock gates.
 
 Open item. The SRAM datasheets give an access time and a minimum clock
 pulse width of 0.4 ns but no minimum cycle time, and the SRAMs' Liberty
@@ -483,21 +518,21 @@ derivative's Liberty views, read as above:
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 1.01 to 1.64 ns
-     - 0.43 to 0.71 ns
+     - 1.25 to 1.85 ns
+     - 0.54 to 0.78 ns
    * - ``cfg_clk``
-     - 1.73 to 1.78 ns
-     - 0.70 to 0.72 ns
+     - 1.77 to 1.79 ns
+     - 0.71 to 0.73 ns
 
 The ``cfg_clk`` root has the 117.5 MHz grade's delay cell, which clocks the
-``cfg_clk`` registers about 0.2 ns after the ``clk`` registers at the slow
-corner (specification, "The compact derivative").
+``cfg_clk`` registers about 0.02 ns after the ``clk`` registers at the slow
+corner on the placement estimate.
 
-Power. In the derivative's recording run the sign-off's power at full load
-was 62.6 mW (typical corner, 117.5 MHz), of which 9.4 mW in the SRAMs; the
-standard cells at full load took 38.8 mW and 2.21 mW when idle (5.7%), and
-95.5% of the flops are behind clock gates. The block's own static drop was
-0.15% (1.75 mV) with the feed points above.
+Power. In the derivative's recording run of release 1.9 the sign-off's
+power at full load was 63.1 mW (typical corner, 117.5 MHz), of which 9.4 mW
+in the SRAMs; the standard cells at full load took 39.3 mW and 2.41 mW when
+idle (6.1%), and 95.5% of the flops are behind clock gates. The block's own
+static drop was 0.15% (1.76 mV) with the feed points above.
 
 The banked 130 MHz grade
 ========================
@@ -517,16 +552,18 @@ LEF view is interchangeable with the two grades': the drop-in check
 pins on the same layers and rectangles, and the same 28 VDD and 28 VSS
 straps on TopMetal1 with their gap. The GDS, netlists, Liberty, SPEF and
 SDC views belong to the grade, so a chip that takes this layout takes its
-Liberty and GDS with it. ``make banked-flow-views-check`` passed with a
-tolerance of 154 ps (2% of 7.69 ns); the largest difference was 82 ps, at
-the road stream's setup check at the slow corner.
+Liberty and GDS with it. ``make banked-flow-views-check`` passed in the
+grade's recording run of release 1.9 with a tolerance of 154 ps (2% of
+7.69 ns); the largest difference was 63 ps, at the road stream's hold check
+at the slow corner.
 
 SRAMs. Every SRAM of the grade takes at most 70.2% of the 7.69 ns cycle
 for an access at the slow corner, where the 130 MHz grade's 512x64 tables
 take 83.4% to 85.3%. Read slack from each SRAM to its first registers at
 the slow corner, timed on the final netlists with the sign-off's
-parasitics (``make banked-flow-sram-reads SRAM_STAGE=final`` and the same
-script on the 130 MHz grade's release layout):
+parasitics (``make banked-flow-sram-reads SRAM_STAGE=final`` and
+``grade130-flow-sram-reads`` in the two grades' recording runs of release
+1.9):
 
 .. list-table::
    :header-rows: 1
@@ -537,24 +574,24 @@ script on the 130 MHz grade's release layout):
      - 130 MHz grade
    * - road table
      - 5.15 to 5.29 ns, 67.0% to 68.8% (a bank); 6.42 to 6.56 ns, 83.4% to 85.3% (512x64)
-     - +1.468 ns (bank 0), +1.523 ns (bank 1)
-     - +0.428 ns
+     - +1.436 ns (bank 0), +1.451 ns (bank 1)
+     - +0.435 ns
    * - coordinate table
      - as the road table
-     - +1.745 ns (bank 0), +1.754 ns (bank 1)
-     - +0.662 ns
+     - +1.759 ns (bank 0), +1.758 ns (bank 1)
+     - +0.458 ns
    * - matrix table
      - as the road table
-     - +1.709 ns (bank 0), +1.768 ns (bank 1)
-     - +0.761 ns
+     - +1.734 ns (bank 0), +1.771 ns (bank 1)
+     - +0.550 ns
    * - result buffer
      - 5.25 to 5.39 ns, 68.3% to 70.2%
-     - +1.486 ns
-     - +1.537 ns
+     - +1.487 ns
+     - +1.612 ns
    * - channel tables
      - 4.99 to 5.13 ns, 64.9% to 66.7%
-     - +1.934 to +1.975 ns
-     - +1.930 to +2.007 ns
+     - +1.921 to +1.969 ns
+     - +1.863 to +1.981 ns
 
 Clocks. The periods, uncertainties and the scan shift are the 130 MHz
 grade's. The insertion delays of the grade's Liberty views, read as above:
@@ -566,20 +603,21 @@ grade's. The insertion delays of the grade's Liberty views, read as above:
      - Slow, min to max
      - Fast, min to max
    * - ``clk``
-     - 1.06 to 1.73 ns
-     - 0.45 to 0.75 ns
+     - 1.04 to 1.71 ns
+     - 0.44 to 0.73 ns
    * - ``cfg_clk``
-     - 1.77 to 1.85 ns
-     - 0.68 to 0.71 ns
+     - 1.31 to 1.34 ns
+     - 0.53 to 0.54 ns
 
 The ``cfg_clk`` root has one ``sg13g2_dlygate4sd1_1``, which clocks the
-``cfg_clk`` registers about 0.27 ns after the ``clk`` registers at the slow
+``cfg_clk`` registers about 0.19 ns before the ``clk`` registers at the slow
 corner on the placement estimate.
 
-Power. In the grade's sign-off run the power at full load was 69.8 mW
-(typical corner, 130 MHz), against 70.2 mW for the 130 MHz grade, of
-which 9.7 mW in the SRAMs; the standard cells at full load took 40.2 mW and
-2.56 mW when idle (6.4%), and 95.5% of the flops are behind clock gates.
+Power. In the grade's recording run of release 1.9 the power at full load
+was 70.7 mW (typical corner, 130 MHz), against 70.4 mW for the 130 MHz
+grade, of which 9.7 mW in the SRAMs; the standard cells at full load took
+40.9 mW and 2.68 mW when idle (6.6%), and 95.5% of the flops are behind
+clock gates.
 
 Open item. As for the 130 MHz grade, the kit gives the SRAMs no minimum
 cycle time, so no check shows that they cycle at 130 MHz; the banked grade

@@ -542,3 +542,33 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck)
      - SIGNOFF PASS koyukuk_tfp-version2, 32 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; 35 nets rerouted, masks Metal2 to Metal5 and Via1 to Via4; the other three DEFs byte for byte
+   * - :doc:`release-1.9`, respin's first recording run (25e0353)
+     - 2480e5d + ``eco/`` + ``eco/version2/`` + ``repair/``
+     - 6
+     - new layout, sign-off, ``--record``
+     - +0.957
+     - 0.00
+     - +0.075 (fast)
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS koyukuk_tfp-respin, 29 checks; the drop-in check against release 1.8's LEF failed: 227 pins moved (mended in 6cd1780, pins from the base layout's table)
+   * - :doc:`release-1.9`, banked grade's first recording run (25e0353)
+     - 2480e5d + ``eco/`` + ``grade130/`` + ``repair/`` + ``banked/``
+     - 6
+     - global route
+     - +0.617
+     - 0.00
+     - +0.120 (fast)
+     - 4 tracks on 4 gcell edges, all with free tracks
+     - not routed
+     - global-route gate failed in the die's east margin beside matrix bank 1 (mended in 996c7cc, stack one halo short of the edge)
+   * - :doc:`release-1.9`, recording runs (25e0353; banked 996c7cc; respin 6cd1780)
+     - 2480e5d + ``eco/`` (+ ``eco/version2/``, + ``grade130/``, + ``banked/``) + ``repair/``
+     - 6
+     - new layouts, sign-off, ``--record``, four configurations
+     - +0.961 / +0.343 / +0.918 / +0.627
+     - 0.00
+     - +0.087 / +0.124 / +0.105 / +0.069 (fast)
+     - 0
+     - 0 (router and kit deck with the extra rules)
+     - SIGNOFF PASS koyukuk_tfp-respin, 29 checks; koyukuk_tfp_130, 29; koyukuk_tfp_compact, 29; koyukuk_tfp_130_banked, 30; final DEFs 99b3d878, 26d55364, 2ebffa6c, 5f3ed47f

@@ -86,19 +86,19 @@ koyukuk_tfp_130,bench_load_end_ns,86993.1
 koyukuk_tfp_130,bench_load_start_ns,79618.4
 koyukuk_tfp_130,bench_road_interval_cycles,16
 koyukuk_tfp_130,bench_strips_per_cycle,4
-koyukuk_tfp_130,cell_area_um2,969006
+koyukuk_tfp_130,cell_area_um2,977595
 koyukuk_tfp_130,core_area_um2,3.38332e+06
 koyukuk_tfp_130,die_area_um2,3.46726e+06
-koyukuk_tfp_130,excepted_endpoints,4586
+koyukuk_tfp_130,excepted_endpoints,4600
 koyukuk_tfp_130,exceptions,6
-koyukuk_tfp_130,hold_slack_ns,0.13262
+koyukuk_tfp_130,hold_slack_ns,0.123731
 koyukuk_tfp_130,max_delays_ns,20
 koyukuk_tfp_130,period_ns,7.69
-koyukuk_tfp_130,power_mw,70.2173
-koyukuk_tfp_130,setup_slack_ns,0.409428
-koyukuk_tfp_130,synth_cells,46154
-koyukuk_tfp_130,timed_endpoints,40770
-koyukuk_tfp_130,wire_length_um,3.29163e+06
+koyukuk_tfp_130,power_mw,70.4118
+koyukuk_tfp_130,setup_slack_ns,0.342618
+koyukuk_tfp_130,synth_cells,46217
+koyukuk_tfp_130,timed_endpoints,40810
+koyukuk_tfp_130,wire_length_um,3.29989e+06
 koyukuk_tfp_130_banked,bench_fit_latency_cycles,28
 koyukuk_tfp_130_banked,bench_idle_end_ns,79491.5
 koyukuk_tfp_130_banked,bench_idle_start_ns,76723.1
@@ -106,19 +106,19 @@ koyukuk_tfp_130_banked,bench_load_end_ns,86993.1
 koyukuk_tfp_130_banked,bench_load_start_ns,79618.4
 koyukuk_tfp_130_banked,bench_road_interval_cycles,16
 koyukuk_tfp_130_banked,bench_strips_per_cycle,4
-koyukuk_tfp_130_banked,cell_area_um2,963069
+koyukuk_tfp_130_banked,cell_area_um2,969833
 koyukuk_tfp_130_banked,core_area_um2,3.38332e+06
 koyukuk_tfp_130_banked,die_area_um2,3.46726e+06
-koyukuk_tfp_130_banked,excepted_endpoints,4586
+koyukuk_tfp_130_banked,excepted_endpoints,4600
 koyukuk_tfp_130_banked,exceptions,6
-koyukuk_tfp_130_banked,hold_slack_ns,0.069282
+koyukuk_tfp_130_banked,hold_slack_ns,0.068881
 koyukuk_tfp_130_banked,max_delays_ns,20
 koyukuk_tfp_130_banked,period_ns,7.69
-koyukuk_tfp_130_banked,power_mw,69.8445
-koyukuk_tfp_130_banked,setup_slack_ns,0.818985
-koyukuk_tfp_130_banked,synth_cells,46465
-koyukuk_tfp_130_banked,timed_endpoints,41012
-koyukuk_tfp_130_banked,wire_length_um,3.60721e+06
+koyukuk_tfp_130_banked,power_mw,70.6558
+koyukuk_tfp_130_banked,setup_slack_ns,0.626935
+koyukuk_tfp_130_banked,synth_cells,46572
+koyukuk_tfp_130_banked,timed_endpoints,41044
+koyukuk_tfp_130_banked,wire_length_um,3.62781e+06
 koyukuk_tfp_compact,bench_fit_latency_cycles,28
 koyukuk_tfp_compact,bench_idle_end_ns,87967.9
 koyukuk_tfp_compact,bench_idle_start_ns,84904.3
@@ -126,16 +126,36 @@ koyukuk_tfp_compact,bench_load_end_ns,96269.4
 koyukuk_tfp_compact,bench_load_start_ns,88108.3
 koyukuk_tfp_compact,bench_road_interval_cycles,16
 koyukuk_tfp_compact,bench_strips_per_cycle,4
-koyukuk_tfp_compact,cell_area_um2,959620
+koyukuk_tfp_compact,cell_area_um2,962472
 koyukuk_tfp_compact,core_area_um2,2.58724e+06
 koyukuk_tfp_compact,die_area_um2,2.66072e+06
-koyukuk_tfp_compact,excepted_endpoints,4576
+koyukuk_tfp_compact,excepted_endpoints,4590
 koyukuk_tfp_compact,exceptions,6
-koyukuk_tfp_compact,hold_slack_ns,0.114547
+koyukuk_tfp_compact,hold_slack_ns,0.105422
 koyukuk_tfp_compact,max_delays_ns,20
 koyukuk_tfp_compact,period_ns,8.51
-koyukuk_tfp_compact,power_mw,62.5867
-koyukuk_tfp_compact,setup_slack_ns,0.88438
-koyukuk_tfp_compact,synth_cells,46321
-koyukuk_tfp_compact,timed_endpoints,40754
-koyukuk_tfp_compact,wire_length_um,2.88551e+06
+koyukuk_tfp_compact,power_mw,63.1134
+koyukuk_tfp_compact,setup_slack_ns,0.917743
+koyukuk_tfp_compact,synth_cells,46112
+koyukuk_tfp_compact,timed_endpoints,40774
+koyukuk_tfp_compact,wire_length_um,2.94737e+06
+koyukuk_tfp-respin,bench_fit_latency_cycles,28
+koyukuk_tfp-respin,bench_idle_end_ns,87967.9
+koyukuk_tfp-respin,bench_idle_start_ns,84904.3
+koyukuk_tfp-respin,bench_load_end_ns,96269.4
+koyukuk_tfp-respin,bench_load_start_ns,88108.3
+koyukuk_tfp-respin,bench_road_interval_cycles,16
+koyukuk_tfp-respin,bench_strips_per_cycle,4
+koyukuk_tfp-respin,cell_area_um2,982487
+koyukuk_tfp-respin,core_area_um2,3.38332e+06
+koyukuk_tfp-respin,die_area_um2,3.46726e+06
+koyukuk_tfp-respin,excepted_endpoints,4592
+koyukuk_tfp-respin,exceptions,6
+koyukuk_tfp-respin,hold_slack_ns,0.087129
+koyukuk_tfp-respin,max_delays_ns,20
+koyukuk_tfp-respin,period_ns,8.51
+koyukuk_tfp-respin,power_mw,63.4398
+koyukuk_tfp-respin,setup_slack_ns,0.961111
+koyukuk_tfp-respin,synth_cells,46267
+koyukuk_tfp-respin,timed_endpoints,40780
+koyukuk_tfp-respin,wire_length_um,3.26963e+06

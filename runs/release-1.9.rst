@@ -2,7 +2,8 @@
 Release 1.9
 ===========
 
-Release 1.9 of Koyukuk-TFP repairs two faults of the control logic in all
+Release 1.9 of Koyukuk-TFP is commit bb91214 (tag ``release-1.9``). It
+repairs two faults of the control logic in all
 four configurations (run record "Control repair") and lays each
 configuration out anew. The 117.5 MHz grade's release layout is the respin
 (``koyukuk_tfp-respin``, now the configuration's default variant): revision
@@ -53,6 +54,44 @@ default ``--record``, side by side:
 
 The recording runs ran the kit's extra DRC rules (862 rules) and wrote the
 rows of the four configurations in ``runs/signoff.csv``.
+
+Release runs
+============
+
+From four clean checkouts of commit bb91214, each with an empty ``build/``,
+``HOME`` unset and the locked files beside it, side by side with eight flow
+threads and four sign-off cores each: ``make signoff``, ``make
+signoff-130``, ``make signoff-compact`` and ``make signoff-banked``, each
+with ``SIGNOFF_CORES=4 FLOW_THREADS=8 SIGNOFF_FLAGS=--release``. They took
+1,765, 1,720, 1,481 and 1,838 s, and all four ended with exit status 0: the
+sign-off, every own check, the views check, for the respin its islands
+check with its test, the scan cases and the splice test, and for the
+respin, the 130 MHz and the banked grades the drop-in check against release
+1.8's LEF view with its test. The final DEFs are the recording runs' byte
+for byte: 99b3d878, 26d55364, 2ebffa6c and 5f3ed47f. A release run leaves
+the kit's extra DRC rules out at this size.
+
+.. code-block:: text
+
+   SIGNOFF PASS koyukuk_tfp-respin: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS koyukuk_tfp_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS koyukuk_tfp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS koyukuk_tfp_130_banked: 31 passed; not applicable: frozen, rebuilt, levels
+
+   PASS  record       22 of 22 items passed, 0 s        (each of the four)
+   PASS  mutants      2 of 2 items passed               (26 of 30, 19 of 20 in control, each)
+   PASS  faults       3 of 3 items passed, 45 s         (banked grade)
+   PASS 68 islands complete, farthest standard cell 235.7 um and register 214.9 um from an island (limit 250 um), clock leaves agree on 68 islands
+   PASS PIN geometry: 300 signal pins, every LAYER and RECT
+   PASS supply pins: VDD, VSS: 56 straps on TopMetal1, equal to the reference's
+   dropin: PASS                                        (respin, 130 MHz and banked grades)
+   VIEWS CHECK PASS                                    (each of the four)
+
+The ``rtl`` check's deepest proof step ran out of its time under the load of
+four runs side by side in three of them, so more compare points rested on
+random cycles than in the recording runs: 166 of 28,327 (respin), 322 of
+28,339 (130 MHz grade), 324 of 28,324 (compact derivative) and 330 of
+29,188 (banked grade); each passed.
 
 Layout flow changes
 ===================

@@ -572,3 +572,13 @@ after scan replacement plus macros over the core.
      - 0
      - 0 (router and kit deck with the extra rules)
      - SIGNOFF PASS koyukuk_tfp-respin, 29 checks; koyukuk_tfp_130, 29; koyukuk_tfp_compact, 29; koyukuk_tfp_130_banked, 30; final DEFs 99b3d878, 26d55364, 2ebffa6c, 5f3ed47f
+   * - :doc:`release-1.9` (bb91214)
+     - 2480e5d + ``eco/`` (+ ``eco/version2/``, + ``grade130/``, + ``banked/``) + ``repair/``
+     - 6
+     - sign-off, ``--release``, four configurations, each laid out anew
+     - +0.961 / +0.343 / +0.918 / +0.627
+     - 0.00
+     - +0.087 / +0.124 / +0.105 / +0.069 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - SIGNOFF PASS koyukuk_tfp-respin, 30 checks; koyukuk_tfp_130, 30; koyukuk_tfp_compact, 30; koyukuk_tfp_130_banked, 31; final DEFs the recording runs' byte for byte; drop-in checks pass against release 1.8's LEF

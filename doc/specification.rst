@@ -1015,7 +1015,7 @@ place from the same settings, and fails on a road table moved by 20 um
 Every SRAM keeps a 40 um halo. The cells take 57.7% of the rows outside the
 halos (39% in the grades), and the placer's target density of 0.60 leaves
 room for the clock trees, hold cells and repairs that come after placement
-(18,400 um2 on the first layout, 24,100 um2 on the release layout, which
+(18,400 um2 on the first layout, 24,100 um2 on release 1.4's layout, which
 takes the cells to 59.2% of those rows). Pins sit on the grades' edges, placed by the same script,
 which stops on a signal port that no edge takes. The power grid is the
 grades': TopMetal1 straps of 2.2 um every 90 um, with their gap over the
@@ -1031,7 +1031,7 @@ the global-route estimate and the sign-off's extraction that we measured on
 the derivative's layouts, 0.095 ns on the first and 0.142 ns on the fourth,
 both at SRAM data inputs. One ``sg13g2_dlygate4sd3_1`` at the ``cfg_clk`` root clocks the
 ``cfg_clk`` registers 0.16 ns after the ``clk`` registers on the first
-layout (0.20 ns on the release layout), and the shorter cell would have left them
+layout (0.20 ns on release 1.4's layout), and the shorter cell would have left them
 about 0.18 ns before (0.15 ns), so the two are about even. We kept the
 longer cell, with which the crossings between the two clocks meet hold with
 the margin above.
@@ -1265,8 +1265,8 @@ between the global-route estimate and the sign-off's extraction that we
 measured on the grade's first layout (0.118 ns, at SRAM data and enable
 inputs). The ``cfg_clk`` tree gets a delay cell at its root only when the
 cell brings its registers nearer to the ``clk`` registers, because the
-cell's delay grows with the load of the tree's root. On the release layout
-the ``cfg_clk`` registers were 0.401 ns before the ``clk`` registers, and
+cell's delay grows with the load of the tree's root. On release 1.5's
+layout the ``cfg_clk`` registers were 0.401 ns before the ``clk`` registers, and
 one ``sg13g2_dlygate4sd1_1`` put them 0.271 ns after, so it stays; on the
 layout before, it would have put them 0.648 ns after where they were 0.208
 ns before, and was left out (run record "The banked 130 MHz grade").

@@ -5,7 +5,7 @@ Revision 2 in metal
 Revision 2 of the 117.5 MHz grade adds STATUS[3] RESULTS and reads version
 2 in ID. It is made on release 1.7's routed layout (final DEF b7f62546) in
 the metal and via layers alone, on 14 of its spare cells, and is signed
-off as variant ``version2``, now the configuration's default. The function
+off as variant ``version2``, the configuration's default at release 1.8. The function
 is in the interface, "Control and status", and the method in the
 specification, "Revision 2 in metal".
 

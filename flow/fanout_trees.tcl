@@ -114,6 +114,16 @@ proc fanout_tree::loads_behind {root} {
     return [list $loads $buffers]
 }
 
+# Load of a star from the centre of a box of pins: the box's half-perimeter
+# times a Steiner factor of wire, and the pins
+proc fanout_tree::star_load {pins xmin xmax ymin ymax} {
+    variable wire_cap
+    variable pin_cap
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set wire [expr {1.5 * (($xmax - $xmin) + ($ymax - $ymin)) / double($dbu)}]
+    return [expr {$pins * $pin_cap + $wire * $wire_cap}]
+}
+
 proc fanout_tree::pick_buffer {load} {
     variable buffers
     foreach {cell limit} $buffers {
@@ -126,10 +136,7 @@ proc fanout_tree::pick_buffer {load} {
 # With keep, the tree's nets are marked dont_touch; with follow, buffers
 # already on the net are taken out first.
 proc fanout_tree::build {root fanout prefix {keep 1} {follow 1}} {
-    variable wire_cap
-    variable pin_cap
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
 
     if {$follow} {
         lassign [loads_behind $root] loads old
@@ -200,10 +207,7 @@ proc fanout_tree::build {root fanout prefix {keep 1} {follow 1}} {
             set n [llength $members]
             set cx [expr {int($sx / $n)}]
             set cy [expr {int($sy / $n)}]
-            # a star from the centre: half-perimeter times a Steiner factor
-            set wire [expr {1.5 * (($xmax - $xmin) + ($ymax - $ymin)) / double($dbu)}]
-            set load [expr {$n * $pin_cap + $wire * $wire_cap}]
-            set cell [pick_buffer $load]
+            set cell [pick_buffer [star_load $n $xmin $xmax $ymin $ymax]]
             set master [[ord::get_db] findMaster $cell]
             set name "${prefix}_l${level}_$g"
             set inst [odb::dbInst_create $block $master $name]
@@ -234,8 +238,6 @@ proc fanout_tree::build {root fanout prefix {keep 1} {follow 1}} {
 # kind to drive that load as a tree buffer would, and never downsized. A
 # port's input buffer is left as the flow sized it.
 proc fanout_tree::size_driver {root} {
-    variable wire_cap
-    variable pin_cap
     set driver [driver $root]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
@@ -256,10 +258,7 @@ proc fanout_tree::size_driver {root} {
         set ymin [expr {min($ymin, $y)}]
         set ymax [expr {max($ymax, $y)}]
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set wire [expr {1.5 * (($xmax - $xmin) + ($ymax - $ymin)) / double($dbu)}]
-    set load [expr {$pins * $pin_cap + $wire * $wire_cap}]
-    regexp {_([0-9]+)$} [pick_buffer $load] -> need
+    regexp {_([0-9]+)$} [pick_buffer [star_load $pins $xmin $xmax $ymin $ymax]] -> need
     if {$need <= $size} { return "" }
     set cell sg13g2_${kind}_$need
     $inst swapMaster [[ord::get_db] findMaster $cell]

@@ -2,8 +2,8 @@
 # The channel column stands on the west edge as in the grades. The road and
 # coordinate tables are stacks of two banks on the north edge, the result
 # buffer stands in the supply straps' gap on the east edge, and the matrix
-# stack lies in the south-east corner, one halo from the east edge. Every place follows from the core,
-# the macros' sizes and the halo.
+# stack lies in the south-east corner, one halo from the east edge. Every
+# place follows from the core, the macros' sizes and the halo.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -149,6 +149,56 @@ Figures
 
 The README gives every target of the four configurations.
 
+Worst paths of the release runs (sign-off ``slack``, items of each
+configuration's report):
+
+.. code-block:: text
+
+   respin   setup func slow  +0.961 ns  u_fit_lane.chi_high_q[1] to u_fit_lane.chi_shifted_q[25]
+   respin   hold  func fast  +0.087 ns  u_fit_lane.table_wdata_q[50] to u_fit_lane.u_coord_ram.u_macro/A_DIN[50]
+   respin   hold  shift fast +0.092 ns  u_road_array.stage_window_q[20] to u_road_array.group_read_q[0][136]/SCD
+   130      setup func slow  +0.343 ns  road_data[29] to u_road_loader.accepting_q
+   130      hold  func fast  +0.124 ns  u_fit_lane.w_data[16] to u_result_out.u_buffer_ram.u_macro/A_DIN[16]
+   130      hold  shift fast +0.135 ns  u_road_array.group_read_q[0][54] to ...candidate_distance_q[3][3]/SCD
+   compact  setup func slow  +0.918 ns  u_fit_lane.table_stage_q[2] to u_core_status.ack_rdata[48]
+   compact  hold  func fast  +0.105 ns  u_cfg_regs.req_write to u_core_status.tbl_write
+   banked   setup func slow  +0.627 ns  u_fit_lane.coord_tbl_rdata[27] to u_fit_lane.u_multiplier_c.high_digit_q[9]
+   banked   hold  func fast  +0.069 ns  u_road_loader.ram_wdata_q[63] to u_road_loader.u_table_ram.u_bank1/A_DIN[63]
+   banked   hold  shift fast +0.078 ns  u_cfg_regs.wdata_q[11] to u_core_status.tbl_wdata[43]
+
+The 130 MHz grade's worst setup path is new with the repair: a tag bit of
+the road port runs through the loader's tag compare (``peek_same``) into
+its registered ready, inside the road stream's input budget, with 0.343 ns
+to spare at 7.69 ns. The same path is the respin's worst at the typical and
+fast corners (+2.162 and +2.794 ns).
+
+Pictures
+========
+
+The respin's routed layout is the README's
+(``runs/images/respin-routed.png``, islands marked). The other three, drawn
+by ``make grade130-flow-route-picture``, ``compact-flow-route-picture`` and
+``banked-flow-route-picture`` in the release runs' checkouts:
+
+.. image:: images/release-1.9-130.png
+   :width: 480
+   :alt: routed layout of the 130 MHz grade, release 1.9
+
+*130 MHz grade, final DEF 26d55364.*
+
+.. image:: images/release-1.9-compact.png
+   :width: 420
+   :alt: routed layout of the compact derivative, release 1.9
+
+*Compact derivative, final DEF 2ebffa6c.*
+
+.. image:: images/release-1.9-banked.png
+   :width: 480
+   :alt: routed layout of the banked 130 MHz grade, release 1.9
+
+*Banked 130 MHz grade, final DEF 5f3ed47f: the matrix stack in the
+south-east corner ends one halo short of the east edge.*
+
 Not run, and open
 =================
 

@@ -152,7 +152,8 @@ at the SRAM pins at +0.063 ns at the fast corner.
      - serious
      - Only the road loader obeys a stop, at its event boundary. Every event
        whose roads were accepted completes, strips included. Shadows are held
-       while the core is stopped, and a restart waits until the core is idle.
+       while the core is stopped, and a restart after RUNNING has fallen waits
+       until the core is idle.
      - bench run ``test=stop``
    * - S2
      - One event missing on a strip stream puts that stream out of step for

@@ -314,8 +314,7 @@ of five islands, and the masks that it makes new are those of Metal1 to
 Metal5 and Via1 to Via4. Every base layer, TopVia1, TopMetal1 and
 TopMetal2 are release 1.7's, so the LEF view is unchanged and the 130 MHz
 and banked grades stay drop-ins. The 130 MHz grade, the compact derivative
-and the banked grade stay at version 1. They take the change at their next
-full mask set, which is open.
+and the banked grade are version 1 and read STATUS[3] as 0.
 
 .. list-table:: Spare cells used by revision 2
    :header-rows: 1

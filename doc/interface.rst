@@ -499,15 +499,19 @@ most every second cycle. A waiting word with another tag is not taken. It ends
 the event in progress where it stands, and that event gets the road flag, as
 for a cut by a tag change while running.
 
-RUNNING is high while the loader accepts events. With RUN low it falls once the
-words taken of the event in progress have entered the loader, and IDLE rises
-once that event has left the core. After RUN is set again, the loader starts
-only once the core is idle. A word left waiting by a stop is taken then, and
-the event that it starts also gets the road flag for the cut. IDLE is high
-when no road event is in progress and no accepted event is still in a
-channel, the road array or the fit lane (its trailer has been written to the
-result buffer). Words may remain in the result buffer. IDLE is registered, so
-it follows the units by one cycle, and reads 0 while CORE_RESET is 1.
+RUNNING is high while the loader accepts events. With RUN low it stays high
+while the event in progress is open (its last word not taken and no word of
+another event waiting), and it falls once the words taken of that event have
+entered the loader. IDLE rises once that event has left the core. When RUN is
+set again after RUNNING has fallen, the loader starts only once the core is
+idle. RUN set again while RUNNING is still high lets the loader go on as if RUN
+had stayed high, without waiting for the core to be idle. A word left waiting
+by a stop is taken once the loader accepts events again, and the event that it
+starts also gets the road flag for the cut. IDLE is high when no road event is
+in progress and no accepted event is still in a channel, the road array or the
+fit lane (its trailer has been written to the result buffer). Words may remain
+in the result buffer. IDLE is registered, so it follows the units by one cycle,
+and reads 0 while CORE_RESET is 1.
 CORE_RESET stays set for one ``clk`` edge after the reset ends, so that a
 short core reset is always seen on ``cfg_clk``. Sticky flags are set when the
 event's trailer is written.
@@ -732,18 +736,20 @@ it. The last column names the bench run and the step that checks the row.
        word was taken before RUN low reached the loader is completed, strips
        included. Its words are taken up to its last word, or up to a waiting
        word of another event, which ends it with the road flag. No word of
-       another event is taken until RUN is set again and the core is idle
-       (see "Control and status"). An event is never split.
+       another event is taken while RUN is low, and after RUN is set again
+       only as M9 gives. An event is never split.
      - ``stop``: CTRL cleared at eight offsets around the first road word of
        an event; the event is taken whole or not at all. ``stop_cut``: CTRL
        cleared while an event lacks its last word and the next event's first
        word waits
    * - M9
      - RUN set while the core is not idle
-     - The loader starts only once IDLE is high.
+     - If RUNNING has fallen, the loader starts only once IDLE is high. If
+       RUNNING is still high, the loader goes on as if RUN had stayed high.
      - ``stop``: RUN set again while an accepted event's strips are still held
        back; no road word is taken before its last strip word, and STATUS
-       reads IDLE 0 and RUNNING 0 meanwhile
+       reads IDLE 0 and RUNNING 0 meanwhile. No bench run checks that the
+       loader goes on when RUN is set again while RUNNING is still high.
    * - M10
      - A table access against a core reset
      - As "Table access": ``SLVERR`` if the reset begins before the access
